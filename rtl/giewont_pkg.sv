@@ -16,9 +16,9 @@ package giewont_pkg;
   localparam int TILES = 8;
 
   // micro-op timing, in cycles at the tile input register
-  localparam int MUL_LATENCY = 8;
+  localparam int MUL_LATENCY = 4;
   localparam int GATHER_LATENCY = 2;
-  localparam int ROW_LATENCY = 6;
+  localparam int ROW_LATENCY = 3;
   localparam int LOAD_LATENCY = 2;
 
   // micro-op
