@@ -11,7 +11,7 @@ package giewont_pkg;
   localparam int CONSTANTS = 224;
 
   // tile register file
-  localparam int RF_DEPTH = 40;
+  localparam int RF_DEPTH = 48;
   localparam int RF_ADDR_BITS = 6;
   localparam int TILES = 8;
 
@@ -54,8 +54,8 @@ package giewont_pkg;
   localparam logic [3:0] STATUS_NO_CONSTANTS = 4'd3;
 
   // scan
-  localparam int TILE_CHAINS = 8;
-  localparam int TOP_CHAINS = 16;
+  localparam int TILE_CHAINS = 9;
+  localparam int TOP_CHAINS = 20;
   localparam int SCAN_CHAINS = TILES * TILE_CHAINS + TOP_CHAINS;
 
 endpackage

@@ -8,10 +8,10 @@ module giewont_mtb_tb;
   localparam int STALL_LIMIT = 64;
   localparam int JOB_ENTRIES = 16;
   localparam int INITIAL_RESET_EDGES = 12;
-  localparam int IDLE_LIMIT = 40000;
+  // a root-only tree of 32 leaves gives no beat for ten batches of about 5,500 cycles
+  localparam int IDLE_LIMIT = 80000;
   localparam int CYCLE_LIMIT = 3000000;
   localparam int QUIET_CYCLES = 256;
-  localparam int STALL_CYCLES = 6000;
   localparam int RATE_PERIOD = 1024;
   localparam logic [31:0] NONE = 32'hffff_ffff;
 
@@ -22,7 +22,6 @@ module giewont_mtb_tb;
   localparam int IN_RANDOM = 1;
   localparam int OUT_FULL = 0;
   localparam int OUT_RANDOM = 1;
-  localparam int OUT_STALL = 2;
   localparam int RESET_NONE = 0;
   localparam int RESET_TRANSFER = 1;
   localparam int RESET_RANDOM = 2;
@@ -36,8 +35,8 @@ module giewont_mtb_tb;
   logic out_ready = 1'b0;
   logic [255:0] out_data;
   logic scan_en = 1'b0;
-  logic [79:0] scan_in = '0;
-  logic [79:0] scan_out;
+  logic [83:0] scan_in = '0;
+  logic [83:0] scan_out;
 
   giewont_mtb dut (
     .clk(clk),
@@ -66,11 +65,13 @@ module giewont_mtb_tb;
   logic [255:0] out_beats [BEAT_LIMIT];
   logic [31:0] index_words [INDEX_LIMIT];
   int segments = 0;
-  logic [31:0] figure_start = NONE;
+  logic [31:0] first_status = NONE;
+  logic [31:0] last_status = NONE;
   int permutations = 0;
   int predicted = 0;
   int stall_count = 0;
   logic [31:0] stall_beats [STALL_LIMIT];
+  logic [31:0] stall_cycles [STALL_LIMIT];
   int in_base [SEGMENT_LIMIT];
   int in_count [SEGMENT_LIMIT];
   int out_base [SEGMENT_LIMIT];
@@ -157,18 +158,21 @@ module giewont_mtb_tb;
       index_words[n] = NONE;
     $readmemh({stem, ".idx"}, index_words);
     segments = index_words[0];
-    figure_start = index_words[1];
-    permutations = index_words[2];
-    predicted = index_words[3];
-    stall_count = index_words[4];
+    first_status = index_words[1];
+    last_status = index_words[2];
+    permutations = index_words[3];
+    predicted = index_words[4];
+    stall_count = index_words[5];
     if (segments < 1 || segments > SEGMENT_LIMIT || stall_count > STALL_LIMIT) begin
       fail("index file out of range");
       return;
     end
-    for (int n = 0; n < stall_count; n++)
-      stall_beats[n] = index_words[5 + n];
+    for (int n = 0; n < stall_count; n++) begin
+      stall_beats[n] = index_words[6 + 2 * n];
+      stall_cycles[n] = index_words[7 + 2 * n];
+    end
 
-    position = 5 + stall_count;
+    position = 6 + 2 * stall_count;
     in_total = 0;
     out_total = 0;
     for (int s = 0; s < segments; s++) begin
@@ -210,9 +214,7 @@ module giewont_mtb_tb;
     random_state = shuffle(32'h9e37_79b9 ^ seed);
     reset_random_state = shuffle(32'h7f4a_7c15 ^ (seed * 7 + 1));
 
-    if (test == "stall") begin
-      out_mode = OUT_STALL;
-    end else if (test == "random") begin
+    if (test == "traffic") begin
       in_mode = IN_RANDOM;
       out_mode = OUT_RANDOM;
     end else if (test == "reset_transfer") begin
@@ -366,8 +368,6 @@ module giewont_mtb_tb;
         end
         if (reset_mode != RESET_NONE && in_index == 0)
           $display("segment %0d took its first beat at rising edge %0d after rst_n rose", segment, rise_edges);
-        if (segment == segments - 1 && in_index == figure_start)
-          start_cycle = cycle;
         if (reset_mode == RESET_TRANSFER && in_index == in_trigger[segment])
           -> reset_request;
         in_index++;
@@ -396,17 +396,20 @@ module giewont_mtb_tb;
         end
         if (out_data[255])
           statuses++;
+        if (segment == segments - 1 && out_index == first_status)
+          start_cycle = cycle;
+        if (segment == segments - 1 && out_index == last_status)
+          end_cycle = cycle;
         if (reset_mode == RESET_TRANSFER && out_index == out_trigger[segment]) begin
           hold_for_reset = 1'b1;
           -> reset_request;
         end
         if (segment == segments - 1 && next_stall < stall_count && out_index == stall_beats[next_stall]) begin
-          stall_left = STALL_CYCLES;
+          stall_left = stall_cycles[next_stall];
           next_stall++;
         end
         out_index++;
         checked++;
-        end_cycle = cycle;
         idle = 0;
       end
       held = out_valid && !out_ready;
@@ -463,8 +466,7 @@ module giewont_mtb_tb;
     if (stall_left > 0)
       stall_left--;
     case (out_mode)
-      OUT_RANDOM: ready = random_state % RATE_PERIOD < out_rate;
-      OUT_STALL: ready = stall_left == 0;
+      OUT_RANDOM: ready = random_state % RATE_PERIOD < out_rate && stall_left == 0;
       default: ready = 1'b1;
     endcase
     if (hold_for_reset)
@@ -480,13 +482,14 @@ module giewont_mtb_tb;
 
     $display("checked %0d output beats, sent %0d input beats, %0d cycles", checked, sent, cycle);
     if (permutations > 0) begin
-      if (start_cycle < 0 || end_cycle < start_cycle) begin
+      if (start_cycle < 0 || end_cycle <= start_cycle) begin
         fail("no throughput window");
         return;
       end
       cycles = end_cycle - start_cycle;
       figure = (cycles + permutations / 2) / permutations;
-      $display("%0d cycles for %0d permutations, %0d per permutation in the batch-level model", cycles, permutations, predicted);
+      $display("%0d cycles between the status beats of the first and the last tree for %0d permutations, %0d per permutation in the batch-level model",
+               cycles, permutations, predicted);
       $display("FIGURE cycles_per_permutation %0d", figure);
       if (figure * 100 > predicted * SLOW_MARGIN_PERCENT) begin
         fail($sformatf("%0d cycles per permutation against %0d in the batch-level model", figure, predicted));

@@ -1,0 +1,934 @@
+Giewont-MTB Specification
+=========================
+
+Giewont-MTB builds Merkle trees with the Rescue-Prime permutation over the
+Mersenne-31 field. It takes leaf rows and configuration packets from a 256-bit
+input stream and returns the digests of each tree, or its root alone, followed
+by a status beat on a 256-bit output stream. The block runs in one clock
+domain at 1.125 GHz on ASAP7.
+
+Eight hash tiles (``hash_tile``, instances ``u_tile_0`` to ``u_tile_7``) each
+compute one permutation at a time. They run in lockstep under micro-ops and
+round constants that a sequencer in the top broadcasts, and one batch hashes
+up to eight nodes. The top (``giewont_mtb``) decodes the input stream, keeps
+leaves and digests in six SRAMs, schedules the nodes of the packets in flight
+and turns the tiles' results back into output beats. A seventh SRAM holds the
+round constants, which are loaded in-band. The hardware holds no constant
+table. The tile is hardened once and placed eight times. The top is
+implemented flat around the tile macros and the SRAMs.
+
+The ports, beat formats, status codes and ordering rules seen at the ports are
+specified in the Giewont-MTB Interface document.
+
+
+Arithmetic
+----------
+
+Field
+~~~~~
+
+Elements are integers modulo p = 2^31 - 1 in canonical form (0 <= x < p). The
+tile holds an element in 31 bits. Stream lanes and SRAM rows carry it in 32
+bits with bit 31 clear.
+
+Permutation
+~~~~~~~~~~~
+
+The state has 16 elements s_0 to s_15 (width 16, rate 8, capacity 8). The
+permutation is seven rounds, r = 0 to 6, and each round applies four steps in
+order. All arithmetic is modulo p.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60 32
+
+   * - Step
+     - Operation
+     - Constants
+   * - 1
+     - s_e = s_e^5 for each element
+     -
+   * - 2
+     - s = M s, then s_e = s_e + c[32r + e]
+     - c[32r] to c[32r + 15]
+   * - 3
+     - s_e = s_e^d for each element, with d = 5^-1 mod (p - 1) = 0x66666665
+     -
+   * - 4
+     - s = M s, then s_e = s_e + c[32r + 16 + e]
+     - c[32r + 16] to c[32r + 31]
+
+The seven rounds use 224 constants, c[0] to c[223].
+
+MDS matrix
+~~~~~~~~~~
+
+M is the 16 x 16 circulant matrix with first row
+
+   m = [1, 1, 51, 1, 11, 17, 2, 1, 101, 63, 15, 2, 67, 22, 13, 3]
+
+and (M s)_i = sum over j of m[(j - i) mod 16] s_j. The row is the width-16
+small circulant row of Plonky3 (crate p3-mds, module util,
+``MATRIX_CIRC_MDS_16_SML``, listed there as MDS for Mersenne-31). Its entries
+sum to 371, and a row before reduction is therefore below 371 x 2^31 < 2^40.
+No entry exceeds 101, which keeps each product a short shift-and-add.
+
+Round constants
+~~~~~~~~~~~~~~~
+
+The hardware accepts any 224 canonical values in a constant packet. The model
+and the test vectors use the constants of "Rescue-Prime: a Standard
+Specification (SoK)", section on round constants, for p = 2^31 - 1, width 16,
+capacity 8 and 128-bit security:
+
+1. The seed is the ASCII string ``Rescue-XLIX(2147483647,16,8,128)``.
+2. SHAKE256 of the seed is read for 5 x 224 = 1,120 bytes.
+3. Constant c[n] is the little-endian integer of bytes 5n to 5n + 4, reduced
+   modulo p.
+
+Leaves, nodes and trees
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A leaf is one row of eight elements. Its hash permutes the leaf in elements 0
+to 7 with the capacity padding row (1, 0, 0, 0, 0, 0, 0, 0) in elements 8 to 15,
+and keeps elements 0 to 7. A node hash permutes the
+state (left child digest, right child digest) and keeps elements 0 to 7.
+
+A tree has 2^k leaves, k = 0 to 8. Level 0 holds the 2^k leaf digests, and
+level j holds 2^(k - j) nodes. Node i of level j hashes nodes 2i and 2i + 1 of
+level j - 1. The root is the single node of level k, which for k = 0 is the
+leaf digest itself. A tree takes 2^(k + 1) - 1 permutations.
+
+
+Hash tile
+---------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Contents
+   * - ``tile_regfile``
+     - RF_DEPTH x 31-bit register file with read ports A and B (multiplier),
+       read port C (MDS gather), write port W0 (multiplier) and write port W1
+       (row results). One clock gate per entry. A read in the same cycle as a
+       write to the same entry returns the new value.
+   * - ``mul_reduce``
+     - 31 x 31 multiplier and reduction modulo p, one issue a cycle, fully
+       pipelined. The 62-bit product is folded as low half plus high half,
+       followed by a conditional subtraction of p.
+   * - ``mds_row``
+     - 16-element bank, loaded one half (eight elements) a cycle from the load
+       bus or one element a cycle from port C. It issues one circulant row a
+       cycle with shift-and-add constant multipliers. In pass mode row i is
+       bank element i, which injects a loaded state.
+   * - ``const_add``
+     - Adds the broadcast constant to each row result, modulo p.
+   * - ``tile_ctrl``
+     - Port registers, micro-op decode and the local copy of the
+       register-file addresses beside the register file. The multiplier input
+       stage is clock-gated in cycles without a multiply.
+
+All tile ports are registered inside the tile at its edge. Inputs go to flops
+first and outputs come from flops.
+
+Register file
+~~~~~~~~~~~~~
+
+RF_DEPTH is 40, and the architecture accepts 34 to 48 with the same
+throughput. The tile and the sequencer share it through ``giewont_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Entries
+     - Contents
+   * - 0 to 15
+     - Base of element e (entry e), the input of each phase
+   * - 16 to 31
+     - Accumulator of element e (entry 16 + e)
+   * - 32 to RF_DEPTH - 1
+     - x^3 of element e (entry 32 + e) for the windowed chain. With
+       RF_DEPTH = 40, elements 0 to 7 use it.
+
+Micro-op
+~~~~~~~~
+
+A micro-op is ``uop_code`` (34 bits, the ``uop_t`` structure of
+``giewont_pkg``) with ``uop_valid`` and the 31-bit constant ``uop_const``.
+``uop_valid`` qualifies all enables in the code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``mul_en``
+     - 33
+     - Issue a multiply RF[mul_a] x RF[mul_b] mod p, written to RF[mul_dest]
+   * - ``mul_a``
+     - 32:27
+     - Read port A address
+   * - ``mul_b``
+     - 26:21
+     - Read port B address
+   * - ``mul_dest``
+     - 20:15
+     - W0 destination, carried down the multiplier pipeline
+   * - ``gather_en``
+     - 14
+     - Read RF[gather_addr] on port C into bank element gather_addr[3:0]
+   * - ``gather_addr``
+     - 13:8
+     - Port C address, always 0 to 31 in the program
+   * - ``row_en``
+     - 7
+     - Issue MDS row ``row_index``
+   * - ``row_index``
+     - 6:3
+     - Row i. The result is (M bank)_i, or bank element i in pass mode.
+   * - ``row_pass``
+     - 2
+     - Pass mode
+   * - ``row_write``
+     - 1
+     - Write the row result plus ``uop_const``, mod p, to RF[row_index] on W1
+   * - ``row_digest``
+     - 0
+     - Send the row result plus ``uop_const``, mod p, out on ``digest_data``
+
+Micro-op timing
+~~~~~~~~~~~~~~~
+
+Cycles are counted at the tile's input register. Cycle t is the cycle in which
+a micro-op sits in the tile's input register, that is, in the local address
+flops. The latencies are localparams of ``giewont_pkg``, and the sequencer
+derives all offsets of its program from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Latency
+     - Cycles
+     - Guarantee
+   * - MUL_LATENCY (ML)
+     - 4
+     - A multiply issued at t is readable on any port by micro-ops at t + 4
+       and later.
+   * - GATHER_LATENCY (GL)
+     - 2
+     - A row issued at t sees all gathers issued at t - 2 or earlier.
+   * - ROW_LATENCY (RL)
+     - 3
+     - A row issued at t with ``row_write`` is readable at t + 3 and later.
+   * - LOAD_LATENCY (LL)
+     - 2
+     - A row issued at t sees all loads that were in the tile's input
+       register at t - 2 or earlier.
+   * - Digest
+     - 3
+     - A row issued at t with ``row_digest`` gives ``digest_valid`` at t + 3,
+       and the eight digest rows give eight consecutive elements.
+
+The tile may be faster than a latency in the table, and the program follows
+the parameters of ``giewont_pkg``. The figures derived from them below use
+the values in the table.
+
+The program must meet three rules, and the tile relies on them. One entry is
+never written from W0 and W1 in the same cycle. No entry is read before its
+value is ready by the latencies above. The bank is not changed between the
+first and the last row of a set.
+
+The register-file read, from the local address flop through decode, the
+RF_DEPTH-to-1 multiplexer and the bypass into the operand register, takes one
+cycle and carries no timing exception.
+
+Tile reset clears all pipeline valid bits and ``digest_valid``. The register
+file and the data pipelines have no reset.
+
+Element loop
+~~~~~~~~~~~~
+
+The 16 elements are interleaved. The k-th operation of element e issues in
+slot 16k + e of a phase. A dependent multiply of one element therefore reads
+its operand 16 cycles after the previous read of that element. The element
+loop, from that read through the multiply, the reduction and the write-back to
+the next read, must fit in these 16 cycles. It is MUL_LATENCY, 4 cycles. The loop
+is kept well inside the budget because each of the 14 phase boundaries of a
+batch waits for the last element's result, and a cycle more in the loop adds a
+cycle to each boundary.
+
+Power chains
+~~~~~~~~~~~~
+
+x^5 takes three multiplies in slots k = 0 to 2, x^2 = x x, x^4 = x^2 x^2 and
+x^5 = x^4 x, each written to the accumulator.
+
+The exponent d = 0x66666665 is 110 0110 0110 0110 0110 0110 0110 0101 in
+binary, with its top bit at bit 30. The plain chain starts from x and takes
+bits 29 to 0 in turn. Each bit costs a squaring of the accumulator, and a set
+bit adds a multiply by x. That is 30 squarings and 15 multiplies, 45 in all.
+The first squaring reads x from the base entry, and the result ends in the
+accumulator.
+
+An element with an x^3 entry (e < RF_DEPTH - 32) takes the windowed chain of
+39 multiplies:
+
+1. x^2 = x x into the accumulator, then x^3 = x^2 x into entry 32 + e. These
+   cover bits 30 and 29.
+2. Bits 28 to 4 are 0 followed by six times 0110. Each 0 bit costs a squaring,
+   and each 11 pair costs two squarings and a multiply by x^3. The first
+   squaring reads entry 32 + e, since the accumulator still holds x^2.
+3. Bits 3 to 0 (0101) are taken as in the plain chain.
+
+Slots k = 39 to 44 of a windowed element issue nothing (``mul_en`` low), and
+the multiplier's input stage is clock-gated for them. The phase keeps its 45
+slots, and RF_DEPTH changes only the multiplier's energy, not the throughput.
+
+
+Batch program
+-------------
+
+All tiles run the same program in lockstep, and one run of it is a batch.
+Cycles below are counted at the tile's input register from L0, the first load
+cycle, and A0 and B0 stand for A0(r) and B0(r) of the current round. The values
+in the last column follow from the latencies of the micro-op timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Step
+     - Cycle
+     - Value
+   * - Load, tile n half 0
+     - L0 + 2n
+     - L0 to L0 + 14
+   * - Load, tile n half 1
+     - L0 + 2n + 1
+     - L0 + 1 to L0 + 15
+   * - Inject row i (pass, write, constant 0)
+     - I0 + i, with I0 = L0 + 15 + LL
+     - I0 = L0 + 17
+   * - Round start
+     - A0(0) = I0 + RL
+     - L0 + 20
+   * - x^5, slot k = 0 to 2
+     - A0 + 16k + e
+     -
+   * - Gather entry 16 + e
+     - A0 + 32 + ML + e
+     - A0 + 36 + e
+   * - First row set, row i with c[32r + i]
+     - A0 + 47 + ML + GL + i
+     - A0 + 53 + i
+   * - Chain start
+     - B0 = A0 + 47 + ML + GL + RL
+     - A0 + 56
+   * - x^d, slot k = 0 to 44
+     - B0 + 16k + e
+     -
+   * - Gather entry 16 + e
+     - B0 + 704 + ML + e
+     - B0 + 708 + e
+   * - Second row set, row i with c[32r + 16 + i]
+     - B0 + 719 + ML + GL + i
+     - B0 + 725 + i
+   * - Next round start
+     - A0(r + 1) = B0 + 719 + ML + GL + RL
+     - B0 + 728
+
+Each wait is the shortest that the latencies allow. The last x^5 multiply of
+element e issues at A0 + 32 + e, and its result can be gathered ML cycles later.
+The first row waits GL cycles after the last gather, and the chain waits RL
+cycles after the first row, whose result is its operand.
+
+A load sends one half of the state to one tile. For a leaf, half 0 is the leaf
+row from the leaf buffer and half 1 is the padding row. For a node of level j,
+half 0 is the left child and half 1 the right child, both from digest buffer
+(j - 1) mod 2. Tiles with no node in the batch get no load, and their results
+are ignored. Injection writes the loaded state into entries 0 to 15 through the
+pass mode with a zero constant.
+
+The first row set writes entry i (``row_write``). The second row set also
+writes entry i in rounds 0 to 5. In round 6 only rows 0 to 7 are issued, with
+``row_digest`` and without ``row_write``, and these are the digest.
+
+Batch length
+~~~~~~~~~~~~
+
+A round is 768 multiplier slots, 16 x (3 + 45), and two phase boundaries. At
+each boundary the next phase waits ML + GL + RL - 1 = 8 idle cycles after the
+last issue. A round takes
+
+   R = 16 x 48 + 2 (ML + GL + RL - 1) = 784 cycles.
+
+The last digest row issues at
+
+   L0 + 15 + LL + RL + 6 R + (47 + ML + GL + RL) + (719 + ML + GL + 7)
+   = L0 + 5,512,
+
+and the micro-ops of one batch span 5,513 cycles, the 16 load cycles included.
+The rest of the batch is fixed overhead. Before L0 the scheduler reads the
+first load row from its SRAM (two cycles with the output register) and the
+load passes the broadcast stages. After the last digest row the digest takes
+the tile's digest latency and the return stage, and the collector writes the
+eight digest rows into one digest buffer, one row a cycle. The batch ends when
+the last row is written, and the next batch starts after that. The throughput
+model takes 22 cycles for this overhead, an estimate until the bench measures
+the figure on the RTL, which gives
+
+   T_batch = 5,513 + 22 = 5,535 cycles,
+
+or 691.9 cycles per permutation when all batches are full.
+
+
+Top
+---
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Contents
+   * - ``stream_ingest``
+     - Input handshake, lane reduction and count, leaf-buffer writes
+   * - ``config_decoder``
+     - Header checks, packet framing, status codes, the constants-valid flag
+       and constant-SRAM writes
+   * - ``job_scheduler``
+     - The job table, the row allocator, batch selection and tile loads from
+       the leaf buffer or a digest buffer
+   * - ``sequencer``
+     - The batch program by counters, constant reads, the broadcast root
+   * - ``digest_collector``
+     - Digest return stages, corner turn into digest rows, digest-row writes,
+       output beats read back from the digest buffers, status beats
+   * - ``reset_sync``
+     - Two-flop reset synchronizer
+   * - ``sram_256x128``, ``sram_256x32``
+     - Wrappers of the kit macros ``fakeram_256x128`` (six) and
+       ``fakeram7_256x32`` (one)
+   * - ``clock_gate``
+     - Wrapper of ``ICGx1_ASAP7_75t_R``, with SE on ``scan_en``
+
+Broadcast
+~~~~~~~~~
+
+The micro-op, the constant, the load bus, the eight load strobes and the tile
+reset leave the sequencer from the centre register at the spine centre. They
+pass a west or an east regional register and land in the tile's input
+register. All tiles therefore see each micro-op in the same cycle, three
+register stages after the sequencer. A hop is at most about 150 um. Each
+tile's digest stream returns to the collector through one register stage, the
+same for all tiles.
+
+The sequencer reads each round constant from the constant SRAM ahead of use,
+so that it travels in ``uop_const`` with its row micro-op.
+
+Memories
+~~~~~~~~
+
+The SRAMs are single-port, and the top arbitrates between their users. Each
+SRAM output is registered before use. The kit macro gives an unknown word after a
+cycle without ``ce_in``, and the register therefore loads only after a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 16 38
+
+   * - Memory
+     - Macros
+     - Size
+     - Contents
+   * - Leaf buffer
+     - two ``sram_256x128``, lanes 0 to 3 in the low macro
+     - 256 x 256
+     - One leaf a row
+   * - Digest buffer 0
+     - two ``sram_256x128``
+     - 256 x 256
+     - One digest a row, even levels
+   * - Digest buffer 1
+     - two ``sram_256x128``
+     - 256 x 256
+     - One digest a row, odd levels
+   * - Constants
+     - one ``sram_256x32``
+     - 256 x 32
+     - Entry n holds c[n], 224 entries used
+
+Row allocation
+~~~~~~~~~~~~~~
+
+Rows are allocated in 32 slots of eight rows. A tree takes an aligned block of
+slots at its header, the lowest free one, and owns the same rows in the leaf
+buffer and in both digest buffers. Leaf i of a tree is in leaf-buffer row
+base + i. Node i of level j is in digest buffer j mod 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 30 36
+
+   * - k
+     - Leaves
+     - Slots
+     - Layout
+     - Row of node i, level j
+   * - 0 to 2
+     - 1 to 4
+     - 1
+     - Own row for every digest
+     - base + 2^(k+1) - 2^(k+1-j) + i
+   * - 3
+     - 8
+     - 2
+     - Own row for every digest
+     - base + 2^(k+1) - 2^(k+1-j) + i
+   * - 4
+     - 16
+     - 4
+     - Own row for every digest
+     - base + 2^(k+1) - 2^(k+1-j) + i
+   * - 5 to 8
+     - 32 to 256
+     - 2^k / 8
+     - Reuse
+     - base + i x 2^j
+
+In the own-row layout, level j starts after the 2^(k+1) - 2^(k+1-j) digests of
+the levels below it. The 2^(k+1) - 1 digests of the tree have distinct row
+indices, and nothing is overwritten while the tree is in flight. A small tree
+can thus be hashed to its root while an older tree is still emitting.
+
+In the reuse layout, level j + 2 overwrites rows of level j in the same buffer.
+The scheduler does not start level j + 2 of such a tree before level j has
+been read by level j + 1 (which follows from the level order) and, with all
+digests requested, emitted. A row counts as emitted once the output path has
+read it from the digest SRAM, even if the beat still waits for ``out_ready``
+in the output register.
+
+All slots of a tree are released when its status beat has left. A tree with
+k >= 5 also releases the slots of its block whose index within the block is
+not a multiple of 4, once its level 5 is complete and its level 4 has been
+emitted (with the root only, once level 5 is complete). From then on the tree
+uses only rows whose offset is a multiple of 32, and the released slots can
+take small trees while the large tree finishes its upper levels.
+
+Job table
+~~~~~~~~~
+
+Each packet in flight, whether a tree, a constant packet or an errored
+header, holds one of 16 job entries in arrival order from its header until its
+status beat has left. A header is accepted only when an entry is free, and a
+tree header only when an aligned block of the tree's size is free as well. An
+entry holds the header fields, the status code, the reduced-lane count, the
+block base and the progress of each level.
+
+Sixteen entries let eight trees wait with their leaves buffered while eight
+others are hashed and emitted. One-leaf trees then still fill whole batches.
+
+Scheduler
+~~~~~~~~~
+
+A batch starts when the previous batch has ended and at least one node is
+ready. A leaf is ready once it is written into the leaf buffer. A node of level
+j >= 1 is ready once all nodes of level j - 1 of its tree are complete, that
+is, written to its digest SRAM. For k >= 5 with all digests requested and
+j >= 2, level j - 2 of that tree must also have been emitted.
+
+Within a tree, nodes are taken level by level in index order. A batch takes
+ready nodes from the oldest tree first, then from younger trees, up to eight.
+Tile n takes the n-th node chosen. Leaves and internal nodes may share a batch,
+since a batch always loads in 16 cycles.
+
+A batch with fewer than eight ready nodes is held while a tree packet is still
+receiving leaf beats. It starts when eight nodes are ready, when the packet
+closes or 32 cycles after its nodes became ready, whichever comes first. The
+hold keeps a leaf stream from starting a batch with its first few leaves.
+
+Collector and output
+~~~~~~~~~~~~~~~~~~~~
+
+The collector takes eight digest elements from each tile (``digest_valid``),
+turns the 8 x 8 x 31 bits into eight digest rows and writes each row into its
+digest buffer as soon as it is turned. The output path reads digest rows back
+from the digest buffers in the output order of the interface document, and it
+builds each status beat from the job entry. A digest of a tree is never
+emitted before the tree's last leaf beat has been accepted, because a tree that
+is cut short emits nothing but its status.
+
+A stalled output holds the rows that it has not yet emitted, which stops the
+scheduler from starting a level that would overwrite them. Nothing is lost,
+and the input stops once the job table or the row blocks run out.
+
+
+Reset
+-----
+
+There is one clock domain and one reset. ``rst_n`` is asynchronous at the pin.
+``reset_sync`` passes it through two plain flops, which are not scanned. The
+synchronized reset therefore asserts and releases at a clock edge. All other
+flops, the tiles' included, have a synchronous reset or, for data, none. The
+synchronized reset reaches the tiles through the three broadcast stages.
+
+A reset clears the constants-valid flag, all packets in flight, the job
+table, the row allocation, the output stream and the tiles' pipelines. SRAM
+contents are left as they were but are never read before they are written
+again. ``in_ready`` and ``out_valid`` are low in each cycle in which the
+synchronized reset is asserted. The edges at which the ports accept nothing
+are given in the interface document.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 8 rising edges of ``clk``.
+
+The length is set by the path from the pin to the last flop that must be
+cleared before the top leaves reset:
+
+1. The synchronizer asserts two or three edges after ``rst_n`` falls (three if
+   ``rst_n`` falls inside the first flop's setup window) and releases two or
+   three edges after it rises. With ``rst_n`` low for N edges, the top's logic
+   therefore sees the synchronized reset at N - 1 edges or more.
+2. The tile's logic is first reset three edges after the top's, because its
+   reset passes the three broadcast stages. A digest element already in the
+   tile's output flop at that edge is captured by the return stage and reaches
+   the collector at the next edge. The top's logic must still be in reset at
+   that edge and must therefore see at least 3 + 2 = 5 edges of reset.
+3. The longest pipelines are the multiplier and the MDS row path. Their valid
+   bits are all cleared at the first edge of the tile's reset, and they add
+   nothing to the length.
+
+Hence N - 1 >= 5, N >= 6. The specification's 8 edges leave two edges of
+margin. After release the top is out of reset three cycles before the tiles,
+which is harmless because the first micro-op of a batch needs a constant
+packet of 29 beats and a tree header first.
+
+
+Throughput
+----------
+
+The throughput figure of a run is the number of cycles from the first accepted
+tree header (after the constant packet) to the last status beat, divided by
+the permutations of the run's trees, rounded to the nearest integer. A tree of
+2^k leaves counts 2^(k + 1) - 1 permutations. The figure is taken with
+``out_ready`` held high and ``in_valid`` high from the start. The
+specification's limit is 740 cycles per permutation, both on the workload (a
+stream of 256-leaf trees with all digests) and on any other run. The bench
+prints ``FIGURE cycles_per_permutation N`` for each throughput run.
+
+The throughput model (``model/throughput.py``) runs the scheduler of this
+specification at batch level. It reads the latencies and RF_DEPTH from
+``giewont_pkg``, takes the batch length derived above (5,535 cycles with the
+22-cycle overhead) and feeds one beat a cycle with the output always ready.
+The table below is its output for ``python3 model/throughput.py``. The run
+figure is the one defined above, over the whole stream with all digests. The
+steady figures count from the first tree's status beat to the last, over the
+permutations of the later trees, with all digests or the root alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 14 12 12 12
+
+   * - Stream
+     - Trees
+     - Batches
+     - Nodes per batch
+     - Steady, all
+     - Steady, root
+     - Run
+   * - 1 leaf
+     - 320
+     - 41
+     - 7.80
+     - 694
+     - 694
+     - 709
+   * - 2 leaves
+     - 160
+     - 62
+     - 7.74
+     - 696
+     - 696
+     - 715
+   * - 4 leaves
+     - 80
+     - 73
+     - 7.67
+     - 691
+     - 691
+     - 722
+   * - 8 leaves
+     - 48
+     - 92
+     - 7.83
+     - 683
+     - 683
+     - 707
+   * - 16 leaves
+     - 24
+     - 96
+     - 7.75
+     - 699
+     - 699
+     - 714
+   * - 32 leaves
+     - 8
+     - 66
+     - 7.64
+     - 703
+     - 703
+     - 725
+   * - 64 leaves
+     - 6
+     - 98
+     - 7.78
+     - 697
+     - 697
+     - 712
+   * - 128 leaves
+     - 4
+     - 130
+     - 7.85
+     - 695
+     - 695
+     - 705
+   * - 256 leaves
+     - 3
+     - 198
+     - 7.74
+     - 715
+     - 715
+     - 715
+   * - 256 and 4 alternating
+     - 6
+     - 201
+     - 7.73
+     - 716
+     - 716
+     - 716
+   * - 128 and 1 alternating
+     - 8
+     - 136
+     - 7.53
+     - 734
+     - 734
+     - 735
+
+All figures are within the limit. The closest is the alternation of 128-leaf and one-leaf trees (735), which also
+fills its batches least. The figures rest on the estimated 22-cycle overhead,
+and the bench measures the figure on the RTL.
+
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+Tile utilization is the area of the placed, scan-swapped standard cells, taps
+included, over the tile core, measured on the placed database before the
+clock tree. The specification fixes it at 52%. Scan swaps each DFFHQNx1
+(0.292 um2) for an SDFHx1 (0.365 um2), which adds 0.073 um2 a flop. The core
+area follows from the synthesized netlist as
+
+   A_t = (A_synth + 0.073 N_ff) / 0.52
+
+where A_synth is the cell and tap area with plain flops and N_ff the number of
+scanned flops. The core sits m = 1.08 um inside the tile's outline on each
+side, so the outline is 2m wider and 2m taller than the core.
+
+The planning estimate of about 3,100 um2 of scan-swapped cells gives
+A_t = 5,960 um2. The outline is fixed at RTL freeze from the measured area.
+
+Die
+~~~
+
+The die is a 2:1 rectangle with its long edge north. Four tiles sit north of a
+horizontal spine in orientation R0 with their ports on the south edge, and four
+sit south of it mirrored (MX) with their ports on the north edge. With tile
+width W_t, tile height H_t, spine height S, channel width c between tiles in a
+row and edge margin e, the die is
+
+   W = 4 W_t + 3 c + 2 e
+   H = 2 H_t + S + 2 e
+
+and W = 2 H gives the tile's aspect
+
+   W_t = H_t + (2 S + 2 e - 3 c) / 4.
+
+With c = 10 um (the specification allows at most 12 um for a plain channel),
+this is W_t = H_t + D with D = (2 S + 2 e - 30) / 4. The core keeps the same
+difference D, and (W_t - 2m) (H_t - 2m) = A_t then fixes
+
+   H_t = (sqrt(D^2 + 4 A_t) - D) / 2 + 2m.
+
+The spine holds the SRAMs upright (84 um for ``fakeram_256x128``) with room
+for the grid and pin access above and below, which gives S = 100 um. With
+e = 2 um, D = 43.5 um, and the planning estimate gives the following outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Planning estimate
+     - Formula
+   * - Tile core A_t
+     - 5,960 um2
+     - (A_synth + 0.073 N_ff) / 0.52
+   * - Tile core height
+     - 58.5 um
+     - (sqrt(D^2 + 4 A_t) - D) / 2
+   * - Tile core width
+     - 102.0 um
+     - core height + D
+   * - Tile H_t
+     - 60.6 um
+     - core height + 2m
+   * - Tile W_t
+     - 104.1 um
+     - core width + 2m
+   * - Die W
+     - 450.5 um
+     - 4 W_t + 30 + 2 e
+   * - Die H
+     - 225.3 um
+     - 2 H_t + S + 2 e
+
+The tile's floorplan script rounds the core to whole rows and sites. The top's
+floorplan script reads W_t and H_t from the tile's LEF, sets
+S = 2 W_t + 1.5 c - 2 H_t - e and rounds the die height to whole rows. Tiles
+``u_tile_0`` to ``u_tile_3`` form the north row from west to east, and
+``u_tile_4`` to ``u_tile_7`` the south row.
+
+Spine
+~~~~~
+
+The seven SRAMs stand upright in the spine in R0 or MY, so that their pins
+(M4, on one vertical edge) face the logic that uses them. A rotated macro
+would need M5 access to its M4 pins. West to east, the spine holds the ingest
+and the leaf-buffer pair under the ``in_`` pins, the constant SRAM, the
+sequencer and the broadcast root at the centre, and the four digest SRAMs and
+the collector under the ``out_`` pins. The macros take 8,778 um2 of the
+spine's 45,000 um2 (6 x 16.72 x 84 um plus 8.36 x 42 um). The top's cells,
+decap and the broadcast repeaters use the rest.
+
+Tile
+~~~~
+
+A port band runs along the tile's south edge, which faces the spine. Above it
+are three abutting regions: ``mul_reduce`` to the west, ``tile_regfile`` in the
+middle, and ``mds_row`` with ``const_add`` to the east. The register file is
+one region that abuts both of the others, and the floorplan check holds this.
+Its read multiplexers are the densest logic in the tile and sit against the
+31 x 31 multiplier. The region therefore gets cell padding or a lower target
+density. The load and digest pins sit under the MDS region and the micro-op pins under
+the register file.
+
+Pins
+~~~~
+
+The stream pins are on the north edge on M7, ``in_`` over the west half and
+``out_`` over the east half, in the order that the integration notes give.
+M7 is the only vertical layer above the tiles' M5. Stream wires cross the
+north tile row on M7 alone, and M6 carries horizontal runs in the spine.
+``clk`` and ``rst_n`` are at the centre of the north edge. ``scan_en`` and
+``scan_in`` are on the west edge and ``scan_out`` on the east edge, within the
+spine's height.
+
+
+Clocking
+--------
+
+The clock enters at the centre of the north edge and runs down the middle
+channel of the north tile row to the spine centre. There the top's tree
+branches west and east to the spine registers, the SRAMs and the eight tile
+clock pins. The top's tree is balanced against the tile's insertion delay,
+which the tile's timing view gives, and flat timing across both levels checks
+the balance. The SRAM clock pins hang on the register tree and not on the
+macro tree, which clocks the SRAMs with the registers that launch and capture
+their data.
+
+Each tile has a tree of its own from its clock pin on the spine-facing edge,
+with one clock gate for each register-file entry and one for the multiplier's
+input stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 45
+
+   * - Clock
+     - Mode
+     - Period
+     - Use
+   * - ``core_clk``
+     - ``func``
+     - 888 ps
+     - Functional, ``scan_en`` held 0
+   * - ``shift_clk``
+     - ``shift``
+     - 10 ns
+     - Scan shift, ``scan_en`` held 1
+
+Both clocks are defined on port ``clk``. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps. Setup is checked at the slow corner (SS, 0.63 V, 100 C) with
+5% derates, and hold also at the fast corner.
+
+
+Power and layers
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 27 28
+
+   * - Level
+     - Signal layers
+     - Supply
+     - Static drop limit
+   * - ``hash_tile``
+     - M1 to M5
+     - M1 and M2 rails, M4 and M5 straps, pins on M5
+     - 0.5%
+   * - ``giewont_mtb``
+     - M1 to M7
+     - M8 and M9 mesh over the die
+     - 1.5%
+
+The mesh on M8 and M9 reaches the tiles' M5 straps and the SRAMs' M4 pins
+through via stacks. The top's analysis feeds it at the bump sites on M9 that
+the integration notes give, and counts 3 mW for each SRAM. The specification
+allows 2% of static drop per rail. A cell in a tile sees the top's drop at the
+tile's pins plus the drop inside the tile. Because the two add, the limit is
+split between the levels as the table shows.
+
+SLVT cells are at most 25% of the cells at each level.
+
+
+Scan
+----
+
+All flops except the two in ``reset_sync`` are scanned. The flow swaps each
+flop for SDFHx1 by an odb script after the floorplan, and stitches the chains
+by location after global placement. Each tile has 8 chains and the top 16,
+each chain at most 400 flops long. Tile chains go straight to top ports, and
+the top has 80 chains. The clock gates are ICGs with SE on ``scan_en``, which
+opens them all in the shift mode.
+
+SDFHx1 has only an inverted output, and each stage of a chain inverts. A bit
+shifted through a chain of n flops leaves ``scan_out`` inverted when n is odd,
+and the scan shift simulation checks each chain against its stitched length.

@@ -1,0 +1,76 @@
+export DESIGN_NAME = giewont_mtb
+export PLATFORM = asap7
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_HOOKS = $(TOP_ROOT)/flow/giewont_mtb
+export TOP_SCRIPTS = $(TOP_ROOT)/flow/scripts
+export WORK_HOME ?= $(TOP_ROOT)/build/giewont_mtb
+
+# macro views
+TILE_VIEWS ?= $(TOP_ROOT)/build/hash_tile/views
+SRAMS = fakeram_256x128 fakeram7_256x32
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/hash_tile.lef $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/hash_tile_slow.lib $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# synthesis
+# The tile is read from its Liberty view as a black box, so its own sources stay out.
+SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_ROOT)/design.json)
+TILE_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_ROOT)/designs/hash_tile.json)
+export VERILOG_FILES = $(addprefix $(TOP_ROOT)/,$(filter-out $(filter-out rtl/giewont_pkg.sv rtl/clock_gate.sv,$(TILE_SOURCES)),$(SOURCES)))
+export SDC_FILE = $(TOP_ROOT)/constraints/giewont_mtb_func.sdc
+export TOP_SDC = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 888
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_CANONICALIZE_TCL = $(TOP_HOOKS)/synth_keep.tcl
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+
+# corners for the flow's repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/hash_tile_slow.lib $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/hash_tile_fast.lib $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# floorplan
+export TOP_CHANNEL = 10
+export TOP_EDGE_MARGIN = 2
+export TOP_CORE_MARGIN = 1.08
+export TOP_SRAM_CLEARANCE = 6
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_HOOKS)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+export TOP_BUMP_PITCH = 50
+export TOP_BUMP_PAD = 16
+export POST_PDN_TCL = $(TOP_SCRIPTS)/top_bumps.tcl
+
+# scan
+export SCAN_SKIP_INSTANCES = u_reset_sync*
+export SCAN_CHAINS = 20
+export SCAN_FIRST_PORT = 64
+export SCAN_MAX_FLOPS = 400
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_HOOKS)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/pre_final_report.tcl

@@ -1,0 +1,58 @@
+set block [ord::get_db_block]
+
+# a clock net is free running when buffers and inverters alone lead back to the clk port
+proc free_running {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+# register branches of the free-running tree
+set branches {}
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf* [$buffer getName]]} continue
+  set output [$buffer findITerm Y]
+  set net [$output getNet]
+  set registers 0
+  foreach sink [$net getITerms] {
+    set master [[$sink getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock]} { incr registers }
+  }
+  if {$registers > 0 && [free_running $net]} {
+    lassign [$output getAvgXY] found x y
+    lappend branches [list $x $y $net]
+  }
+}
+
+# SRAM clock pins onto the nearest branch
+foreach name $::sram_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set nearest ""
+  set shortest inf
+  foreach branch $branches {
+    lassign $branch bx by net
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $shortest} {
+      set shortest $distance
+      set nearest $net
+    }
+  }
+  $pin connect $nearest
+  puts "clock: $name on [$nearest getName]"
+}
+
+# port budgets against the built tree, then repair
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,2 @@
+estimate_parasitics -placement
+repair_timing_helper -setup

@@ -1,0 +1,40 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# strap geometry from the bump pitch
+# Each rail has a bump at every pitch on both axes, VSS offset by half a pitch from VDD. An odd division
+# of the bump pitch puts a strap of the bump's own rail under its centre and one more on each side.
+set bump_pitch $::env(TOP_BUMP_PITCH)
+set m9_pitch [expr {round($bump_pitch / 7.0 * 1000) / 1000.0}]
+set m8_pitch [expr {$bump_pitch / 5.0}]
+set mesh_width 1.6
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / [$block getDbUnitsPerMicron]}]
+set core_y [expr {double([$core yMin]) / [$block getDbUnitsPerMicron]}]
+set m9_offset [expr {fmod($bump_pitch / 2 - $core_x + $bump_pitch, $m9_pitch)}]
+set m8_offset [expr {fmod($bump_pitch / 2 - $core_y + $bump_pitch, $m8_pitch)}]
+
+# cell rails and mesh
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2 - $mesh_width}] -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$m9_pitch / 2 - $mesh_width}] -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+# Vias through V6 are spread to the deck's cut spacing, and those on V8 to 114 nm, which the stock arrays break.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles, from their own M5 straps
+define_pdn_grid -name tiles -macro -cells hash_tile -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.08
+
+# SRAMs, from their M4 rails to the cell grid's M5 straps
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_connect -grid srams -layers {M4 M5}
