@@ -51,8 +51,7 @@
       "+test=stream_1",
       "+test=stream_2",
       "+test=stream_4",
-      "+test=random +seed=7",
-      "+test=stall",
+      "+test=traffic +seed=7",
       "+test=stream_16",
       "+test=stream_128",
       "+test=mixed_256_4",
@@ -63,7 +62,8 @@
   "model": "model/giewont_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "hash_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -233,7 +233,7 @@ module digest_collector
       case (emit_state)
         EMIT_IDLE: begin
           if (head_valid && head_closed && !(head_code != STATUS_OK[1:0] && head_busy)) begin
-            emit_state <= (head_tree && head_code == STATUS_OK[1:0]) ? EMIT_START : EMIT_STATUS;
+            emit_state <= emit_state_t'((head_tree && head_code == STATUS_OK[1:0]) ? EMIT_START : EMIT_STATUS);
           end
         end
         EMIT_START: begin

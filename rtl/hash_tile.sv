@@ -17,19 +17,22 @@ module hash_tile
 );
 
   localparam int TAG_BITS = 1 + 1 + 4;
+  localparam int READ_AB_COPIES = 2;
+  localparam int READ_C_COPIES = 4;
 
   logic                    reset_n;
   logic                    mul_issue;
-  logic [RF_ADDR_BITS-1:0] mul_a;
-  logic [RF_ADDR_BITS-1:0] mul_b;
+  logic [READ_AB_COPIES-1:0][RF_ADDR_BITS-1:0] mul_a;
+  logic [READ_AB_COPIES-1:0][RF_ADDR_BITS-1:0] mul_b;
   logic                    mul_valid;
   logic [RF_ADDR_BITS-1:0] mul_dest;
   logic                    gather_issue;
-  logic [RF_ADDR_BITS-1:0] gather_addr;
+  logic [READ_C_COPIES-1:0][RF_ADDR_BITS-1:0] gather_addr;
   logic                    gather_valid;
   logic [3:0]              gather_index;
   logic                    row_issue;
   logic [3:0]              row_index;
+  logic [STATE_WIDTH-1:0][3:0] row_select;
   logic                    row_pass;
   logic                    row_write;
   logic                    row_digest;
@@ -55,7 +58,10 @@ module hash_tile
   logic [3:0]              row_write_addr;
   logic [ELEMENT_BITS-1:0] row_result;
 
-  tile_ctrl u_ctrl (
+  tile_ctrl #(
+    .READ_AB_COPIES (READ_AB_COPIES),
+    .READ_C_COPIES  (READ_C_COPIES)
+  ) u_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
     .uop_valid       (uop_valid),
@@ -76,6 +82,7 @@ module hash_tile
     .gather_index    (gather_index),
     .row_issue       (row_issue),
     .row_index       (row_index),
+    .row_select      (row_select),
     .row_pass        (row_pass),
     .row_write       (row_write),
     .row_digest      (row_digest),
@@ -85,7 +92,10 @@ module hash_tile
     .bank_load_data  (bank_load_data)
   );
 
-  tile_regfile u_regfile (
+  tile_regfile #(
+    .READ_AB_COPIES (READ_AB_COPIES),
+    .READ_C_COPIES  (READ_C_COPIES)
+  ) u_regfile (
     .clk            (clk),
     .scan_en        (scan_en),
     .write0_enable  (product_valid),
@@ -130,7 +140,7 @@ module hash_tile
     .gather_index (gather_index),
     .gather_data  (gathered),
     .row_issue    (row_issue),
-    .row_index    (row_index),
+    .row_select   (row_select),
     .row_pass     (row_pass),
     .row_constant (row_constant),
     .row_tag      ({row_write, row_digest, row_index}),

@@ -187,7 +187,9 @@ module job_scheduler
   end
 
   always_ff @(posedge clk) begin
-    size_slot <= size_slot_next;
+    for (int size = 0; size < 6; size++) begin
+      size_slot[size] <= size_slot_next[size];
+    end
   end
 
   assign entry_free = entries_used != 5'(ENTRIES);

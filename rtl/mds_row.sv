@@ -13,7 +13,7 @@ module mds_row
   input  logic [3:0]              gather_index,
   input  logic [ELEMENT_BITS-1:0] gather_data,
   input  logic                    row_issue,
-  input  logic [3:0]              row_index,
+  input  logic [STATE_WIDTH-1:0][3:0] row_select,
   input  logic                    row_pass,
   input  logic [ELEMENT_BITS-1:0] row_constant,
   input  logic [TAG_BITS-1:0]     row_tag,
@@ -125,15 +125,15 @@ module mds_row
     assign bank[e] = element;
   end
 
-  // rotate by the row index
+  // rotate by the row index, element k on its own copy of it
   for (genvar level = 0; level <= 4; level++) begin : g_rotate
     logic [ELEMENT_BITS-1:0] elements [STATE_WIDTH];
     if (level == 0) begin : g_bank
       assign elements = bank;
     end else begin : g_level
       for (genvar k = 0; k < STATE_WIDTH; k++) begin : g_element
-        assign elements[k] = row_index[level-1] ? g_rotate[level-1].elements[(k + (1 << (level - 1))) % STATE_WIDTH]
-                                                : g_rotate[level-1].elements[k];
+        assign elements[k] = row_select[k][level-1] ? g_rotate[level-1].elements[(k + (1 << (level - 1))) % STATE_WIDTH]
+                                                    : g_rotate[level-1].elements[k];
       end
     end
   end

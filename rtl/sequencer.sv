@@ -362,9 +362,9 @@ module sequencer
         default: mul_op = OP_MUL_BASE;
       endcase
     end else if ({2'b00, mul_element} < 6'(WINDOWED)) begin
-      mul_op = WINDOWED_CHAIN[mul_step];
+      mul_op = chain_op_t'(WINDOWED_CHAIN[mul_step]);
     end else begin
-      mul_op = PLAIN_CHAIN[mul_step];
+      mul_op = chain_op_t'(PLAIN_CHAIN[mul_step]);
     end
   end
 

@@ -1,6 +1,9 @@
 module tile_regfile
   import giewont_pkg::*;
-(
+#(
+  parameter int READ_AB_COPIES = 2,
+  parameter int READ_C_COPIES = 4
+) (
   input  logic                    clk,
   input  logic                    scan_en,
   input  logic                    write0_enable,
@@ -10,10 +13,10 @@ module tile_regfile
   input  logic [3:0]              write1_addr,
   input  logic [ELEMENT_BITS-1:0] write1_data,
   input  logic                    read_ab_enable,
-  input  logic [RF_ADDR_BITS-1:0] read_a_addr,
-  input  logic [RF_ADDR_BITS-1:0] read_b_addr,
+  input  logic [READ_AB_COPIES-1:0][RF_ADDR_BITS-1:0] read_a_addr,
+  input  logic [READ_AB_COPIES-1:0][RF_ADDR_BITS-1:0] read_b_addr,
   input  logic                    read_c_enable,
-  input  logic [RF_ADDR_BITS-1:0] read_c_addr,
+  input  logic [READ_C_COPIES-1:0][RF_ADDR_BITS-1:0] read_c_addr,
   output logic [ELEMENT_BITS-1:0] read_a,
   output logic [ELEMENT_BITS-1:0] read_b,
   output logic [ELEMENT_BITS-1:0] read_c
@@ -78,6 +81,7 @@ module tile_regfile
       return stored;
   endfunction
 
+  // operand registers
   logic ab_clk;
   logic c_clk;
 
@@ -95,13 +99,35 @@ module tile_regfile
     .gated_clk (c_clk)
   );
 
-  always_ff @(posedge ab_clk) begin
-    read_a <= bypass(read_a_addr, pick(read_a_addr, entries));
-    read_b <= bypass(read_b_addr, pick(read_b_addr, entries));
+  // one bit slice for each address copy
+  localparam int AB_SLICE = (ELEMENT_BITS + READ_AB_COPIES - 1) / READ_AB_COPIES;
+  localparam int C_SLICE = (ELEMENT_BITS + READ_C_COPIES - 1) / READ_C_COPIES;
+
+  for (genvar c = 0; c < READ_AB_COPIES; c++) begin : g_ab_slice
+    localparam int LOW = c * AB_SLICE;
+    localparam int WIDTH = LOW + AB_SLICE > ELEMENT_BITS ? ELEMENT_BITS - LOW : AB_SLICE;
+    logic [WIDTH-1:0] a;
+    logic [WIDTH-1:0] b;
+
+    always_ff @(posedge ab_clk) begin
+      a <= WIDTH'(bypass(read_a_addr[c], pick(read_a_addr[c], entries)) >> LOW);
+      b <= WIDTH'(bypass(read_b_addr[c], pick(read_b_addr[c], entries)) >> LOW);
+    end
+
+    assign read_a[LOW +: WIDTH] = a;
+    assign read_b[LOW +: WIDTH] = b;
   end
 
-  always_ff @(posedge c_clk) begin
-    read_c <= bypass(read_c_addr, pick(read_c_addr, entries));
+  for (genvar c = 0; c < READ_C_COPIES; c++) begin : g_c_slice
+    localparam int LOW = c * C_SLICE;
+    localparam int WIDTH = LOW + C_SLICE > ELEMENT_BITS ? ELEMENT_BITS - LOW : C_SLICE;
+    logic [WIDTH-1:0] value;
+
+    always_ff @(posedge c_clk) begin
+      value <= WIDTH'(bypass(read_c_addr[c], pick(read_c_addr[c], entries)) >> LOW);
+    end
+
+    assign read_c[LOW +: WIDTH] = value;
   end
 
 endmodule

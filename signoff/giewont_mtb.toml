@@ -58,7 +58,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are swapped to scan flops after floorplan and stitched into chains 64 to 83 after global placement; the RTL ties those scan outputs low"
+reason = "the top's flops are swapped to scan flops after floorplan and stitched into chains 72 to 91 after global placement; the RTL ties those scan outputs low"
 
 [[crossing]]
 scheme = "reset"

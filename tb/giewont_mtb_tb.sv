@@ -35,8 +35,8 @@ module giewont_mtb_tb;
   logic out_ready = 1'b0;
   logic [255:0] out_data;
   logic scan_en = 1'b0;
-  logic [83:0] scan_in = '0;
-  logic [83:0] scan_out;
+  logic [giewont_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [giewont_pkg::SCAN_CHAINS-1:0] scan_out;
 
   giewont_mtb dut (
     .clk(clk),

@@ -125,7 +125,7 @@ module hash_tile_tb;
     int first;
 
     if (!$value$plusargs("vectors=%s", folder))
-      folder = "build/tile_rtl/unit";
+      folder = "build/unit/tile";
     if (!$value$plusargs("pause=%d", pause_percent))
       pause_percent = 0;
     $readmemh({folder, "/program.hex"}, program_words);

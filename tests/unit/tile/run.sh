@@ -2,7 +2,7 @@
 set -e
 
 simulator=${1:-verilator}
-out=build/tile_rtl/unit
+out=${UNIT_OUT:-build/unit/tile}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tile="rtl/giewont_pkg.sv rtl/clock_gate.sv rtl/mul_reduce.sv rtl/tile_regfile.sv rtl/mds_row.sv
       rtl/const_add.sv rtl/tile_ctrl.sv rtl/hash_tile.sv"
