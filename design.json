@@ -43,7 +43,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 55,
+    "seconds": 45,
     "plusargs": [
       "+test=errors",
       "+test=reset_transfer",

@@ -53,5 +53,10 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 # scan_en only switches in shift mode and is held in this one, so its delay counts only where the flow
 # leaves it free. A zero delay there keeps the flow from building the enable tree for the core clock.
 set_input_delay {*}$outside 0 [get_ports scan_en]
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  # The flow leaves scan_en free only so that the shift paths get hold repair. Its setup is timed
+  # against the shift clock in the shift mode.
+  set_false_path -setup -from [get_ports scan_en]
+}
 set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -43,7 +43,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 55,
+    "seconds": 45,
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=errors",
@@ -52,8 +52,7 @@
       "+test=stream_1",
       "+test=stream_2",
       "+test=stream_4",
-      "+test=random +seed=7",
-      "+test=stall",
+      "+test=traffic +seed=7",
       "+test=stream_16",
       "+test=stream_128",
       "+test=mixed_256_4",

@@ -4,9 +4,11 @@ Giewont-MTB Design Review
 The plan was reviewed before design work by reviewers who had no part in it,
 working from the requirements and the plan alone. Each finding below came with
 a failing case, was checked against the plan and led to the fix shown. Cases
-C1 to C4 were found on a second reading of the fixed plan. The test or run
-named in the last column covers the case. A row marked open has a run that
-does not pass yet, and a row marked not yet run has no result.
+C1 to C4 were found on a second reading of the fixed plan. Cases C5 and C6
+follow from the flop counts of the resized design, and C7 from the throughput
+model. The test or run named in the last column covers the case. A row marked
+open has no fix or no passing run yet, and a row marked not yet run has no
+result.
 
 Bench runs are selected by ``+test=NAME`` on ``tb/giewont_mtb_tb.sv``, with
 their vectors from ``tests/gen_cases.py``. Model figures are the steady
@@ -31,7 +33,8 @@ review cases, before and after the fix, against the specification's 740.
      - Several trees in flight, each batch filled from the oldest tree first,
        and an aligned block of rows for each tree
      - Model table in the specification. Runs workload, stream_128,
-       stream_16, stream_4, stream_2 and stream_1 (FIGURE lines), open.
+       stream_16, stream_4, stream_2 and stream_1 pass at 715, 695, 714,
+       686, 655 and 591.
    * - R2
      - With several trees in flight, younger trees' digests wait in a
        one-batch collector until the older tree's root and status have left.
@@ -41,8 +44,8 @@ review cases, before and after the fix, against the specification's 740.
      - Digest rows are written to the digest SRAMs as soon as they are turned,
        and output beats are read back in packet order. A row is not
        overwritten before its parent has read it and it has been emitted.
-     - Runs stall (``out_ready`` low across tree boundaries with several trees
-       in flight) and random, open
+     - Run traffic (``out_ready`` low across tree boundaries with several
+       trees in flight, random rates on both streams), pass
    * - R3
      - With lanes reduced, every 256-bit value is a legal leaf, so a header
        cannot be told from data. After a bad header (k = 9) the leaves are
@@ -54,7 +57,7 @@ review cases, before and after the fix, against the specification's 740.
        An error discards beats up to the next header, and a header inside an
        open packet closes it with TRUNCATED.
      - Run errors (k = 9 with leaves, then constants and a tree, and a
-       7-of-8 tree then a valid tree), open
+       7-of-8 tree then a valid tree), pass
    * - R4
      - A loaded state sits in the MDS bank, whose only output is a circulant
        row, so a leaf enters the first round as M s instead of s and every
@@ -74,7 +77,7 @@ review cases, before and after the fix, against the specification's 740.
        reset of the logic behind them.
      - Runs reset_transfer (reset in each cycle of a transfer, with an access
        in the first cycle after release) and reset_random (minimum length from
-       a random state), open
+       a random state), pass
    * - R6
      - After reset a tree arrives before any constant packet. Its leaves are
        buffered to wait for constants, the constant packet waits for the trees
@@ -83,7 +86,7 @@ review cases, before and after the fix, against the specification's 740.
      - A tree header while the constants-valid flag is clear gets
        NO_CONSTANTS, and its beats are discarded
      - Run errors (a tree before any constants, then constants and a tree),
-       open
+       pass
    * - R7
      - The tile was sized on unscanned cells. SDFHx1 is 0.073 um2 larger than
        DFFHQNx1, so about 2,700 flops put the placed tile at 55% against the
@@ -91,7 +94,9 @@ review cases, before and after the fix, against the specification's 740.
      - Serious
      - Utilization is taken on the placed, scan-swapped cells, taps included,
        and the tile outline is derived from that area
-     - Floorplan check in CI on the placed tile, not yet run
+     - ``scripts/check_floorplan.tcl`` on the placed tile. The placement
+       run at 48 entries gives 51.7%. The check itself is not yet run at 48
+       entries.
    * - R8
      - M6 is horizontal in the ASAP7 technology LEF, so stream wires cannot
        cross the north tile row on M6, and pins on M5 would sit over the
@@ -118,7 +123,7 @@ review cases, before and after the fix, against the specification's 740.
        set after the 28th
      - Run errors (set B cut short after 10 beats while set A is valid, a tree
        that must get NO_CONSTANTS, then a full set B and a tree hashed with
-       it), open
+       it), pass
    * - C3
      - One-leaf trees with eight job entries. An entry is held until its
        status beat has left, so a batch starts with the few trees admitted
@@ -134,7 +139,32 @@ review cases, before and after the fix, against the specification's 740.
      - A tree of 32 or more leaves releases the slots of its block that are
        not multiples of 4 once its level 5 is complete and its level 4 has
        been emitted
-     - Model, 716 with the release. Run mixed_256_4, open.
+     - Model, 716 with the release. Run mixed_256_4 passes at 716.
+   * - C5
+     - The top has 7,381 flops. In sixteen chains of at most 400 flops they
+       do not fit, since the longest chain would need 462.
+     - Serious
+     - Twenty top chains. With the tiles' nine, the scan ports are 92 bits
+       wide.
+     - ``flow/scripts/scan_stitch.tcl`` stops on a chain over 400 flops.
+       The top has not yet been placed with twenty chains.
+   * - C6
+     - At RF_DEPTH = 48 the tile has 3,530 flops, over the 3,200 that eight
+       chains of 400 can hold.
+     - Serious
+     - Nine tile chains, the longest 393 flops
+     - ``flow/scripts/scan_stitch.tcl`` in the placement run at 48 entries
+       (nine chains of 392 or 393). ``scripts/check_floorplan.tcl`` traces
+       and counts the chains, not yet run at 48 entries.
+   * - C7
+     - Alternating 128-leaf and one-leaf trees. Two 128-leaf blocks and a
+       one-leaf block do not fit in the 32 row slots, so each new tree waits
+       for a release and batches start less full. The model gives 734, the
+       least margin of any stream.
+     - Moderate
+     - None yet, because the model keeps the figure within the limit and
+       no run on the RTL has measured it
+     - Model only, open. No bench run covers the mix.
 
 The reviewers also recomputed and found sound the multiply count (5,376 slots,
 and 45 and 39-multiply chains from d = 0x66666665), the MDS row bound, the
@@ -143,10 +173,9 @@ SRAM sizes, the scan chain counts, the broadcast hop lengths, the stream port
 budgets and the IR split.
 
 The model rows were run with ``python3 model/throughput.py``. The bench was run
-on the RTL with ``signoff run signoff/giewont_mtb.toml --only design,bench``.
-Runs stream_1, stream_2 and stream_4 pass bit-exact and print 736, 847 and 743
-cycles per permutation, so the two short streams of small trees are over the
-specification's 740 although the model's longer streams are not. The nine
-other runs stop with no transfer for 40,000 cycles, and the rows marked open
-rest on them. The floorplan check and the top's global route (R7, R8) have not
-been run.
+on the RTL at RF_DEPTH = 48 with ``signoff run signoff/giewont_mtb.toml --only
+lock,design,bench``, and all eleven runs passed (errors, reset_transfer,
+reset_random, stream_1, stream_2, stream_4, traffic, stream_16, stream_128,
+mixed_256_4 and workload). The floorplan check at 48 entries, the top's
+placement with twenty chains at the new outline and the top's global route
+(R7, R8, C5) have not been run.

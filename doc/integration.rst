@@ -73,15 +73,19 @@ pitch of (W / 2 - 5 um) / 258. Pin n of the west half (n = 0 for
 ``in_data[0]``) is centred at 2 + (n + 0.5) x pitch from the west edge, and pin
 n of the east half (n = 0 for ``out_valid``) at W / 2 + 3 + (n + 0.5) x pitch,
 each moved to the nearest track. This leaves 2 um at each end of the edge and
-3 um on either side of the centre for ``clk`` and ``rst_n``. At the planning
-outline (W = 450.5 um) the pitch is 0.854 um, an estimate until the outline is
-fixed at RTL freeze.
+3 um on either side of the centre for ``clk`` and ``rst_n``. At the die that
+follows from the tile's placement run at RF_DEPTH = 48 (W = 496.3 um, see the
+specification, Floorplan) the pitch is 0.942 um. The pitch is final once the
+outline is fixed at RTL freeze.
 
 Scan ports
 ----------
 
 The scan ports are on M6 within the spine's height, spread evenly from its
-north end southward with 2 um kept clear at each end.
+north end southward with 2 um kept clear at each end. The pin script takes
+the number of chains from the width of ``scan_in`` in the netlist and the
+top's own chains from the flow's SCAN_CHAINS setting (20), and gives each
+tile row half of the remaining 72.
 
 .. list-table::
    :header-rows: 1
@@ -90,12 +94,12 @@ north end southward with 2 um kept clear at each end.
    * - Edge
      - Order, north to south
    * - West
-     - ``scan_in[0]`` to ``scan_in[31]`` (north tiles), ``scan_en``,
-       ``scan_in[64]`` to ``scan_in[79]`` (top), ``scan_in[32]`` to
-       ``scan_in[63]`` (south tiles)
+     - ``scan_in[0]`` to ``scan_in[35]`` (north tiles), ``scan_en``,
+       ``scan_in[72]`` to ``scan_in[91]`` (top), ``scan_in[36]`` to
+       ``scan_in[71]`` (south tiles)
    * - East
-     - ``scan_out[0]`` to ``scan_out[31]``, ``scan_out[64]`` to
-       ``scan_out[79]``, ``scan_out[32]`` to ``scan_out[63]``
+     - ``scan_out[0]`` to ``scan_out[35]``, ``scan_out[72]`` to
+       ``scan_out[91]``, ``scan_out[36]`` to ``scan_out[71]``
 
 The chain numbering is given in the interface document and the chain lengths
 and their inversion in the specification (Scan). The north tiles are

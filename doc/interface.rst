@@ -67,13 +67,13 @@ Top ports
      - Scan shift enable, also SE of the clock gates
    * - ``scan_in``
      - in
-     - 80
+     - 92
      - ``shift_clk``
-     - Chain inputs. Bit 8t + c is chain c of tile t (t = 0 to 7, c = 0 to
-       7). Bits 64 to 79 are the top's chains.
+     - Chain inputs. Bit 9t + c is chain c of tile t (t = 0 to 7, c = 0 to
+       8). Bits 72 to 91 are the top's 20 chains.
    * - ``scan_out``
      - out
-     - 80
+     - 92
      - ``shift_clk``
      - Chain outputs, numbered as ``scan_in``. The RTL ties them low and the
        flow stitches them.
@@ -431,11 +431,11 @@ timing).
      - Scan shift enable, SE of the clock gates
    * - ``scan_in``
      - in
-     - 8
+     - 9
      - ``shift_clk``
      - Chain inputs, unused in the RTL
    * - ``scan_out``
      - out
-     - 8
+     - 9
      - ``shift_clk``
      - Chain outputs, tied low in the RTL and stitched by the flow

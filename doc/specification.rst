@@ -129,8 +129,8 @@ Units
    * - ``const_add``
      - Adds the broadcast constant to each row result, modulo p.
    * - ``tile_ctrl``
-     - Port registers, micro-op decode and the local copy of the
-       register-file addresses beside the register file. The multiplier input
+     - Port registers, micro-op decode and the local copies of the
+       register-file addresses and the row index. The multiplier input
        stage is clock-gated in cycles without a multiply.
 
 All tile ports are registered inside the tile at its edge. Inputs go to flops
@@ -139,8 +139,8 @@ first and outputs come from flops.
 Register file
 ~~~~~~~~~~~~~
 
-RF_DEPTH is 40, and the architecture accepts 34 to 48 with the same
-throughput. The tile and the sequencer share it through ``giewont_pkg``.
+RF_DEPTH is 48. The architecture accepts 34 to 48 with the same throughput,
+and the tile and the sequencer share the value through ``giewont_pkg``.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,56 @@ throughput. The tile and the sequencer share it through ``giewont_pkg``.
      - Accumulator of element e (entry 16 + e)
    * - 32 to RF_DEPTH - 1
      - x^3 of element e (entry 32 + e) for the windowed chain. With
-       RF_DEPTH = 40, elements 0 to 7 use it.
+       RF_DEPTH = 48, every element has one.
+
+The depth was chosen as the one that brings the tile nearest the planned
+28,000 cells. The counts below are the cells after the flow's synthesis of
+the tile, and the address copies are described under Port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Tile
+     - Cells
+     - Flops
+   * - RF_DEPTH = 40
+     - 26,412
+     -
+   * - RF_DEPTH = 48, one address register per port
+     - 27,071
+     -
+   * - RF_DEPTH = 48, copied address registers
+     - 28,046
+     - 3,530
+
+Port registers
+~~~~~~~~~~~~~~
+
+Each read address and the row index are registered at the tile edge in
+several copies, to keep their fan-out off the one-cycle read and the MDS row
+select. Each copy drives a slice of the loads, and synthesis is told to keep
+the copies apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Field
+     - Copies
+     - Loads of one copy
+   * - ``row_index``
+     - 16
+     - The row select of one MDS bank element
+   * - ``gather_addr`` (port C)
+     - 4
+     - A quarter of the port C operand register (8 bits)
+   * - ``mul_a``, ``mul_b`` (ports A and B)
+     - 2 each
+     - Half of the port's operand register (16 or 15 bits)
+
+The copies change no latency. The register-file read is still one cycle and
+carries no timing exception.
 
 Micro-op
 ~~~~~~~~
@@ -279,8 +328,8 @@ bit adds a multiply by x. That is 30 squarings and 15 multiplies, 45 in all.
 The first squaring reads x from the base entry, and the result ends in the
 accumulator.
 
-An element with an x^3 entry (e < RF_DEPTH - 32) takes the windowed chain of
-39 multiplies:
+An element with an x^3 entry (e < RF_DEPTH - 32, which at RF_DEPTH = 48 is
+every element) takes the windowed chain of 39 multiplies:
 
 1. x^2 = x x into the accumulator, then x^3 = x^2 x into entry 32 + e. These
    cover bits 30 and 29.
@@ -290,8 +339,9 @@ An element with an x^3 entry (e < RF_DEPTH - 32) takes the windowed chain of
 3. Bits 3 to 0 (0101) are taken as in the plain chain.
 
 Slots k = 39 to 44 of a windowed element issue nothing (``mul_en`` low), and
-the multiplier's input stage is clock-gated for them. The phase keeps its 45
-slots, and RF_DEPTH changes only the multiplier's energy, not the throughput.
+the multiplier's input stage is clock-gated for them. The phase keeps its 16 x
+45 slots, so RF_DEPTH changes only the multiplier's energy and not the
+throughput.
 
 
 Batch program
@@ -383,12 +433,14 @@ load passes the broadcast stages. After the last digest row the digest takes
 the tile's digest latency and the return stage, and the collector writes the
 eight digest rows into one digest buffer, one row a cycle. The batch ends when
 the last row is written, and the next batch starts after that. The throughput
-model takes 22 cycles for this overhead, an estimate until the bench measures
-the figure on the RTL, which gives
+model takes 22 cycles for this overhead (loads, SRAM read, broadcast, digest
+return and collector writes), which gives
 
    T_batch = 5,513 + 22 = 5,535 cycles,
 
-or 691.9 cycles per permutation when all batches are full.
+or 691.9 cycles per permutation when all batches are full. The model states
+the same batch as 5,497 cycles from the last load cycle plus an allowance of
+38 cycles that includes the 16 load cycles.
 
 
 Top
@@ -621,37 +673,46 @@ packet of 29 beats and a tree header first.
 Throughput
 ----------
 
-The throughput figure of a run is the number of cycles from the first accepted
-tree header (after the constant packet) to the last status beat, divided by
-the permutations of the run's trees, rounded to the nearest integer. A tree of
-2^k leaves counts 2^(k + 1) - 1 permutations. The figure is taken with
-``out_ready`` held high and ``in_valid`` high from the start. The
-specification's limit is 740 cycles per permutation, both on the workload (a
-stream of 256-leaf trees with all digests) and on any other run. The bench
-prints ``FIGURE cycles_per_permutation N`` for each throughput run.
+Figure
+~~~~~~
+
+The throughput figure is measured in steady state. With ``in_valid`` and
+``out_ready`` held high and the constant packet sent first, it is
+
+   N = (cycles from the status beat of the first tree to the status beat of
+   the last tree) / (permutations of every tree but the first),
+
+rounded to the nearest integer. A tree of 2^k leaves counts 2^(k + 1) - 1
+permutations. The window leaves out the fill before the first tree's status
+beat and the drain after the last, which a sustained stream does not see. The
+specification's limit is 740 cycles per permutation on the workload (a stream
+of 256-leaf trees with all digests) and on every other throughput run. The
+bench prints ``FIGURE cycles_per_permutation N`` for each throughput run.
+
+Model
+~~~~~
 
 The throughput model (``model/throughput.py``) runs the scheduler of this
 specification at batch level. It reads the latencies and RF_DEPTH from
-``giewont_pkg``, takes the batch length derived above (5,535 cycles with the
-22-cycle overhead) and feeds one beat a cycle with the output always ready.
-The table below is its output for ``python3 model/throughput.py``. The run
-figure is the one defined above, over the whole stream with all digests. The
-steady figures count from the first tree's status beat to the last, over the
-permutations of the later trees, with all digests or the root alone.
+``giewont_pkg``, takes the batch of 5,535 cycles derived above, and feeds one
+beat a cycle with the output always ready. The table is the output of
+``python3 model/throughput.py`` with the package at RF_DEPTH = 48.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 12 14 12 12 12
+   :widths: 26 8 10 10 10 10 10 10
 
    * - Stream
      - Trees
+     - Window permutations
      - Batches
      - Nodes per batch
-     - Steady, all
-     - Steady, root
-     - Run
+     - Steady, all digests
+     - Steady, root only
+     - Whole run
    * - 1 leaf
      - 320
+     - 319
      - 41
      - 7.80
      - 694
@@ -659,6 +720,7 @@ permutations of the later trees, with all digests or the root alone.
      - 709
    * - 2 leaves
      - 160
+     - 477
      - 62
      - 7.74
      - 696
@@ -666,6 +728,7 @@ permutations of the later trees, with all digests or the root alone.
      - 715
    * - 4 leaves
      - 80
+     - 553
      - 73
      - 7.67
      - 691
@@ -673,6 +736,7 @@ permutations of the later trees, with all digests or the root alone.
      - 722
    * - 8 leaves
      - 48
+     - 705
      - 92
      - 7.83
      - 683
@@ -680,6 +744,7 @@ permutations of the later trees, with all digests or the root alone.
      - 707
    * - 16 leaves
      - 24
+     - 713
      - 96
      - 7.75
      - 699
@@ -687,6 +752,7 @@ permutations of the later trees, with all digests or the root alone.
      - 714
    * - 32 leaves
      - 8
+     - 441
      - 66
      - 7.64
      - 703
@@ -694,6 +760,7 @@ permutations of the later trees, with all digests or the root alone.
      - 725
    * - 64 leaves
      - 6
+     - 635
      - 98
      - 7.78
      - 697
@@ -701,6 +768,7 @@ permutations of the later trees, with all digests or the root alone.
      - 712
    * - 128 leaves
      - 4
+     - 765
      - 130
      - 7.85
      - 695
@@ -708,6 +776,7 @@ permutations of the later trees, with all digests or the root alone.
      - 705
    * - 256 leaves
      - 3
+     - 1,022
      - 198
      - 7.74
      - 715
@@ -715,6 +784,7 @@ permutations of the later trees, with all digests or the root alone.
      - 715
    * - 256 and 4 alternating
      - 6
+     - 1,043
      - 201
      - 7.73
      - 716
@@ -722,15 +792,86 @@ permutations of the later trees, with all digests or the root alone.
      - 716
    * - 128 and 1 alternating
      - 8
+     - 769
      - 136
      - 7.53
      - 734
      - 734
      - 735
 
-All figures are within the limit. The closest is the alternation of 128-leaf and one-leaf trees (735), which also
-fills its batches least. The figures rest on the estimated 22-cycle overhead,
-and the bench measures the figure on the RTL.
+The steady columns are the figure defined above, over the permutations in the
+window, with every digest requested or with the root alone. The whole-run
+column counts from the first accepted tree header to the last status beat and
+divides by the permutations of every tree, so it includes the fill and the
+drain. It is given for comparison and is not the specification's figure.
+
+Bench figures
+~~~~~~~~~~~~~
+
+The bench runs below were made on the RTL at RF_DEPTH = 48 with
+``signoff run signoff/giewont_mtb.toml --only lock,design,bench``. All eleven
+runs pass, and every digest is bit-exact. The last column is the model's
+figure for the same stream, which the bench prints beside its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - Run
+     - Window cycles
+     - Window permutations
+     - Figure
+     - Model
+   * - ``workload`` (256 leaves)
+     - 365,484
+     - 511
+     - 715
+     - 715
+   * - ``stream_128``
+     - 177,184
+     - 255
+     - 695
+     - 695
+   * - ``stream_16``
+     - 22,148
+     - 31
+     - 714
+     - 714
+   * - ``stream_4``
+     - 71,981
+     - 105
+     - 686
+     - 685
+   * - ``stream_2``
+     - 60,928
+     - 93
+     - 655
+     - 714
+   * - ``stream_1``
+     - 27,762
+     - 47
+     - 591
+     - 707
+   * - ``mixed_256_4``
+     - 371,021
+     - 518
+     - 716
+     - 716
+
+The figures of ``stream_1`` and ``stream_2`` are below the model's for the
+same stream. The model is the more pessimistic of the two there, and the
+difference has not been traced. The workload figure of 715 leaves 25 cycles
+of margin to the limit.
+
+Alternating 128-leaf and one-leaf trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream of alternating 128-leaf and one-leaf trees has the least margin,
+734 cycles in the model against 740, and fills its batches least (7.53
+nodes). A 128-leaf tree takes an aligned block of 16 of the 32 row slots, so
+two 128-leaf blocks and a one-leaf block never fit at once. Each new tree
+waits for a release by an older one, and fewer nodes are ready when a batch
+starts. No bench run covers this mix, so the figure rests on the model alone.
 
 
 Floorplan
@@ -742,17 +883,16 @@ Tile outline
 Tile utilization is the area of the placed, scan-swapped standard cells, taps
 included, over the tile core, measured on the placed database before the
 clock tree. The specification fixes it at 52%. Scan swaps each DFFHQNx1
-(0.292 um2) for an SDFHx1 (0.365 um2), which adds 0.073 um2 a flop. The core
-area follows from the synthesized netlist as
+(0.292 um2) for an SDFHx1 (0.365 um2), which adds 0.073 um2 a flop. The tile's
+floorplan script takes the core area from the synthesized netlist as
 
-   A_t = (A_synth + 0.073 N_ff) / 0.52
+   A_t = (A_synth + 0.073 N_ff + A_tap) g / 0.52
 
-where A_synth is the cell and tap area with plain flops and N_ff the number of
-scanned flops. The core sits m = 1.08 um inside the tile's outline on each
-side, so the outline is 2m wider and 2m taller than the core.
-
-The planning estimate of about 3,100 um2 of scan-swapped cells gives
-A_t = 5,960 um2. The outline is fixed at RTL freeze from the measured area.
+where A_synth is the cell area with plain flops, N_ff the number of flops,
+A_tap the area of the taps and end caps, and g = 1.035 the growth of the
+cell area through the placement repair. The core sits m = 1.08 um inside the
+tile's outline on each side, so the outline is 2m wider and 2m taller than
+the core.
 
 Die
 ~~~
@@ -772,48 +912,57 @@ and W = 2 H gives the tile's aspect
 
 With c = 10 um (the specification allows at most 12 um for a plain channel),
 this is W_t = H_t + D with D = (2 S + 2 e - 30) / 4. The core keeps the same
-difference D, and (W_t - 2m) (H_t - 2m) = A_t then fixes
+difference D, and its height is
 
-   H_t = (sqrt(D^2 + 4 A_t) - D) / 2 + 2m.
+   H_core = (sqrt(D^2 + 4 A_t) - D) / 2,
 
-The spine holds the SRAMs upright (84 um for ``fakeram_256x128``) with room
-for the grid and pin access above and below, which gives S = 100 um. With
-e = 2 um, D = 43.5 um, and the planning estimate gives the following outline.
+rounded to whole rows, with the width then rounded to whole sites. The spine
+holds the SRAMs upright (84 um for ``fakeram_256x128``) with room for the grid
+and pin access above and below, which gives S = 100 um. With e = 2 um,
+D = 43.5 um.
+
+The table gives the outline from a placement run of the tile at RF_DEPTH = 48
+with the copied address registers. The outline is fixed at RTL freeze from
+the measured area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 22 32
 
    * - Item
-     - Planning estimate
+     - Placement run
      - Formula
+   * - Synthesized cells A_synth
+     - 3,692.4 um2
+     -
+   * - Scan swap, 3,530 flops
+     - 257.3 um2
+     - 0.073 N_ff
+   * - Taps and end caps, 1,105 cells
+     - 32.2 um2
+     -
    * - Tile core A_t
-     - 5,960 um2
-     - (A_synth + 0.073 N_ff) / 0.52
-   * - Tile core height
-     - 58.5 um
-     - (sqrt(D^2 + 4 A_t) - D) / 2
-   * - Tile core width
-     - 102.0 um
-     - core height + D
-   * - Tile H_t
-     - 60.6 um
-     - core height + 2m
-   * - Tile W_t
-     - 104.1 um
-     - core width + 2m
-   * - Die W
-     - 450.5 um
-     - 4 W_t + 30 + 2 e
-   * - Die H
-     - 225.3 um
-     - 2 H_t + S + 2 e
+     - 7,926 um2
+     - (A_synth + 0.073 N_ff + A_tap) g / 0.52
+   * - Tile core
+     - 113.3 x 69.9 um (259 rows)
+     - H_core, then A_t / H_core
+   * - Tile outline W_t x H_t
+     - 115.5 x 72.1 um
+     - core + 2m
+   * - Placed cells, utilization
+     - 4,098 um2, 51.7%
+     - placed cells / A_t
 
-The tile's floorplan script rounds the core to whole rows and sites. The top's
-floorplan script reads W_t and H_t from the tile's LEF, sets
-S = 2 W_t + 1.5 c - 2 H_t - e and rounds the die height to whole rows. Tiles
-``u_tile_0`` to ``u_tile_3`` form the north row from west to east, and
-``u_tile_4`` to ``u_tile_7`` the south row.
+The top's floorplan script reads W_t and H_t from the tile's LEF, sets
+S = 2 W_t + 1.5 c - 2 H_t - e (raised to the SRAM height plus 6 um above and
+below if it would be lower), rounds the die height to whole rows and sets the
+die width to twice the height. The east and west margins take up the
+rounding. From the outline above this gives S = 100.0 um and a die of
+496.3 x 248.1 um, with margins of 2.1 um. These are derived from the tile's
+outline, and the top has not yet been placed at this size. Tiles ``u_tile_0``
+to ``u_tile_3`` form the north row from west to east, and ``u_tile_4`` to
+``u_tile_7`` the south row.
 
 Spine
 ~~~~~
@@ -824,7 +973,7 @@ would need M5 access to its M4 pins. West to east, the spine holds the ingest
 and the leaf-buffer pair under the ``in_`` pins, the constant SRAM, the
 sequencer and the broadcast root at the centre, and the four digest SRAMs and
 the collector under the ``out_`` pins. The macros take 8,778 um2 of the
-spine's 45,000 um2 (6 x 16.72 x 84 um plus 8.36 x 42 um). The top's cells,
+spine's 49,600 um2 (6 x 16.72 x 84 um plus 8.36 x 42 um). The top's cells,
 decap and the broadcast repeaters use the rest.
 
 Tile
@@ -902,12 +1051,19 @@ Power and layers
      - Static drop limit
    * - ``hash_tile``
      - M1 to M5
-     - M1 and M2 rails, M4 and M5 straps, pins on M5
+     - M1 and M2 rails, M5 straps, M4 and M5 core ring, pins on M5
      - 0.5%
    * - ``giewont_mtb``
      - M1 to M7
      - M8 and M9 mesh over the die
      - 1.5%
+
+The tile's grid departs from the plan, which gave it M4 and M5 straps. Its
+rails are 0.27 um apart, so an M4 strap over the rows would cut the rails
+beneath it off from M5 (the grid generator's PDN-0178 and PDN-0179). The tile therefore has M1 and M2 rails,
+M5 straps every 5.4 um that are tied to the rails through via stacks, and a
+ring of M4 and M5 around the core that joins the ends of the straps. The M5
+straps are the tile's supply pins.
 
 The mesh on M8 and M9 reaches the tiles' M5 straps and the SRAMs' M4 pins
 through via stacks. The top's analysis feeds it at the bump sites on M9 that
@@ -924,10 +1080,35 @@ Scan
 
 All flops except the two in ``reset_sync`` are scanned. The flow swaps each
 flop for SDFHx1 by an odb script after the floorplan, and stitches the chains
-by location after global placement. Each tile has 8 chains and the top 16,
-each chain at most 400 flops long. Tile chains go straight to top ports, and
-the top has 80 chains. The clock gates are ICGs with SE on ``scan_en``, which
-opens them all in the shift mode.
+by location after global placement. Every chain must be at most 400 flops
+long, and the stitch script stops with an error when the flops do not fit in
+the configured chains. The chain counts follow from the flop counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 20 32
+
+   * - Level
+     - Flops
+     - Chains
+     - Longest chain
+     - ``scan_in`` bits
+   * - ``hash_tile`` (each)
+     - 3,530
+     - 9
+     - 393
+     - 9t to 9t + 8 for tile t
+   * - ``giewont_mtb``
+     - 7,381
+     - 20
+     - 370
+     - 72 to 91
+
+The top's flops would need chains of 462 with sixteen chains, and the tile's
+would need 442 with eight. Tile chains go straight to top ports, so the top
+has SCAN_CHAINS = 9 x 8 + 20 = 92 chains, and chain c of tile t is bit
+9t + c. The clock gates are ICGs with SE on ``scan_en``, which opens them all
+in the shift mode.
 
 SDFHx1 has only an inverted output, and each stage of a chain inverts. A bit
 shifted through a chain of n flops leaves ``scan_out`` inverted when n is odd,

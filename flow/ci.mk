@@ -2,7 +2,7 @@ CI_OUT = $(BUILD)/ci
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_JOBS = model function-top function-tile tile-flow top-early
 
-.PHONY: ci $(addprefix ci-,$(CI_JOBS))
+.PHONY: ci tile-placed-views $(addprefix ci-,$(CI_JOBS))
 
 # each job leaves a status file, so that one failure does not hide the others
 define ci_record
@@ -20,8 +20,16 @@ ci-function-top:
 ci-function-tile:
 	$(call ci_record,function-tile,$(SIGNOFF) run signoff/hash_tile.toml --only $(CI_FUNCTION) -j 5 --out $(CI_OUT)/function-tile)
 
+# the top is synthesized on views of the placed tile here, so CI needs no routed tile
 ci-tile-flow:
-	$(call ci_record,tile-flow,$(MAKE) --no-print-directory tile-place tile-check tile-early tile-views)
+	$(call ci_record,tile-flow,$(MAKE) --no-print-directory tile-place tile-check tile-early tile-placed-views)
+
+tile-placed-views: tile-place
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow fast typical; do \
+		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEW_DIR=$(TILE_VIEWS) TILE_VIEW=1 || exit 1; \
+	done
 
 # the top is synthesized on the placed tile's views and judged on its netlist
 ci-top-early: ci-tile-flow

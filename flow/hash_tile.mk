@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TILE_BUILD = $(CURDIR)/build/hash_tile
 TILE_RESULTS = $(TILE_BUILD)/results/asap7/hash_tile/base
 TILE_VIEWS = $(TILE_BUILD)/views
-TILE_VIEW_SOURCE ?= 3_place
+TILE_VIEW_SOURCE ?= 6_final
 TILE_THREADS ?= 4
 
 # the platform sets DONT_USE_CELLS with '=', so only make's command line can add to it.
@@ -14,24 +14,47 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TILE_THREADS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-views tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-cts tile-grt tile-route tile-final \
+	tile-views tile-image tile-clean
 
-# the stock flow does not see its hooks, constraints or settings change, so any edit starts the build afresh.
-TILE_INPUTS = $(wildcard flow/hash_tile/*.mk flow/hash_tile/*.tcl flow/scripts/tile_*.tcl flow/scripts/scan_*.tcl flow/scripts/supply_connect.tcl) \
-	constraints/hash_tile_func.sdc
+# stage inputs
+# The stock flow sees neither its hooks nor its settings change. A stage whose own hooks change is
+# removed, and the flow's timestamps then rebuild it and every later stage. Settings and constraints
+# serve every stage, so an edit there starts the build afresh.
+TILE_PLACE_INPUTS = flow/hash_tile/config.mk constraints/hash_tile_func.sdc \
+	flow/hash_tile/post_floorplan.tcl flow/hash_tile/post_resize.tcl \
+	$(addprefix flow/scripts/,tile_outline.tcl tile_regions.tcl tile_pdn.tcl tile_pins.tcl \
+		tile_region_release.tcl scan_swap.tcl scan_stitch.tcl supply_connect.tcl)
+TILE_CTS_INPUTS = flow/hash_tile/pre_cts.tcl flow/hash_tile/post_cts.tcl
+TILE_ROUTE_INPUTS = flow/hash_tile/pre_global_route.tcl flow/hash_tile/post_global_route.tcl \
+	flow/hash_tile/pre_detail_route.tcl
+TILE_FINAL_INPUTS = flow/hash_tile/post_final_report.tcl
 
-$(TILE_BUILD)/inputs.stamp: $(TILE_INPUTS)
+$(TILE_BUILD)/place.stamp: $(TILE_PLACE_INPUTS)
 	rm -rf $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects
 	mkdir -p $(TILE_BUILD)
 	touch $@
 
-tile-synth: $(TILE_BUILD)/inputs.stamp
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/place.stamp $(TILE_CTS_INPUTS)
+	rm -f $(TILE_RESULTS)/4_*
+	touch $@
+
+$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/cts.stamp $(TILE_ROUTE_INPUTS)
+	rm -f $(TILE_RESULTS)/5_* $(TILE_RESULTS)/route.guide
+	touch $@
+
+$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/route.stamp $(TILE_FINAL_INPUTS)
+	rm -f $(TILE_RESULTS)/6_*
+	touch $@
+
+# synthesis to placement
+tile-synth: $(TILE_BUILD)/place.stamp
 	$(TILE_ORFS) synth
 
-tile-floorplan: $(TILE_BUILD)/inputs.stamp
+tile-floorplan: $(TILE_BUILD)/place.stamp
 	$(TILE_ORFS) floorplan
 
-tile-place: $(TILE_BUILD)/inputs.stamp
+tile-place: $(TILE_BUILD)/place.stamp
 	$(TILE_ORFS) place
 
 tile-check: tile-place
@@ -41,12 +64,32 @@ tile-check: tile-place
 tile-early: tile-place
 	signoff run signoff/hash_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(TILE_BUILD)/signoff-early
 
-tile-views: tile-place
+# clock tree to GDS
+tile-cts: $(TILE_BUILD)/cts.stamp
+	$(TILE_ORFS) cts
+
+tile-grt: $(TILE_BUILD)/route.stamp
+	$(TILE_ORFS) grt
+
+tile-route: $(TILE_BUILD)/route.stamp
+	$(TILE_ORFS) route
+
+tile-final: $(TILE_BUILD)/final.stamp
+	$(TILE_ORFS) finish
+
+# hand-off views
+# Each corner is written in a session of its own, because with several corners loaded every view
+# takes the slow corner's clock-to-output.
+tile-views: tile-final
 	mkdir -p $(TILE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_VIEW=1 || exit 1; \
 	done
+
+tile-image: tile-final
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TILE_RESULTS)/6_final.odb IMAGE_PNG=$(TILE_BUILD)/hash_tile.png \
+		openroad -no_splash -exit -threads $(TILE_THREADS) flow/scripts/tile_image.tcl
 
 tile-clean:
 	rm -rf $(TILE_BUILD)

@@ -22,7 +22,7 @@ set utilization_pct 52.0
 set utilization_band 1.0
 set top_layer M5
 set supply_layer M5
-set chain_count 8
+set chain_count 9
 set chain_limit 400
 
 # signal pins of the floorplan

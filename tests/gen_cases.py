@@ -18,6 +18,10 @@ NONE = 0xFFFFFFFF
 BEAT_LIMIT = 8192
 INDEX_LIMIT = 256
 
+# output stalls of the traffic run, in cycles
+LEVEL_STALL = 25000
+STATUS_STALL = 3000
+
 # lane values around the modulus and the top of the lane
 EDGE_LANES = [0, 1, P - 1, P, P + 1, 1 << 31, (1 << 32) - 2, (1 << 32) - 1]
 
@@ -35,20 +39,26 @@ class Run:
         self.name = name
         self.segments = segments
         self.stalls = list(stalls)
-        self.figure_start = NONE
+        self.first_status = NONE
+        self.last_status = NONE
         self.permutations = 0
         self.predicted = 0
         if pattern:
             self.measure_figure(pattern)
 
+    # the window runs from the first tree's status beat to the last tree's, over the later trees
     def measure_figure(self, pattern):
-        beats = self.segments[-1].beats
-        headers = [n for n, beat in enumerate(beats) if model.is_header(beat)]
-        trees = [n for n in headers if model.header_fields(beats[n])["type"] == model.TYPE_TREE]
-        self.figure_start = trees[0]
-        self.permutations = sum(model.permutations(model.header_fields(beats[n])["k"]) for n in trees)
-        figures = throughput.measure(BATCH, pattern, 1)
-        self.predicted = round(figures.get("whole_run", figures["per_permutation"]))
+        segment = self.segments[-1]
+        headers = [beat for beat in segment.beats if model.is_header(beat)]
+        statuses = [n for n, beat in enumerate(segment.outputs) if model.is_header(beat)]
+        trees = [(n, model.header_fields(beat)["k"]) for n, beat in zip(statuses, headers)
+                 if model.header_fields(beat)["type"] == model.TYPE_TREE]
+        if [k for _, k in trees] != list(pattern) or len(trees) < 2:
+            raise SystemExit(f"{self.name}: the trees of the run do not match the stream {pattern}")
+        self.first_status = trees[0][0]
+        self.last_status = trees[-1][0]
+        self.permutations = sum(model.permutations(k) for _, k in trees[1:])
+        self.predicted = round(throughput.measure(BATCH, pattern, 1)["per_permutation"])
 
 
 def batch_cycles():
@@ -120,6 +130,20 @@ def entry_sweep(beats, phase):
     return sweep
 
 
+def head_sweep(rng):
+    # each cut-short tree is the oldest packet while it is open, and the beats discarded after the
+    # bad header that cuts it let the job table empty
+    sweep = []
+    for n, k in enumerate([3, 5, 3, 6, 3, 7, 3, 8] * 2):
+        sweep += tree(rng, k, tag=0x0D00 + n)[:8]
+        sweep += [bad_header(rng, 4, k, 0x0D80 + n)] + stray(rng, 32)
+
+        # an extra header halfway moves the trees and the empty table onto the other entries
+        if n == 7:
+            sweep += [bad_header(rng, 3, 0, 0x0DFF)] + stray(rng, 32)
+    return sweep
+
+
 def other_constants(seed):
     rng = random.Random(seed)
     return [rng.randrange(P) for _ in range(model.CONSTANTS)]
@@ -131,19 +155,11 @@ SET_B = other_constants(0xB)
 
 # runs
 
-def stream_run(name, k, count, seed, all_digests=1):
+def stream_run(name, pattern, seed):
     rng = random.Random(seed)
-    beats = constants_packet(SET_A, tag=0x0C00 + k)
-    for n in range(count):
-        beats += tree(rng, k, all_digests, tag=(k << 8) + n)
-    return Run(name, [Segment(beats)], pattern=[k] * count)
-
-
-def mixed_run(name, pattern, seed):
-    rng = random.Random(seed)
-    beats = constants_packet(SET_A, tag=0x0C0F)
+    beats = constants_packet(SET_A, tag=0x0C00 + max(pattern))
     for n, k in enumerate(pattern):
-        beats += tree(rng, k, tag=0x0F00 + n)
+        beats += tree(rng, k, tag=(k << 8) + n)
     return Run(name, [Segment(beats)], pattern=pattern)
 
 
@@ -166,10 +182,13 @@ def error_run():
     beats += [bad_header(rng, 7, 15, 0x0E05)]
     beats += [model.header(model.TYPE_TREE, 15, 0, 0x0E06)] + stray(rng, 1)
 
+    # sweeps go where no tree is hashing, since a constant header holds the stream until then
+    beats += entry_sweep(beats, 0)
+    beats += head_sweep(rng)
+
     # constants again, then trees
     beats += constants_packet(SET_A, tag=0x0E07)
     beats += tree(rng, 1, tag=0x0E08)
-    beats += entry_sweep(beats, 0)
     beats += tree(rng, 3, tag=0x0E09, wild=True)[:8]
     beats += tree(rng, 1, tag=0x0E0A, reserved=rng.getrandbits(247))
     edge_rows = [EDGE_LANES[:7] + [P], EDGE_LANES[1:] + [0], [P] * 8, [(1 << 32) - 1] * 7 + [P - 1]]
@@ -182,48 +201,55 @@ def error_run():
     beats += constants_packet(SET_B, tag=0x0E0E)[:11]
     beats += tree(rng, 1, tag=0x0E0F)
     beats += constants_packet(SET_B, tag=0x0E10, raised={0, 7, 57, 222})
-    beats += tree(rng, 2, tag=0x0E11)
     beats += entry_sweep(beats, 1)
 
     # a constant header cut at once leaves set B loaded
     beats += [model.header(model.TYPE_CONSTANTS, 0, 0, 0x0E12)]
     beats += tree(rng, 1, all_digests=0, tag=0x0E13)
+    beats += tree(rng, 2, tag=0x0E11)
     beats += tree(rng, 2, tag=0x0E14, wild=True)[:3]
     beats += [bad_header(rng, 5, 2, 0x0E15)] + stray(rng, 2)
     beats += tree(rng, 3, tag=0x0E16)
     return Run("errors", [Segment(beats)])
 
 
-def stall_run():
-    rng = random.Random(0x5)
-    beats = constants_packet(SET_A, tag=0x5C00)
-    layout = [(6, 1), (2, 1), (3, 0), (1, 1), (0, 1), (4, 1)]
-    for n, (k, all_digests) in enumerate(layout):
-        beats += tree(rng, k, all_digests, tag=0x5100 + n)
-    beats += constants_packet(SET_B, tag=0x5C01, raised={9, 90})
-    for n, k in enumerate([2, 1]):
-        beats += tree(rng, k, tag=0x5200 + n)
+def traffic_run():
+    rng = random.Random(0x7)
+
+    def small_tree():
+        k = rng.choice([0, 0, 1, 1, 2, 2, 3])
+        return tree(rng, k, rng.randrange(2), tag=rng.getrandbits(16), wild=rng.random() < 0.3,
+                    reserved=rng.getrandbits(247) if rng.random() < 0.3 else 0)
+
+    beats = constants_packet(SET_A, tag=0x7C00, raised={1, 2, 3})
+    for _ in range(5):
+        beats += small_tree()
+    beats += [bad_header(rng, 5, 3, 0x7E00)]
+    beats += small_tree()
+    beats += [bad_header(rng, 0, 12, 0x7E01)] + stray(rng, 2)
+    beats += [bad_header(rng, 6, 9, 0x7E02)]
+
+    # 32-leaf trees with every digest and with the root alone, in job entries 10 and 11
+    beats += tree(rng, 5, 1, tag=0x7500)
+    beats += tree(rng, 5, 0, tag=0x7501)
+    for _ in range(2):
+        beats += small_tree()
+    beats += constants_packet(SET_B, tag=0x7C01, raised={30, 31})
+    beats += small_tree()
+    beats += stray(rng, 1)
+    beats += small_tree()
     segment = Segment(beats)
 
-    # hold out_ready low inside the 64-leaf tree's first level and before every other status but the last
-    statuses = [n for n, beat in enumerate(segment.outputs) if model.is_header(beat) and n > 0]
-    stalls = [12] + [n - 1 for n in statuses[:-1:2]]
-    return Run("stall", [segment], stalls=stalls)
+    # out_ready falls after level-0 digest 26 of the first 32-leaf tree for longer than its levels 1 and 2
+    # take, so digest 28 is still unread when level 2 would reuse its row
+    statuses = [n for n, beat in enumerate(segment.outputs) if model.is_header(beat)]
+    tags = [beat & 0xFFFF for beat in segment.outputs if model.is_header(beat)]
+    first_level = statuses[tags.index(0x7500)] - model.permutations(5)
+    stalls = [(first_level + 26, LEVEL_STALL)]
 
-
-def random_run():
-    rng = random.Random(0x7)
-    beats = constants_packet(SET_A, tag=0x7C00, raised={1, 2, 3})
-    for n in range(12):
-        k = rng.choice([0, 0, 1, 1, 2, 2, 3, 4])
-        all_digests = 1 if k > 3 else rng.randrange(2)
-        beats += tree(rng, k, all_digests, tag=rng.getrandbits(16), wild=rng.random() < 0.3,
-                      reserved=rng.getrandbits(247) if rng.random() < 0.3 else 0)
-        if n == 5:
-            beats += constants_packet(SET_B, tag=0x7C01, raised={30, 31})
-        if n in (3, 8):
-            beats += stray(rng, 1)
-    return Run("random", [Segment(beats)])
+    # the short stalls stop the output before a status while younger trees are in flight
+    stalls += [(n - 1, STATUS_STALL) for n in statuses[2::3] if n - 1 > first_level + 26]
+    return Run("traffic", [segment], stalls=stalls)
 
 
 def reset_transfer_run():
@@ -232,6 +258,10 @@ def reset_transfer_run():
     for episode in range(13):
         rng = random.Random(0x300 + episode)
         beats = constants_packet(SET_A, tag=0x3C00 + episode)
+
+        # two bad headers give status beats at once, so the output stalls on a beat within a few hundred cycles
+        if 6 <= episode < 12:
+            beats += [bad_header(rng, 6, 1, 0x3E00 + episode), bad_header(rng, 3, 5, 0x3E10 + episode)]
         for n in range(4):
             beats += tree(rng, 0, tag=(episode << 8) + n)
         beats += tree(rng, 1, tag=(episode << 8) + 4)
@@ -258,16 +288,15 @@ def reset_random_run():
 
 
 RUNS = [
-    lambda: stream_run("workload", 8, 2, 0x100),
-    lambda: stream_run("stream_128", 7, 2, 0x107),
-    lambda: stream_run("stream_16", 4, 6, 0x104),
-    lambda: stream_run("stream_4", 2, 16, 0x102),
-    lambda: stream_run("stream_2", 1, 24, 0x101),
-    lambda: stream_run("stream_1", 0, 128, 0x100),
-    lambda: mixed_run("mixed_256_4", [8, 2], 0x10F),
+    lambda: stream_run("workload", [8] * 2, 0x100),
+    lambda: stream_run("stream_128", [2, 7], 0x107),
+    lambda: stream_run("stream_16", [4] * 2, 0x104),
+    lambda: stream_run("stream_4", [2] * 16, 0x102),
+    lambda: stream_run("stream_2", [1] * 32, 0x101),
+    lambda: stream_run("stream_1", [0] * 48, 0x100),
+    lambda: stream_run("mixed_256_4", [2, 8, 2], 0x10F),
     error_run,
-    stall_run,
-    random_run,
+    traffic_run,
     reset_transfer_run,
     reset_random_run,
 ]
@@ -283,7 +312,9 @@ def write_beats(path, beats):
 
 
 def write_index(run):
-    words = [len(run.segments), run.figure_start, run.permutations, run.predicted, len(run.stalls)] + run.stalls
+    words = [len(run.segments), run.first_status, run.last_status, run.permutations, run.predicted, len(run.stalls)]
+    for beat, cycles in run.stalls:
+        words += [beat, cycles]
     for segment in run.segments:
         words += [len(segment.beats), len(segment.outputs), segment.in_trigger, segment.out_trigger]
     if len(words) > INDEX_LIMIT:

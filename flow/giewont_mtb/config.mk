@@ -7,7 +7,7 @@ export TOP_SCRIPTS = $(TOP_ROOT)/flow/scripts
 export WORK_HOME ?= $(TOP_ROOT)/build/giewont_mtb
 
 # macro views
-TILE_VIEWS ?= $(TOP_ROOT)/build/hash_tile/views
+export TILE_VIEWS ?= $(TOP_ROOT)/build/hash_tile/views
 SRAMS = fakeram_256x128 fakeram7_256x32
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/hash_tile.lef $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/hash_tile_slow.lib $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
@@ -52,16 +52,18 @@ export POST_PDN_TCL = $(TOP_SCRIPTS)/top_bumps.tcl
 # scan
 export SCAN_SKIP_INSTANCES = u_reset_sync*
 export SCAN_CHAINS = 20
-export SCAN_FIRST_PORT = 64
 export SCAN_MAX_FLOPS = 400
 
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/post_global_place.tcl
 
 # clock tree
+# The tree uses the tile's own clock buffer, so that the top's branches and the tiles' trees track each other across corners.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export TOP_CLOCK_ROOT = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
@@ -71,6 +73,11 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_HOOKS)/pre_detail_route.tcl
 
-# final report
+# final report and layout
 export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_HOOKS)/post_final_report.tcl
+export TILE_GDS ?= $(TOP_ROOT)/build/hash_tile/results/asap7/hash_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)

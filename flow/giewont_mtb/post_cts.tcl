@@ -24,7 +24,7 @@ foreach buffer [$block getInsts] {
   set registers 0
   foreach sink [$net getITerms] {
     set master [[$sink getInst] getMaster]
-    if {[$master isSequential] && ![$master isBlock]} { incr registers }
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} { incr registers }
   }
   if {$registers > 0 && [free_running $net]} {
     lassign [$output getAvgXY] found x y
@@ -50,9 +50,28 @@ foreach name $::sram_clocks {
   puts "clock: $name on [$nearest getName]"
 }
 
-# port budgets against the built tree, then repair
+# port register skew
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+source $::env(TOP_SCRIPTS)/top_clock_align.tcl
+
+# port budgets against the built tree, then repair
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+check_placement -verbose
+
+# the stage report was taken before this repair
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/4_cts_repaired.rpt
+set file [open $report w]
+foreach corner {slow fast} {
+  puts $file [format "mean clock arrival at %s: %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
+}
+close $file
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_clock_skew >> $report

@@ -25,6 +25,8 @@ export ASAP7_USE_VT = LVT RVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
+# typical only for the hand-off view, which signoff reads for power
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(TC_NLDM_LIB_FILES_T))
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
@@ -44,7 +46,7 @@ export POST_FLOORPLAN_TCL = $(TILE_HOOKS)/post_floorplan.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/tile_pdn.tcl
 
 # scan
-export SCAN_CHAINS = 8
+export SCAN_CHAINS = 9
 export SCAN_MAX_FLOPS = 400
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
@@ -63,7 +65,24 @@ export POST_RESIZE_TCL = $(TILE_HOOKS)/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tile_region_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TILE_HOOKS)/pre_cts.tcl
+# the port budgets count from the built tree, so the repair runs in the hook after the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_HOOKS)/post_cts.tcl
+export TILE_SDC = $(SDC_FILE)
+# hold inside the tile reads up to 6 ps worse in flat timing of the top than here
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_HOOKS)/pre_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TILE_HOOKS)/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TILE_HOOKS)/pre_detail_route.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(TILE_HOOKS)/post_final_report.tcl

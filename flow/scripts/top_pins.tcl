@@ -63,8 +63,12 @@ set spine_top [expr {$die_height - $::env(TOP_EDGE_MARGIN) - $tile_height}]
 set side_size {0.256 0.032}
 
 set chains [llength [get_ports {scan_in[*]}]]
-set west_side [concat [lrange [bus scan_in $chains] 0 31] scan_en [lrange [bus scan_in $chains] 64 end] [lrange [bus scan_in $chains] 32 63]]
-set east_side [concat [lrange [bus scan_out $chains] 0 31] [lrange [bus scan_out $chains] 64 end] [lrange [bus scan_out $chains] 32 63]]
+set row_chains [expr {($chains - $::env(SCAN_CHAINS)) / 2}]
+set north [lrange [bus scan_in $chains] 0 [expr {$row_chains - 1}]]
+set south [lrange [bus scan_in $chains] $row_chains [expr {2 * $row_chains - 1}]]
+set top [lrange [bus scan_in $chains] [expr {2 * $row_chains}] end]
+set west_side [concat $north scan_en $top $south]
+set east_side [string map {scan_in scan_out} [concat $north $top $south]]
 foreach {edge_x names} [list 0 $west_side $die_width $east_side] {
   set step [expr {($spine_top - $spine_bottom - 2 * $keep_out) / [llength $names]}]
   set index 0

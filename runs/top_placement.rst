@@ -1,0 +1,31 @@
+Top placement
+=============
+
+The first placement of the top (tiles and SRAMs fixed, the tile's placed
+views) missed the stage target by a wide margin: WNS -134.9 ps after the
+flow's repair. The worst paths were decision logic in the RTL:
+
+- ``u_job_scheduler.scan_head`` to ``entry_take``, 24 cells with an XNOR and
+  majority chain, which also fed the tile-valid and slot-assignment enables;
+- ``u_sequencer.read_slot`` to ``u_job_scheduler.read_row``, 25 cells,
+  -132.5 ps;
+- ``u_stream_ingest.beat`` to ``lane_count``, 20 cells of OR5 chains,
+  -93.5 ps;
+- ``u_job_scheduler.head`` to ``u_digest_collector.request_row``, 23 cells,
+  -52 ps.
+
+The RTL of these four cones was restructured. The next placement gave WNS -135.6 ps after global placement and +1.9 ps after the
+flow's repair (TNS 0, hold +0.5 ps before the clock tree), with 24,012 cells
+and 8,273 taps placed, 5.5% LVT and no SLVT.
+
+Scan chains
+-----------
+
+The top has 7,381 flops, mostly the 1,984-bit corner turn, about 1,200
+broadcast and return flops, 800 SRAM output flops and the job table. Sixteen
+chains of at most 400 flops hold 6,400, so ``scan_stitch.tcl`` refused the
+netlist (FLW-0911). The top now has twenty chains (at most 370 flops each), and
+the scan ports are 92 bits wide with the tile's nine chains.
+
+Not yet run: the clock tree against the routed tile's views, routing, IR drop
+with the tiles' power.
