@@ -60,3 +60,8 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
 }
 set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# With scan_en low a scan input reaches only deselected scan multiplexers and no one reads a scan output,
+# so their setup is left to the shift mode. A tile chain crosses up to 350 um of spine between its port
+# and its tile, which the 40% budget here leaves no time for.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

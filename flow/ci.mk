@@ -22,7 +22,7 @@ ci-function-tile:
 
 # the top is synthesized on views of the placed tile here, so CI needs no routed tile
 ci-tile-flow:
-	$(call ci_record,tile-flow,$(MAKE) --no-print-directory tile-place tile-check tile-early tile-placed-views)
+	$(call ci_record,tile-flow,$(MAKE) -j1 --no-print-directory tile-place tile-check tile-early tile-placed-views)
 
 tile-placed-views: tile-place
 	mkdir -p $(TILE_VIEWS)
@@ -33,7 +33,7 @@ tile-placed-views: tile-place
 
 # the top is synthesized on the placed tile's views and judged on its netlist
 ci-top-early: ci-tile-flow
-	$(call ci_record,top-early,$(MAKE) --no-print-directory top-synth && \
+	$(call ci_record,top-early,$(MAKE) -j1 --no-print-directory top-synth && \
 		$(SIGNOFF) run signoff/giewont_mtb.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top-early)
 
 ci:

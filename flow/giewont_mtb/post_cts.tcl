@@ -57,8 +57,11 @@ source /opt/signoff/sdc.tcl
 source $::env(TOP_SCRIPTS)/top_clock_align.tcl
 
 # port budgets against the built tree, then repair
+# The platform bars every *xp* cell, the HB delay cells among them. They give the hold repair about three
+# times the delay of a BUFx2 for the same area, so they are freed for this repair.
 source $::env(TOP_SDC)
 estimate_parasitics -placement
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
