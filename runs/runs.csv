@@ -1,8 +1,9 @@
 run,level,rtl,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
 model-hold,model,RF_DEPTH 40,batch model,,,,,,,,throughput_model.rst
-tile-place-40,hash_tile,RF_DEPTH 40,detailed placement,-4.64,-26.76,-0.14,,,3871,52.17,tile_placement.rst
-tile-place-48,hash_tile,RF_DEPTH 48 with fan-out copies,detailed placement,6.2,0,,,,,52.0,tile_placement.rst
+tile-place-40,hash_tile,RF_DEPTH 40,detailed placement,-4.64,-26.76,-0.14,,,,52.17,tile_placement.rst
+tile-place-48,hash_tile,RF_DEPTH 48 with fan-out copies,detailed placement,6.15,0,,,,4098,52.0,tile_placement.rst
 top-place-early,giewont_mtb,top RTL before depth fixes,global placement,-134.9,,,,,,,top_placement.rst
 top-place-1,giewont_mtb,top RTL with depth fixes,placement repair,1.9,0,0.5,,,,,top_placement.rst
+top-place-48,giewont_mtb,RF_DEPTH 48 tile views,placement repair,2.02,0,,,,,,top_placement.rst
 bench-1,giewont_mtb,RF_DEPTH 40,RTL bench (12 runs),,,,,,,,bench_runtime.rst
 bench-2,giewont_mtb,RF_DEPTH 48,RTL bench (11 runs),,,,,,,,bench_runtime.rst

@@ -1,6 +1,14 @@
 Tile placement
 ==============
 
+The placed tile at 48 entries (``make tile-place`` from a clean build, the run
+that CI repeats): the multiplier to the west, the register file in the middle,
+the MDS unit and constant adder to the east, the port band along the south edge.
+Worst slack at the slow corner is +6.15 ps (TNS 0) with placement parasitics
+and an ideal clock, at 52.0% utilization in a 113.346 x 69.930 um core.
+
+.. image:: ../doc/images/hash_tile_placed.png
+
 Fences and legalization
 -----------------------
 

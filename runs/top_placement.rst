@@ -27,5 +27,33 @@ chains of at most 400 flops hold 6,400, so ``scan_stitch.tcl`` refused the
 netlist (FLW-0911). The top now has twenty chains (at most 370 flops each), and
 the scan ports are 92 bits wide with the tile's nine chains.
 
+Placement at the final RTL
+--------------------------
+
+With the 48-entry tile's placed views (``make tile-placed-views``) the die is
+496.260 x 248.130 um (tile 115.506 x 72.090 um, spine 99.950 um, channels 10 um,
+east and west margins 2.118 um). ``make top-place`` from a clean build then
+gave, at the slow corner with placement parasitics and an ideal clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst slack
+     - TNS
+   * - detailed placement
+     - -255.89 ps
+     - -535.24 ps
+   * - placement repair
+     - +2.02 ps
+     - 0
+   
+The 24,566 placed cells (8,702 taps besides) include 5,010 buffers, and no
+SLVT cell (``scripts/vt_share --placed``). The twenty top chains hold 367 or
+368 flops each. The worst path after repair runs from the collector's output
+register to an ``out_data`` pin.
+
+.. image:: ../doc/images/giewont_mtb_placed.png
+
 Not yet run: the clock tree against the routed tile's views, routing, IR drop
 with the tiles' power.

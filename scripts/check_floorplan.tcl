@@ -22,7 +22,6 @@ set utilization_pct 52.0
 set utilization_band 1.0
 set top_layer M5
 set supply_layer M5
-set chain_count 9
 set chain_limit 400
 
 # signal pins of the floorplan
@@ -51,7 +50,7 @@ close $file
 if {![dict exists $settings TILE_REGIONS]} {
   fail "settings: TILE_REGIONS is not set"
 }
-foreach {key wanted} [list MAX_ROUTING_LAYER $top_layer IO_PLACER_V $pin_layer SCAN_CHAINS $chain_count TILE_UTILIZATION [expr {$utilization_pct / 100}]] {
+foreach {key wanted} [list MAX_ROUTING_LAYER $top_layer IO_PLACER_V $pin_layer TILE_UTILIZATION [expr {$utilization_pct / 100}]] {
   if {![dict exists $settings $key]} {
     fail "settings: $key is not set"
   } elseif {[dict get $settings $key] != $wanted} {
@@ -68,6 +67,20 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 proc um {value} { expr {double($value) / $::dbu} }
+
+# one chain for each scan input port of the RTL
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} { incr chain_count }
+}
+if {$chain_count == 0} {
+  fail "the design has no scan_in ports"
+}
+if {![dict exists $settings SCAN_CHAINS]} {
+  fail "settings: SCAN_CHAINS is not set"
+} elseif {[dict get $settings SCAN_CHAINS] != $chain_count} {
+  fail "settings: SCAN_CHAINS is [dict get $settings SCAN_CHAINS], not $chain_count"
+}
 
 # utilization, taps included
 set area 0.0

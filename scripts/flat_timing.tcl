@@ -119,6 +119,7 @@ if {$parasitics} {
   }
   set missing {}
   foreach name [split [string trim $listed] \n] {
+    if {[llength $missing] >= 20} break
     set pin [get_pins -quiet [string trim $name]]
     if {![llength $pin]} continue
     set nets [get_nets -quiet -of_objects $pin]
@@ -126,10 +127,10 @@ if {$parasitics} {
       lappend missing [string trim $name]
     }
   }
-  puts "flat timing: [llength $missing] loaded drivers without parasitics, $partial crossing or partly annotated"
   if {[llength $missing]} {
-    fail "no parasitics on [llength $missing] loaded nets, such as [join [lrange $missing 0 4] {, }]"
+    fail "no parasitics on loaded nets such as [join [lrange $missing 0 4] {, }]"
   }
+  puts "flat timing: every loaded net has parasitics, $partial drivers cross a tile edge or are partly annotated"
 }
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]

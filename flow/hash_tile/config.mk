@@ -67,6 +67,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
 # clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 10
+export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(TILE_HOOKS)/pre_cts.tcl
 # the port budgets count from the built tree, so the repair runs in the hook after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1

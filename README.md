@@ -23,20 +23,20 @@ the routed sign-off run; SRAM timing rests on the kit's typical-only view.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile placed WNS +6.2 ps; top placed WNS +1.9 ps | `runs/tile_placement.rst` (48 entries), `runs/top_placement.rst` |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | placed worst slack: tile +6.15 ps, top +2.02 ps | `make tile-place`, `make top-place` (`runs/tile_placement.rst`, `runs/top_placement.rst`) |
 | hold, FF, 8 ps uncertainty | 0 ps | not yet measured after the clock tree | |
-| throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 716 over all bench runs | `make function`, bench on the RTL |
+| throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 716 over all bench runs | bench on the RTL (`make function`) |
 | modes | func and scan shift | both constrained; `signoff --early` passes sdc, constrained, exceptions | `make ci` |
-| scan chains | at most 400 flops | tile 9 chains of at most 393; top 20 chains (7,381 flops) | `runs/top_placement.rst`, tile placement at 48 entries |
+| scan chains | at most 400 flops | tile 9 chains of 392 or 393; top 20 chains of 367 or 368 | stitch reports of `make tile-place` and `make top-place` |
 | clock gating in every tile | present | 71 clock gates a tile | tile synthesis at 48 entries |
 | stream I/O budget | 400 ps in and out | in the SDC through `at_mean_arrival`; judged by `signoff --early` | `make ci` |
-| tile utilization | 52% | 52.0% placed (core 113.3 x 69.9 um) | tile placement at 48 entries |
-| top outline | 2:1, long edge north, channels at most 12 um | 2:1, channels 10.03 um (die 474.7 x 237.3 um on the 40-entry tile) | `runs/top_placement.rst` |
+| tile utilization | 52% | 52.0% placed (core 113.346 x 69.930 um) | `make tile-place`, `scripts/check_floorplan.tcl` |
+| top outline | 2:1, long edge north, channels at most 12 um | die 496.260 x 248.130 um, channels 10 um | `make top-place` |
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 power | set in the flow; checked on the placed tile by `scripts/check_floorplan.tcl` | `make ci` |
-| SLVT share at each level | at most 25% | tile 1.0% (40 entries), top 0% | placement runs |
+| SLVT share at each level | at most 25% | placed: tile 0.13%, top 0% | `scripts/vt_share --placed` |
 | static IR drop | 2% (0.5% tile, 1.5% top) | not yet measured with the tiles' power | |
 | tile size | about 28,000 cells | 28,046 cells after synthesis (RF_DEPTH 48) | tile synthesis |
-| top size | about 14,000 cells | 20,940 cells after the flow's synthesis (1,459 buffers and ties) | top synthesis on the 40-entry tile |
+| top size | about 14,000 cells | 16,591 cells at first synthesis; 24,566 placed, 5,010 of them buffers | `runs/cell_counts.rst`, `make top-place` |
 
 ## Status
 
