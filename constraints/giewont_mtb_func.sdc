@@ -53,15 +53,12 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 # scan_en only switches in shift mode and is held in this one, so its delay counts only where the flow
 # leaves it free. A zero delay there keeps the flow from building the enable tree for the core clock.
 set_input_delay {*}$outside 0 [get_ports scan_en]
-if {[info exists ::env(SCAN_EN_FREE)]} {
-  # The flow leaves scan_en free only so that the shift paths get hold repair. Its setup is timed
-  # against the shift clock in the shift mode.
-  set_false_path -setup -from [get_ports scan_en]
-}
 set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-# With scan_en low a scan input reaches only deselected scan multiplexers and no one reads a scan output,
-# so their setup is left to the shift mode. A tile chain crosses up to 350 um of spine between its port
-# and its tile, which the 40% budget here leaves no time for.
-set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  # The flow leaves scan_en free only so that the shift paths get hold repair, and their setup is
+  # timed against the shift clock in the shift mode. Sign-off never reads this branch.
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}

@@ -7,3 +7,6 @@ top-place-1,giewont_mtb,top RTL with depth fixes,placement repair,1.9,0,0.5,,,,,
 top-place-48,giewont_mtb,RF_DEPTH 48 tile views,placement repair,2.02,0,,,,,,top_placement.rst
 bench-1,giewont_mtb,RF_DEPTH 40,RTL bench (12 runs),,,,,,,,bench_runtime.rst
 bench-2,giewont_mtb,RF_DEPTH 48,RTL bench (11 runs),,,,,,,,bench_runtime.rst
+tile-cts-40,hash_tile,RF_DEPTH 40,clock tree and repair,0.08,,9.85,,,4002,54,tile_clock_tree.rst
+tile-grt-40,hash_tile,RF_DEPTH 40,global route with repair,-86.0,-635,-51.5,0,,4283,57.7,tile_clock_tree.rst
+top-cts-trial-6,giewont_mtb,RF_DEPTH 40 tile views after the tree,clock tree and repair,-78.4,-392,9.2,,,,,top_clock_tree.rst

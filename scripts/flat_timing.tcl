@@ -114,9 +114,12 @@ if {$parasitics} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {unannotated drivers\.\n(.*?)Found (\d+) partially} $annotation -> listed partial]} {
+  set first [string first "unannotated drivers." $annotation]
+  set second [string first "partially unannotated drivers." $annotation]
+  if {$first < 0 || $second < 0 || ![regexp {Found (\d+) partially} $annotation -> partial]} {
     fail "cannot read the parasitic annotation report"
   }
+  set listed [string range $annotation [expr {$first + 20}] [expr {[string last Found $annotation $second] - 1}]]
   set missing {}
   foreach name [split [string trim $listed] \n] {
     if {[llength $missing] >= 20} break
