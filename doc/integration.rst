@@ -62,15 +62,17 @@ Both streams and ``clk`` and ``rst_n`` are on the north edge on M7. Pin shapes
 are 0.032 x 0.256 um, and each pin centre sits on an M7 track (0.064 um
 pitch). The order, west to east, is:
 
-1. ``in_data[0]`` to ``in_data[255]``, then ``in_valid`` and ``in_ready``,
-   over the west half.
+1. ``in_data[0]`` to ``in_data[127]``, then ``in_valid`` and ``in_ready``, then
+   ``in_data[128]`` to ``in_data[255]``, over the west half. ``in_valid`` loads
+   all 256 beat registers within its 400 ps budget, so it enters above the
+   middle of the bus.
 2. ``clk`` at the centre of the edge and ``rst_n`` 1.5 um east of it.
 3. ``out_valid`` and ``out_ready``, then ``out_data[0]`` to ``out_data[255]``,
    over the east half.
 
 With die width W, the 258 pins of each half share a span of W / 2 - 5 um at a
 pitch of (W / 2 - 5 um) / 258. Pin n of the west half (n = 0 for
-``in_data[0]``) is centred at 2 + (n + 0.5) x pitch from the west edge, and pin
+``in_data[0]``, 128 for ``in_valid``) is centred at 2 + (n + 0.5) x pitch from the west edge, and pin
 n of the east half (n = 0 for ``out_valid``) at W / 2 + 3 + (n + 0.5) x pitch,
 each moved to the nearest track. This leaves 2 um at each end of the edge and
 3 um on either side of the centre for ``clk`` and ``rst_n``. At the die that

@@ -21,7 +21,7 @@ top-bumps: top-floorplan
 	cp $(TOP_WORK)/reports/asap7/giewont_mtb/base/power_sources.toml signoff/giewont_mtb.bumps.toml
 
 top-place: top-floorplan
-	$(TOP_FLOW) place place_repair_timing
+	$(TOP_FLOW) place
 
 top-cts: top-place
 	$(TOP_FLOW) cts

@@ -2,35 +2,85 @@ CHECK_OUT = $(BUILD)/checks
 CHECK_LEVELS = hash_tile giewont_mtb
 CHECK_MODES = func shift
 
+# inputs of the own checks, the routed levels and sign-off's runs of them by default
+CHECK_TILE_WORK ?= $(TILE_BUILD)
+CHECK_TOP_WORK ?= $(TOP_WORK)
+CHECK_TILE_VIEWS ?= $(CHECK_TILE_WORK)/views
+CHECK_TILE_SIGNOFF ?= $(CURDIR)/$(BUILD)/signoff/hash_tile
+CHECK_TOP_SIGNOFF ?= $(CURDIR)/$(BUILD)/signoff/giewont_mtb
+CHECK_INPUTS = TILE_WORK=$(CHECK_TILE_WORK) TOP_WORK=$(CHECK_TOP_WORK) TILE_VIEWS=$(CHECK_TILE_VIEWS) \
+	TILE_SIGNOFF=$(CHECK_TILE_SIGNOFF) TOP_SIGNOFF=$(CHECK_TOP_SIGNOFF)
+
 # CHECK_PLACED=1 runs the scan shift and the SLVT count on the placed databases
 CHECK_STAGE = $(if $(filter 1,$(CHECK_PLACED)),--placed,)
 
-.PHONY: check-own check-scan check-four-state check-vt check-flat check-clocks
+# Sign-off measures neither the placed utilization, nor flat timing, nor scan shift. No SDC sets
+# set_max_transition, so clock slew needs no check of its own.
+OWN_CHECKS = check-floorplan check-scan check-four-state check-vt check-flat check-clocks
+OWN_CHECK ?= $(MAKE) --no-print-directory
+
+.PHONY: check-own $(OWN_CHECKS)
+
+PENDING ?= signoff/pending
+
+# A step that fails and is listed under its own name in signoff/pending is open. Every row but a
+# pass fails the summary.
+define summary
+	@failed=0; printf '%-22s %s\n' step result; \
+	for name in $(1); do \
+		result=$$(cat $(CHECK_OUT)/$$name.status 2>/dev/null || echo "not run"); \
+		if [ "$$result" = fail ] && grep -q "^$$name[[:space:]]" $(PENDING) 2>/dev/null; then result=open; fi; \
+		[ "$$result" = pass ] || failed=$$((failed + 1)); \
+		printf '%-22s %s\n' $$name "$$result"; \
+	done; \
+	echo "$$(( $(words $(1)) - failed )) passed, $$failed did not pass"; \
+	test $$failed -eq 0
+endef
+
+define own_checks
+	@mkdir -p $(CHECK_OUT)
+	@for check in $(OWN_CHECKS); do \
+		if $(OWN_CHECK) $$check; then echo pass; else echo fail; fi > $(CHECK_OUT)/$$check.status; \
+	done
+endef
 
 check-own:
-	$(MAKE) --no-print-directory -k check-scan check-four-state check-vt check-flat check-clocks
+	$(own_checks)
+	$(call summary,$(OWN_CHECKS))
+
+# the tile's placed utilization, with the rest of its floorplan
+check-floorplan:
+	@mkdir -p $(CHECK_OUT)
+	@log=$(CHECK_OUT)/floorplan.log; \
+	CHECK_ODB=$(CHECK_TILE_WORK)/results/asap7/hash_tile/base/3_place.odb CHECK_SETTINGS=flow/hash_tile/config.mk \
+		openroad -no_splash -threads $(CORES) -exit scripts/check_floorplan.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^(utilization|FAIL|floorplan check)' $$log; \
+	grep -q '^floorplan check: PASS' $$log || status=1; exit $$status
 
 check-scan:
 	@mkdir -p $(CHECK_OUT)
 	@status=0; for level in $(CHECK_LEVELS); do \
-		scripts/scan_shift_sim $(CHECK_STAGE) $$level | tee $(CHECK_OUT)/scan_$$level.log; \
-		test $${PIPESTATUS[0]} -eq 0 || status=1; \
+		log=$(CHECK_OUT)/scan_$$level.log; \
+		$(CHECK_INPUTS) OUT=$(CHECK_OUT)/scan/$$level scripts/scan_shift_sim $(CHECK_STAGE) $$level > $$log 2>&1 || status=1; \
+		grep -E '^(scan shift|FIGURE|FAIL|PASS)' $$log; \
 	done; exit $$status
 
 check-four-state:
 	@mkdir -p $(CHECK_OUT)
-	@scripts/four_state_sim | tee $(CHECK_OUT)/four_state.log; exit $${PIPESTATUS[0]}
+	@OUT=$(CHECK_OUT)/four_state scripts/four_state_sim > $(CHECK_OUT)/four_state.log 2>&1; status=$$?; \
+	cat $(CHECK_OUT)/four_state.log; exit $$status
 
 check-vt:
 	@mkdir -p $(CHECK_OUT)
-	@scripts/vt_share $(CHECK_STAGE) $(CHECK_LEVELS) | tee $(CHECK_OUT)/vt_share.log; exit $${PIPESTATUS[0]}
+	@$(CHECK_INPUTS) scripts/vt_share $(CHECK_STAGE) $(CHECK_LEVELS) > $(CHECK_OUT)/vt_share.log 2>&1; status=$$?; \
+	grep -E '^(vt share|FIGURE|FAIL|PASS)' $(CHECK_OUT)/vt_share.log; exit $$status
 
 check-flat:
 	@mkdir -p $(CHECK_OUT)
 	@status=0; for mode in $(CHECK_MODES); do \
 		log=$(CHECK_OUT)/flat_$$mode.log; \
-		FLAT_MODE=$$mode sta -no_splash -threads $(CORES) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-		grep -E '^(note|flat timing|FIGURE|FAIL|PASS)' $$log | grep -v 'worst paths'; \
+		$(CHECK_INPUTS) FLAT_MODE=$$mode sta -no_splash -threads $(CORES) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(note|flat timing|parasitics|FIGURE|FAIL|PASS)' $$log | grep -v 'worst paths'; \
 		grep -q '^PASS' $$log || grep -q '^FAIL' $$log || { status=1; echo "FAIL flat timing: sta stopped, see $$log"; }; \
 	done; exit $$status
 
@@ -38,9 +88,47 @@ check-clocks:
 	@mkdir -p $(CHECK_OUT)
 	@status=0; for level in $(CHECK_LEVELS); do \
 		log=$(CHECK_OUT)/clocks_$$level.log; \
-		if ! CLOCK_LEVEL=$$level openroad -no_splash -threads $(CORES) -exit scripts/clock_report.tcl > $$log 2>&1; then \
-			status=1; \
-			grep -q '^FAIL' $$log || echo "FAIL clock report: openroad stopped, see $$log"; \
-		fi; \
-		grep -E '^(note|clock report|FIGURE|FAIL)' $$log; \
+		$(CHECK_INPUTS) CLOCK_LEVEL=$$level openroad -no_splash -threads $(CORES) -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(note|clock report|parasitics|FIGURE|FAIL|PASS)' $$log; \
+		grep -q '^PASS clock report' $$log || { status=1; grep -q '^FAIL' $$log || echo "FAIL clock report: openroad stopped, see $$log"; }; \
 	done; exit $$status
+
+# sign-off of both levels from a clean checkout
+# Each step runs in a make of its own with -k, so a failed step stops only the steps that need its
+# results. A stub can replace any step's command, for example STEP_top-final=false.
+SIGNOFF_STEPS = tile-views tile-image top-final top-image signoff-hash_tile signoff-giewont_mtb
+STEP_tile-views ?= $(MAKE) --no-print-directory tile-views TILE_THREADS=$(TILE_THREADS)
+STEP_tile-image ?= $(MAKE) --no-print-directory tile-image TILE_THREADS=$(TILE_THREADS)
+STEP_top-final ?= $(MAKE) --no-print-directory top-final CORES=$(CORES)
+STEP_top-image ?= $(MAKE) --no-print-directory top-image CORES=$(CORES)
+# the tile's run goes to sign-off's own folder, because the top's check of the levels reads it there
+STEP_signoff-hash_tile ?= $(SIGNOFF) run signoff/hash_tile.toml -j $(CORES)
+STEP_signoff-giewont_mtb ?= $(SIGNOFF) run signoff/giewont_mtb.toml -j $(CORES)
+
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
+
+# A run that ends in SIGNOFF OPEN or PARTIAL exits 0, but only SIGNOFF PASS passes here.
+$(addprefix step-,$(SIGNOFF_STEPS)): step-%:
+	@mkdir -p $(CHECK_OUT)
+	@echo "signoff: $* from $$(date +%H:%M)"
+	@log=$(CHECK_OUT)/$*.log; \
+	if ( $(STEP_$*) ) > $$log 2>&1; then \
+		verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$log | tail -n 1); \
+		case "$$verdict" in "" | "SIGNOFF PASS") result=pass ;; *) result=$$(echo $${verdict#SIGNOFF } | tr A-Z a-z) ;; esac; \
+	else \
+		result=fail; \
+	fi; \
+	echo $$result > $(CHECK_OUT)/$*.status; \
+	echo "signoff: $* $$result"; \
+	[ $$result = pass ] || { tail -n 20 $$log; exit 1; }
+
+step-tile-image step-top-final step-signoff-hash_tile: step-tile-views
+step-top-image step-signoff-giewont_mtb: step-top-final
+
+signoff:
+	@mkdir -p $(CHECK_OUT)
+	@rm -f $(CHECK_OUT)/*.status
+	-@$(MAKE) --no-print-directory -k -j1 $(addprefix step-,$(SIGNOFF_STEPS))
+	$(own_checks)
+	@echo
+	$(call summary,$(SIGNOFF_STEPS) $(OWN_CHECKS))

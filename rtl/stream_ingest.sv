@@ -67,17 +67,13 @@ module stream_ingest
     end
   end
 
-  logic beat_clk;
-
-  clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (accept),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat <= in_data;
+  // The beat register loads through a plain enable rather than a clock gate. in_valid arrives
+  // 400 ps into the cycle, and a gate's clock pin runs ahead of the 256 registers below it, which
+  // left its enable no time.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beat <= in_data;
+    end
   end
 
   // lane reduction

@@ -46,6 +46,11 @@ sources.VDD = [
   ["M9", 417.864, 121.000], ["M9", 417.864, 125.000], ["M9", 417.864, 129.000], ["M9", 425.007, 121.000], ["M9", 425.007, 125.000], ["M9", 425.007, 129.000], ["M9", 432.150, 121.000], ["M9", 432.150, 125.000], ["M9", 432.150, 129.000],
   ["M9", 417.864, 171.000], ["M9", 417.864, 175.000], ["M9", 417.864, 179.000], ["M9", 425.007, 171.000], ["M9", 425.007, 175.000], ["M9", 425.007, 179.000], ["M9", 432.150, 171.000], ["M9", 432.150, 175.000], ["M9", 432.150, 179.000],
   ["M9", 417.864, 221.000], ["M9", 417.864, 225.000], ["M9", 417.864, 229.000], ["M9", 425.007, 221.000], ["M9", 425.007, 225.000], ["M9", 425.007, 229.000], ["M9", 432.150, 221.000], ["M9", 432.150, 225.000], ["M9", 432.150, 229.000],
+  ["M9", 467.865, 21.000], ["M9", 467.865, 25.000], ["M9", 467.865, 29.000], ["M9", 475.008, 21.000], ["M9", 475.008, 25.000], ["M9", 475.008, 29.000], ["M9", 482.151, 21.000], ["M9", 482.151, 25.000], ["M9", 482.151, 29.000],
+  ["M9", 467.865, 71.000], ["M9", 467.865, 75.000], ["M9", 467.865, 79.000], ["M9", 475.008, 71.000], ["M9", 475.008, 75.000], ["M9", 475.008, 79.000], ["M9", 482.151, 71.000], ["M9", 482.151, 75.000], ["M9", 482.151, 79.000],
+  ["M9", 467.865, 121.000], ["M9", 467.865, 125.000], ["M9", 467.865, 129.000], ["M9", 475.008, 121.000], ["M9", 475.008, 125.000], ["M9", 475.008, 129.000], ["M9", 482.151, 121.000], ["M9", 482.151, 125.000], ["M9", 482.151, 129.000],
+  ["M9", 467.865, 171.000], ["M9", 467.865, 175.000], ["M9", 467.865, 179.000], ["M9", 475.008, 171.000], ["M9", 475.008, 175.000], ["M9", 475.008, 179.000], ["M9", 482.151, 171.000], ["M9", 482.151, 175.000], ["M9", 482.151, 179.000],
+  ["M9", 467.865, 221.000], ["M9", 467.865, 225.000], ["M9", 467.865, 229.000], ["M9", 475.008, 221.000], ["M9", 475.008, 225.000], ["M9", 475.008, 229.000], ["M9", 482.151, 221.000], ["M9", 482.151, 225.000], ["M9", 482.151, 229.000],
 ]
 sources.VSS = [
   ["M9", 42.856, 46.000], ["M9", 42.856, 50.000], ["M9", 42.856, 54.000], ["M9", 49.999, 46.000], ["M9", 49.999, 50.000], ["M9", 49.999, 54.000], ["M9", 57.142, 46.000], ["M9", 57.142, 50.000], ["M9", 57.142, 54.000],

@@ -59,11 +59,16 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/post_global_place.tcl
+# Global placement draws a few output registers over a north tile toward their pins, and the repairs put
+# buffers on stream wires over it, further from a free row than the legalizer looks by default.
+export TOP_LEGAL_DISPLACEMENT = 60
+export DETAIL_PLACEMENT_ARGS = -max_displacement $(TOP_LEGAL_DISPLACEMENT)
 
 # clock tree
 # The tree uses the tile's own clock buffer, so that the top's branches and the tiles' trees track each other across corners.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export TOP_CLOCK_ROOT = BUFx12_ASAP7_75t_L
+export TOP_GATE_SINKS = 32
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
@@ -74,6 +79,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/pre_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_HOOKS)/pre_detail_route.tcl
 
 # final report and layout

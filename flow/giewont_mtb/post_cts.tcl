@@ -63,7 +63,7 @@ source $::env(TOP_SDC)
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
-detailed_placement
+detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
 check_placement -verbose
 
 # the stage report was taken before this repair

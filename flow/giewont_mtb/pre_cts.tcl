@@ -12,6 +12,8 @@ foreach inst [$block getInsts] {
   lappend ::sram_clocks [$inst getName]
 }
 
+source $::env(TOP_SCRIPTS)/top_gate_split.tcl
+
 # clock trunk
 # clk enters at the centre of the north edge. A root buffer at the spine centre, straight below at the
 # south end of the middle channel, takes every sink, so the trunk runs down the channel and the tree

@@ -85,6 +85,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TILE_HOOKS)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TILE_HOOKS)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TILE_HOOKS)/pre_detail_route.tcl
+# the platform lists fill for the first two flavors only, and the repair leaves SLVT cells beside gaps
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 
 # final report
 export POST_FINAL_REPORT_TCL = $(TILE_HOOKS)/post_final_report.tcl

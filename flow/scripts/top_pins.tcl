@@ -26,10 +26,13 @@ proc on_track {layer_name along position} {
 }
 
 # north edge, in the router's order
-# The west half carries in_data[0] to in_data[255] from west to east, then in_valid and in_ready.
+# The west half carries in_data[0] to in_data[255] from west to east, with in_valid and in_ready
+# between in_data[127] and in_data[128]. in_valid loads all 256 beat registers within the port
+# budget, so it enters above the middle of the bus rather than at one end.
 # The east half carries out_valid and out_ready, then out_data[0] to out_data[255] from west to east.
 # clk and rst_n sit between the halves, at the centre of the edge.
-set west_half [concat [bus in_data 256] in_valid in_ready]
+set in_bus [bus in_data 256]
+set west_half [concat [lrange $in_bus 0 127] in_valid in_ready [lrange $in_bus 128 end]]
 set east_half [concat out_valid out_ready [bus out_data 256]]
 set keep_out 2.0
 set centre_gap 3.0
