@@ -31,6 +31,10 @@ RELEASE_DELAY = 2
 # a batch with fewer than eight nodes waits this long for leaves still streaming in
 HOLD_CYCLES = 32
 
+# status beats of the trees that finish in one batch leave within a few hundred cycles, and batches
+# end about 5,500 cycles apart, so a longer gap between two status beats separates two bursts
+BURST_GAP = 2048
+
 STREAMS = [
     ("1 leaf", [0], 320),
     ("2 leaves", [1], 160),
@@ -208,7 +212,7 @@ class Scheduler:
         current = None
         batch_end = None
         batch_nodes = []
-        status_times = []
+        statuses = []
         ready_since = None
         first_header = None
 
@@ -252,7 +256,7 @@ class Scheduler:
                     self.outputs.pop(0)
                     self.post(t + RELEASE_DELAY, "release", packet)
                     if packet.kind == "tree":
-                        status_times.append(t + 1)
+                        statuses.append((t + 1, (1 << (packet.k + 1)) - 1))
                     moved = True
 
             # input stream
@@ -304,17 +308,13 @@ class Scheduler:
                 raise RuntimeError(f"no progress at cycle {t}")
             t = max(t + 1, min(wake))
 
-        trees = [p for p in packets if p[0] == "tree"]
-        if len(trees) < 2:
-            raise SystemExit("a steady-state figure needs at least two trees")
-        permutations = sum((1 << (k + 1)) - 1 for _, k, _, _ in trees[1:])
-        cycles = status_times[-1] - status_times[0]
-        every = sum((1 << (k + 1)) - 1 for _, k, _, _ in trees)
+        cycles, permutations = steady_window(statuses)
+        every = sum(permutations for _, permutations in statuses)
         return {
             "cycles": cycles,
             "permutations": permutations,
             "per_permutation": cycles / permutations,
-            "whole_run": (status_times[-1] - first_header) / every,
+            "whole_run": (statuses[-1][0] - first_header) / every,
             "batches": len(self.batches),
             "nodes_per_batch": sum(self.batches) / len(self.batches),
         }
@@ -335,6 +335,20 @@ class Scheduler:
         self.in_flight.append(packet)
         self.outputs.append(packet)
         return packet
+
+
+# the trees that finish in the first tree's batch were hashed before the window opens, so the window
+# opens at the last status beat of that burst and leaves their permutations out
+def steady_window(statuses, gap=BURST_GAP):
+    if len(statuses) < 2:
+        raise SystemExit("a steady-state figure needs at least two trees")
+    opening = 0
+    while opening + 1 < len(statuses) and statuses[opening + 1][0] - statuses[opening][0] <= gap:
+        opening += 1
+    if opening + 1 == len(statuses):
+        raise SystemExit("every tree finishes in the first burst, so there is no steady-state window")
+    cycles = statuses[-1][0] - statuses[opening][0]
+    return cycles, sum(permutations for _, permutations in statuses[opening + 1:])
 
 
 def make_stream(pattern, repeats, all_digests, constants):

@@ -15,8 +15,9 @@ module giewont_mtb_tb;
   localparam int RATE_PERIOD = 1024;
   localparam logic [31:0] NONE = 32'hffff_ffff;
 
-  // a throughput run fails only when 10% slower than the batch-level model, so that a near miss of the target still gets its figure recorded
-  localparam int SLOW_MARGIN_PERCENT = 110;
+  // a throughput figure more than 10% away from the batch-level model's fails the run, and the target
+  // itself is left to the sign-off goal, so that a near miss still gets its figure recorded
+  localparam int MODEL_TOLERANCE_PERCENT = 10;
 
   localparam int IN_FULL = 0;
   localparam int IN_RANDOM = 1;
@@ -67,7 +68,7 @@ module giewont_mtb_tb;
   int segments = 0;
   logic [31:0] first_status = NONE;
   logic [31:0] last_status = NONE;
-  int permutations = 0;
+  int burst_gap = 0;
   int predicted = 0;
   int stall_count = 0;
   logic [31:0] stall_beats [STALL_LIMIT];
@@ -100,6 +101,9 @@ module giewont_mtb_tb;
   logic [255:0] held_data = '0;
   int start_cycle = -1;
   int end_cycle = -1;
+  int status_cycle = -1;
+  int permutations = 0;
+  bit first_burst = 1'b0;
   logic [31:0] random_state = 32'h1;
   logic [31:0] reset_random_state = 32'h1;
   int in_rate = RATE_PERIOD;
@@ -160,7 +164,7 @@ module giewont_mtb_tb;
     segments = index_words[0];
     first_status = index_words[1];
     last_status = index_words[2];
-    permutations = index_words[3];
+    burst_gap = index_words[3];
     predicted = index_words[4];
     stall_count = index_words[5];
     if (segments < 1 || segments > SEGMENT_LIMIT || stall_count > STALL_LIMIT) begin
@@ -207,6 +211,10 @@ module giewont_mtb_tb;
 
   // setup, clock and reset
   initial begin
+    // gate-level runs start from random or all-ones flops, where the reset synchronizer can start
+    // released, so the design's assertions wait until the first reset has reached every flop
+    $assertoff;
+
     if (!$value$plusargs("test=%s", test))
       fail("no +test given");
     void'($value$plusargs("seed=%d", seed));
@@ -245,6 +253,7 @@ module giewont_mtb_tb;
 
     rst_n = 1'b0;
     repeat (INITIAL_RESET_EDGES) @(posedge clk);
+    $asserton;
     #(0.4 * period_ns) rst_n = 1'b1;
 
     // every segment but the last ends in a reset
@@ -396,10 +405,8 @@ module giewont_mtb_tb;
         end
         if (out_data[255])
           statuses++;
-        if (segment == segments - 1 && out_index == first_status)
-          start_cycle = cycle;
-        if (segment == segments - 1 && out_index == last_status)
-          end_cycle = cycle;
+        if (segment == segments - 1 && out_index >= first_status && out_index <= last_status && out_data[255])
+          count_status(out_data[251:248]);
         if (reset_mode == RESET_TRANSFER && out_index == out_trigger[segment]) begin
           hold_for_reset = 1'b1;
           -> reset_request;
@@ -476,22 +483,37 @@ module giewont_mtb_tb;
     next_out_ready = ready;
   endtask
 
+  // trees that finish in the same batch as the first leave their status beats in one burst, and were
+  // hashed before the window opened, so the window opens at the last status beat of that burst
+  task automatic count_status(input logic [3:0] k);
+    if (start_cycle < 0 || (first_burst && cycle - status_cycle <= burst_gap)) begin
+      start_cycle = cycle;
+      first_burst = 1'b1;
+    end else begin
+      first_burst = 1'b0;
+      permutations += (2 << k) - 1;
+      end_cycle = cycle;
+    end
+    status_cycle = cycle;
+  endtask
+
   task automatic finish_run();
     int cycles;
     int figure;
 
     $display("checked %0d output beats, sent %0d input beats, %0d cycles", checked, sent, cycle);
-    if (permutations > 0) begin
-      if (start_cycle < 0 || end_cycle <= start_cycle) begin
+    if (first_status != NONE) begin
+      if (start_cycle < 0 || end_cycle <= start_cycle || permutations == 0) begin
         fail("no throughput window");
         return;
       end
       cycles = end_cycle - start_cycle;
       figure = (cycles + permutations / 2) / permutations;
-      $display("%0d cycles between the status beats of the first and the last tree for %0d permutations, %0d per permutation in the batch-level model",
+      $display("%0d cycles from the end of the first burst of status beats to the last tree's for %0d permutations, %0d per permutation in the batch-level model",
                cycles, permutations, predicted);
       $display("FIGURE cycles_per_permutation %0d", figure);
-      if (figure * 100 > predicted * SLOW_MARGIN_PERCENT) begin
+      if (figure * 100 > predicted * (100 + MODEL_TOLERANCE_PERCENT)
+          || figure * 100 < predicted * (100 - MODEL_TOLERANCE_PERCENT)) begin
         fail($sformatf("%0d cycles per permutation against %0d in the batch-level model", figure, predicted));
         return;
       end

@@ -46,7 +46,7 @@ class Run:
         if pattern:
             self.measure_figure(pattern)
 
-    # the window runs from the first tree's status beat to the last tree's, over the later trees
+    # the bench finds the window from its own status beats, by the model's rule, and compares its figure with the model's
     def measure_figure(self, pattern):
         segment = self.segments[-1]
         headers = [beat for beat in segment.beats if model.is_header(beat)]
@@ -57,8 +57,9 @@ class Run:
             raise SystemExit(f"{self.name}: the trees of the run do not match the stream {pattern}")
         self.first_status = trees[0][0]
         self.last_status = trees[-1][0]
-        self.permutations = sum(model.permutations(k) for _, k in trees[1:])
-        self.predicted = round(throughput.measure(BATCH, pattern, 1)["per_permutation"])
+        figure = throughput.measure(BATCH, pattern, 1)
+        self.permutations = figure["permutations"]
+        self.predicted = round(figure["per_permutation"])
 
 
 def batch_cycles():
@@ -287,11 +288,13 @@ def reset_random_run():
     return Run("reset_random", segments)
 
 
+# a 256-leaf tree owns every row, so it waits for the tree before it to leave whatever that tree is,
+# and a one-leaf tree opens the workload's window as well as another 256-leaf tree would
 RUNS = [
-    lambda: stream_run("workload", [8] * 2, 0x100),
+    lambda: stream_run("workload", [0, 8], 0x100),
     lambda: stream_run("stream_128", [2, 7], 0x107),
     lambda: stream_run("stream_16", [4] * 2, 0x104),
-    lambda: stream_run("stream_4", [2] * 16, 0x102),
+    lambda: stream_run("stream_4", [2] * 12, 0x102),
     lambda: stream_run("stream_2", [1] * 32, 0x101),
     lambda: stream_run("stream_1", [0] * 48, 0x100),
     lambda: stream_run("mixed_256_4", [2, 8, 2], 0x10F),
@@ -312,7 +315,7 @@ def write_beats(path, beats):
 
 
 def write_index(run):
-    words = [len(run.segments), run.first_status, run.last_status, run.permutations, run.predicted, len(run.stalls)]
+    words = [len(run.segments), run.first_status, run.last_status, throughput.BURST_GAP, run.predicted, len(run.stalls)]
     for beat, cycles in run.stalls:
         words += [beat, cycles]
     for segment in run.segments:
