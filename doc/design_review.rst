@@ -34,7 +34,7 @@ review cases, before and after the fix, against the specification's 740.
        and an aligned block of rows for each tree
      - Model table in the specification. Runs workload, stream_128,
        stream_16, stream_4, stream_2 and stream_1 pass at 715, 695, 714,
-       686, 655 and 591.
+       711, 725 and 692.
    * - R2
      - With several trees in flight, younger trees' digests wait in a
        one-batch collector until the older tree's root and status have left.
@@ -113,7 +113,7 @@ review cases, before and after the fix, against the specification's 740.
        design hangs if the collector holds the write.
      - Serious
      - Trees of up to 16 leaves own a row for every digest
-     - Model, 691 with own rows. Run stream_4 passes bit-exact.
+     - Model, 699 with own rows. Run stream_4 passes bit-exact.
    * - C2
      - A constant packet cut short leaves a mix of old and new constants. If
        the constants-valid flag stayed set, later trees would be hashed with
@@ -159,8 +159,8 @@ review cases, before and after the fix, against the specification's 740.
    * - C7
      - Alternating 128-leaf and one-leaf trees. Two 128-leaf blocks and a
        one-leaf block do not fit in the 32 row slots, so each new tree waits
-       for a release and batches start less full. The model gives 734, the
-       least margin of any stream.
+       for a release and batches start less full. The model gives 735, 5
+       cycles inside the limit and the least margin of any stream.
      - Moderate
      - None yet, because the model keeps the figure within the limit and
        no run on the RTL has measured it

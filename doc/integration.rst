@@ -19,9 +19,10 @@ Hand-off views
    * - Tile abstract
      - ``build/hash_tile/views/hash_tile.lef``
      - ``make tile-views``
-   * - Tile timing, slow and fast
+   * - Tile timing, slow, fast and typical
      - ``build/hash_tile/views/hash_tile_slow.lib``,
-       ``build/hash_tile/views/hash_tile_fast.lib``
+       ``build/hash_tile/views/hash_tile_fast.lib``,
+       ``build/hash_tile/views/hash_tile_typical.lib``
      - ``make tile-views``, one session a corner
    * - Tile layout, netlist, constraints, parasitics
      - ``6_final.gds``, ``6_final.v``, ``6_final.sdc``, ``6_final.spef`` in
@@ -36,10 +37,10 @@ Hand-off views
        ``constraints/hash_tile_func.sdc``, ``constraints/hash_tile_shift.sdc``
      - Committed
 
-The Makefile's flow targets reach placement of both levels (``make tile-place``,
-``make top-place``) and the top's clock tree (``make top-cts``). No target yet
-runs the routed stages or writes the top's own abstract and timing views, so
-the routed files above have not been built.
+The tile's files are built by ``make tile-final`` and ``make tile-views``, and
+the top's by ``make top-final``. The top's routed stages have not yet run to
+the end, so its files above have not been built. No target writes the top's
+own abstract and timing views.
 
 Clock and reset
 ---------------
@@ -142,7 +143,7 @@ driven by ``BUFx2_ASAP7_75t_R``, and each output drives 4 fF.
      - 0
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``func``
-     - 355 ps (40% of the period)
+     - 0
      - 0
    * - ``scan_in``, ``scan_out``, ``in_*``, ``out_*``
      - ``shift``
@@ -158,6 +159,11 @@ from a flop, through the reset gate for ``in_ready`` and ``out_valid``. Inside
 the top, each ``hash_tile`` port is given 60% of the period outside the tile
 (533 ps in ``func``) by the tile's constraints.
 
+The chip must hold the scan ports in the functional mode. They are given no
+time outside the macro there, and the whole period is left inside, because
+the tile chains run from the west and east edges across the spine to the far
+tiles (up to 450 um).
+
 Limits of the views
 -------------------
 
@@ -166,10 +172,9 @@ derated by 10% at all corners in place of real slow and fast views. All
 figures that rest on them (SRAM paths, the top's slack, power and the IR drop)
 are estimates.
 
-The tile's timing views are written from its placed database with estimated
-parasitics (``TILE_VIEW_SOURCE`` = 3_place) until they are written again from
-the routed database. Figures of the top that rest on placed views are
-estimates.
+The tile's timing views are written from its routed database with the
+extracted parasitics (``TILE_VIEW_SOURCE`` = 6_final). Figures of the top that
+rest on the earlier placed views are estimates.
 
 The kit's technology data give M8 and M9 no resistance, so a drop analysis of
 the macro must set their resistance first.

@@ -456,7 +456,8 @@ Top units
    * - Unit
      - Contents
    * - ``stream_ingest``
-     - Input handshake, lane reduction and count, leaf-buffer writes
+     - Input handshake, the beat register, lane reduction and count,
+       leaf-buffer writes
    * - ``config_decoder``
      - Header checks, packet framing, status codes, the constants-valid flag
        and constant-SRAM writes
@@ -611,6 +612,14 @@ receiving leaf beats. It starts when eight nodes are ready, when the packet
 closes or 32 cycles after its nodes became ready, whichever comes first. The
 hold keeps a leaf stream from starting a batch with its first few leaves.
 
+The scheduler finds the ready nodes by a scan of the job table, and a
+part-full batch never starts on a scan that began before the last leaf write
+or packet close. Between two back-to-back tree packets no tree is open for one
+cycle, after the first packet closes and before the next header is taken. The
+throughput model starts a part-full batch in that cycle. The RTL's scan is
+stale there (``scan_stale`` in ``job_scheduler``), so it scans again, finds
+the next tree open and keeps holding the batch.
+
 Collector and output
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -676,18 +685,34 @@ Throughput
 Figure
 ~~~~~~
 
-The throughput figure is measured in steady state. With ``in_valid`` and
-``out_ready`` held high and the constant packet sent first, it is
+The throughput figure is measured in steady state, with ``in_valid`` and
+``out_ready`` held high and the constant packet sent first. The trees that
+finish in the first tree's batch leave their status beats in one burst, taken
+as the first tree's status beat and each later tree status beat that comes
+within 2,048 cycles of the one before. The status beats of one batch leave
+within a few hundred cycles and batches end about 5,500 cycles apart, so the
+gap separates bursts. The window opens at the last status beat of the first
+burst and closes at the last tree's status beat, and
 
-   N = (cycles from the status beat of the first tree to the status beat of
-   the last tree) / (permutations of every tree but the first),
+   N = (cycles in the window) / (permutations of the trees whose status
+   beats fall after the opening),
 
 rounded to the nearest integer. A tree of 2^k leaves counts 2^(k + 1) - 1
-permutations. The window leaves out the fill before the first tree's status
-beat and the drain after the last, which a sustained stream does not see. The
-specification's limit is 740 cycles per permutation on the workload (a stream
-of 256-leaf trees with all digests) and on every other throughput run. The
-bench prints ``FIGURE cycles_per_permutation N`` for each throughput run.
+permutations. The window leaves out the fill, including the trees hashed in
+the first batch, and the drain after the last tree, which a sustained stream
+does not see.
+
+The specification's limit is 740 cycles per permutation on the workload and
+on every other throughput run. The workload is a one-leaf tree followed by a
+256-leaf tree, with all digests, so its window holds the 256-leaf tree alone
+(511 permutations). A 256-leaf tree owns every row and starts only after the
+tree before it has left, whatever its size, so it runs as it would inside a
+stream of 256-leaf trees.
+
+The bench prints ``FIGURE cycles_per_permutation N`` for each throughput run,
+with the model's figure for the same stream. A run fails when its figure is
+more than 10% above or below the model's. The limit itself is judged by
+sign-off on the printed figures, so a near miss is still recorded.
 
 Model
 ~~~~~
@@ -728,11 +753,11 @@ beat a cycle with the output always ready. The table is the output of
      - 715
    * - 4 leaves
      - 80
-     - 553
+     - 546
      - 73
      - 7.67
-     - 691
-     - 691
+     - 699
+     - 699
      - 722
    * - 8 leaves
      - 48
@@ -792,11 +817,11 @@ beat a cycle with the output always ready. The table is the output of
      - 716
    * - 128 and 1 alternating
      - 8
-     - 769
+     - 768
      - 136
      - 7.53
-     - 734
-     - 734
+     - 735
+     - 735
      - 735
 
 The steady columns are the figure defined above, over the permutations in the
@@ -810,64 +835,73 @@ Bench figures
 
 The bench runs below were made on the RTL at RF_DEPTH = 48 with
 ``signoff run signoff/giewont_mtb.toml --only lock,design,bench``. All eleven
-runs pass, and every digest is bit-exact. The last column is the model's
-figure for the same stream, which the bench prints beside its own.
+runs pass, and every digest is bit-exact. The trees of each run are listed by
+their leaves, in order, and all request every digest. The last column is the
+model's figure for the same trees.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 15 15
+   :widths: 18 20 16 16 15 15
 
    * - Run
+     - Trees
      - Window cycles
      - Window permutations
      - Figure
      - Model
-   * - ``workload`` (256 leaves)
+   * - ``workload``
+     - 1, 256
      - 365,484
      - 511
      - 715
      - 715
    * - ``stream_128``
+     - 4, 128
      - 177,184
      - 255
      - 695
      - 695
    * - ``stream_16``
+     - 16, 16
      - 22,148
      - 31
      - 714
      - 714
    * - ``stream_4``
-     - 71,981
-     - 105
-     - 686
-     - 685
+     - 12 of 4
+     - 49,792
+     - 70
+     - 711
+     - 712
    * - ``stream_2``
-     - 60,928
-     - 93
-     - 655
+     - 32 of 2
+     - 60,865
+     - 84
+     - 725
      - 714
    * - ``stream_1``
-     - 27,762
-     - 47
-     - 591
+     - 48 of 1
+     - 27,685
+     - 40
+     - 692
      - 707
    * - ``mixed_256_4``
+     - 4, 256, 4
      - 371,021
      - 518
      - 716
      - 716
 
-The figures of ``stream_1`` and ``stream_2`` are below the model's for the
-same stream. The model is the more pessimistic of the two there, and the
-difference has not been traced. The workload figure of 715 leaves 25 cycles
-of margin to the limit.
+The largest figure is 725 on ``stream_2``, 15 cycles inside the limit, and
+the workload's 715 leaves 25. The bench is 11 cycles slower than the model on
+``stream_2`` and 15 cycles faster on ``stream_1``. Both are within the 10%
+that the bench allows, and neither difference has been traced.
 
 Alternating 128-leaf and one-leaf trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stream of alternating 128-leaf and one-leaf trees has the least margin,
-734 cycles in the model against 740, and fills its batches least (7.53
+735 cycles in the model against 740, and fills its batches least (7.53
 nodes). A 128-leaf tree takes an aligned block of 16 of the 32 row slots, so
 two 128-leaf blocks and a one-leaf block never fit at once. Each new tree
 waits for a release by an older one, and fewer nodes are ready when a batch
@@ -959,10 +993,9 @@ S = 2 W_t + 1.5 c - 2 H_t - e (raised to the SRAM height plus 6 um above and
 below if it would be lower), rounds the die height to whole rows and sets the
 die width to twice the height. The east and west margins take up the
 rounding. From the outline above this gives S = 100.0 um and a die of
-496.3 x 248.1 um, with margins of 2.1 um. These are derived from the tile's
-outline, and the top has not yet been placed at this size. Tiles ``u_tile_0``
-to ``u_tile_3`` form the north row from west to east, and ``u_tile_4`` to
-``u_tile_7`` the south row.
+496.3 x 248.1 um, with margins of 2.1 um. The top's placement run at the
+final RTL has this die. Tiles ``u_tile_0`` to ``u_tile_3`` form the north row
+from west to east, and ``u_tile_4`` to ``u_tile_7`` the south row.
 
 Spine
 ~~~~~
@@ -993,6 +1026,8 @@ Pins
 
 The stream pins are on the north edge on M7, ``in_`` over the west half and
 ``out_`` over the east half, in the order that the integration notes give.
+``in_valid`` and ``in_ready`` sit in the middle of the input bus, because
+``in_valid`` must reach all 256 beat registers within its budget.
 M7 is the only vertical layer above the tiles' M5. Stream wires cross the
 north tile row on M7 alone, and M6 carries horizontal runs in the spine.
 ``clk`` and ``rst_n`` are at the centre of the north edge. ``scan_en`` and
@@ -1015,6 +1050,13 @@ their data.
 Each tile has a tree of its own from its clock pin on the spine-facing edge,
 with one clock gate for each register-file entry and one for the multiplier's
 input stage.
+
+In the top, clock gates sit ahead of registers that load rarely, such as the
+ingest's reduced row, the SRAM output registers and parts of the scheduler
+and the collector. The input beat register is not gated and loads through a
+plain enable instead. ``in_valid`` reaches it 400 ps into the cycle, and a
+gate's clock pin runs ahead of the registers below it by the delay of their
+subtree, which would leave the gate's enable no time.
 
 .. list-table::
    :header-rows: 1

@@ -26,8 +26,11 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_FLOW) cts
 
+# Detailed routing is most of the run. Its result depends on the thread count, which is pinned.
+TOP_ROUTE_CORES ?= 8
+
 top-route: top-cts
-	$(TOP_FLOW) route
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 # the final stage merges the routed tile's GDS into the top's
 top-final: top-route

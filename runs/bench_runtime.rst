@@ -15,4 +15,6 @@ which the model's figure is stable. The bench then took 44 s for eleven runs,
 with every run passing on the RTL at 48 register-file entries.
 
 Still over the aim of 40 s: the workload alone (two 256-leaf trees) takes
-about 18 s.
+about 18 s. A one-leaf tree later took the place of the first 256-leaf tree,
+which brought the runs under the aim (see Bench window and gate-level
+start).

@@ -10,3 +10,8 @@ bench-2,giewont_mtb,RF_DEPTH 48,RTL bench (11 runs),,,,,,,,bench_runtime.rst
 tile-cts-40,hash_tile,RF_DEPTH 40,clock tree and repair,0.08,,9.85,,,4002,54,tile_clock_tree.rst
 tile-grt-40,hash_tile,RF_DEPTH 40,global route with repair,-86.0,-635,-51.5,0,,4283,57.7,tile_clock_tree.rst
 top-cts-trial-6,giewont_mtb,RF_DEPTH 40 tile views after the tree,clock tree and repair,-78.4,-392,9.2,,,,,top_clock_tree.rst
+tile-route-1,hash_tile,RF_DEPTH 48,final report,-61.90,-1214,4.35,0,0,4547,57.4,tile_route.rst
+tile-route-2,hash_tile,RF_DEPTH 48,final report,-2.36,-4.16,5.06,0,0,4554,57.5,tile_route.rst
+tile-route-3,hash_tile,RF_DEPTH 48,final report,17.90,0,4.77,0,0,4566,57.6,tile_route.rst
+tile-route-4,hash_tile,RF_DEPTH 48,detailed route stopped (timing at global route),-0.64,-0.64,12.97,0,3,,,tile_route.rst
+bench-3,giewont_mtb,RF_DEPTH 48,RTL bench (11 runs),,,,,,,,bench_window.rst

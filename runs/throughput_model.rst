@@ -38,4 +38,6 @@ The tile's final latencies (MUL_LATENCY 4, ROW_LATENCY 3) shortened the batch
 to 5,535 cycles. The same model then gives 715 for 256-leaf streams (the RTL
 bench's workload run also gives 715) and 734 for the 128 and 1 alternation,
 which is within the limit by 6 cycles. No bench run covers that mix, so it is
-listed as a thin margin in the design review.
+listed as a thin margin in the design review. With the window that opens
+after the first burst of status beats (see Bench window and gate-level start)
+the model gives 735 for that mix, 5 cycles inside the limit.

@@ -3,8 +3,7 @@ Tile clock tree and global route (trial)
 
 These runs started from the 40-entry placed tile (-4.6 ps at placement), before
 the tile grew to 48 entries, and stopped at global route. They decided the
-tree and routing settings now in ``flow/hash_tile/``; no routed tile exists
-yet.
+tree and routing settings now in ``flow/hash_tile/``.
 
 Clock tree
 ----------
@@ -54,5 +53,5 @@ buffers then failed setup. The next run clusters the gates within 20 um with
 leaves of at most five sinks (``flow/hash_tile/pre_cts.tcl``) and drops the
 tree's spacing rule, which stopped the incremental router (GRT-0183).
 
-Not yet run: that tree, detailed routing, the final report and the hand-off
-views from a routed tile.
+That tree was then built on the 48-entry tile and routed, as the Tile
+routing record gives.

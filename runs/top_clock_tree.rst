@@ -48,6 +48,12 @@ routed top exists yet.
        ``in_valid`` with the 400 ps budget, and the gate's clock runs ahead of
        the register mean
 
-Still open: the scan-input paths that cross up to 350 um of spine from the
-west edge leave 85 ps after the 40% budget outside the block and the tile's
-own setup at its pin.
+Still open after these trials: the scan-input paths that cross up to 350 um
+of spine from the west edge leave 85 ps after the 40% budget outside the block
+and the tile's own setup at its pin.
+
+Both open items were then answered in the RTL and the constraints, not by the
+tree. The beat register loads through a plain enable in place of its clock
+gate, ``in_valid`` and ``in_ready`` moved to the middle of the input bus, and
+the scan ports get the whole period in the functional mode, where the chip
+holds them. No trial of this record was run again after these changes.

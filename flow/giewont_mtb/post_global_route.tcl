@@ -22,6 +22,15 @@ foreach check {setup hold} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 }
 
+# hold that the resizer leaves where a setup path shares the endpoint's net
+source $::env(TOP_SCRIPTS)/hold_patch.tcl
+set ::hold_patch_parasitics {-global_routing}
+global_route -start_incremental
+hold_patch $::env(HOLD_SLACK_MARGIN) HB1xp67_ASAP7_75t_R 80 3
+detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_patch.rpt
+
 # timing before detailed route
 estimate_parasitics -global_routing
 source /opt/signoff/sdc.tcl

@@ -25,10 +25,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # setup and hold
 # Routed, the read-decode paths read 3 ps of setup worse than here, and the tree clocks their
-# ends 47 ps apart, so setup is repaired to 15 ps at this stage. Routing also took 5 ps from the
-# hold of scan paths between branches, so hold is repaired to 15 ps as well.
+# ends 47 ps apart, so setup is repaired to 15 ps at this stage. A 15 ps hold margin here as well
+# cost 15 ps of setup at this stage and left the router three shorts it could not clear.
 estimate_parasitics -global_routing
-repair_timing_helper -setup_margin 15 -hold_margin 15
+repair_timing_helper -setup_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
