@@ -1,0 +1,14 @@
+name,figure,value
+hash_tile,bench_cycles_per_permutation,715
+hash_tile,cell_area_um2,4535.18
+hash_tile,core_area_um2,7926.29
+hash_tile,die_area_um2,8326.83
+hash_tile,excepted_endpoints,0
+hash_tile,exceptions,2
+hash_tile,hold_slack_ns,0.004774
+hash_tile,period_ns,0.888
+hash_tile,power_mw,10.0482
+hash_tile,setup_slack_ns,0.017901
+hash_tile,synth_cells,28046
+hash_tile,timed_endpoints,14344
+hash_tile,wire_length_um,227630
