@@ -40,7 +40,8 @@ endef
 define own_checks
 	@mkdir -p $(CHECK_OUT)
 	@for check in $(OWN_CHECKS); do \
-		if $(OWN_CHECK) $$check; then echo pass; else echo fail; fi > $(CHECK_OUT)/$$check.status; \
+		if $(OWN_CHECK) $$check; then result=pass; else result=fail; fi; \
+		echo $$result > $(CHECK_OUT)/$$check.status; \
 	done
 endef
 
@@ -79,7 +80,7 @@ check-flat:
 	@mkdir -p $(CHECK_OUT)
 	@status=0; for mode in $(CHECK_MODES); do \
 		log=$(CHECK_OUT)/flat_$$mode.log; \
-		$(CHECK_INPUTS) FLAT_MODE=$$mode sta -no_splash -threads $(CORES) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+		$(CHECK_INPUTS) FLAT_MODE=$$mode OUT=$(CHECK_OUT)/flat_$$mode sta -no_splash -threads $(CORES) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 		grep -E '^(note|flat timing|parasitics|FIGURE|FAIL|PASS)' $$log | grep -v 'worst paths'; \
 		grep -q '^PASS' $$log || grep -q '^FAIL' $$log || { status=1; echo "FAIL flat timing: sta stopped, see $$log"; }; \
 	done; exit $$status

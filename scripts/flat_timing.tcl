@@ -10,56 +10,86 @@ proc setting {name default} {
   return $default
 }
 
-set root [file normalize [file join [file dirname [info script]] ..]]
-set build [setting BUILD $root/build]
-set mode [setting FLAT_MODE func]
-set corners {SS FF}
-set sdc $root/constraints/giewont_mtb_$mode.sdc
-foreach file [list $sdc /opt/signoff/sdc.tcl] {
+proc readable {file} {
   if {![file readable $file]} { fail "missing $file" }
+  return $file
 }
 
-# netlists
-set netlist(hash_tile) [setting FLAT_TILE_NETLIST $build/hash_tile/results/asap7/hash_tile/base/6_final.v]
-set netlist(giewont_mtb) [setting FLAT_TOP_NETLIST $build/giewont_mtb/results/asap7/giewont_mtb/base/6_final.v]
-foreach level {hash_tile giewont_mtb} {
-  if {![file readable $netlist($level)]} { fail "missing netlist $netlist($level)" }
-}
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/scripts/parasitics.tcl
+set mode [setting FLAT_MODE func]
+if {$mode ni {func shift}} { fail "FLAT_MODE must be func or shift" }
+set corners {SS FF}
+set sdc [readable $root/constraints/giewont_mtb_$mode.sdc]
+readable /opt/signoff/sdc.tcl
 
-# Parasitics are signoff's own extraction at each corner, or else the flow's one SPEF for both.
-set parasitics [expr {[setting FLAT_PARASITICS spef] ne "none"}]
+# netlists and parasitics
+# Each level takes sign-off's netlist and extraction when sign-off ran on the flow's final database,
+# and the flow's netlist and SPEF otherwise. The two are never mixed, because sign-off renames some
+# nets. FLAT_TILE_NETLIST or FLAT_TOP_NETLIST names a netlist of an earlier stage, with
+# FLAT_TILE_SPEF or FLAT_TOP_SPEF, or none.
+set work(hash_tile) [setting TILE_WORK $root/build/hash_tile]
+set work(giewont_mtb) [setting TOP_WORK $root/build/giewont_mtb]
+set checked(hash_tile) [setting TILE_SIGNOFF $root/build/signoff/hash_tile]
+set checked(giewont_mtb) [setting TOP_SIGNOFF $root/build/signoff/giewont_mtb]
+set prefix(hash_tile) TILE
+set prefix(giewont_mtb) TOP
+set parasitics {}
 foreach level {hash_tile giewont_mtb} {
-  foreach corner $corners {
-    set spef($level,$corner) ""
-    if {!$parasitics} continue
-    set extracted $build/signoff/$level/parasitics/$corner.spef
-    set flow $build/$level/results/asap7/$level/base/6_final.spef
-    set variable FLAT_[string toupper $level]_SPEF_$corner
-    if {[info exists ::env($variable)]} {
-      set spef($level,$corner) $::env($variable)
-    } elseif {[file readable $extracted]} {
-      set spef($level,$corner) $extracted
-    } else {
-      set spef($level,$corner) $flow
-      puts "note: $level at $corner takes the flow's $flow"
+  set results $work($level)/results/asap7/$level/base
+  if {[info exists ::env(FLAT_$prefix($level)_NETLIST)]} {
+    set netlist($level) $::env(FLAT_$prefix($level)_NETLIST)
+    set spef($level) [setting FLAT_$prefix($level)_SPEF none]
+  } elseif {[from_signoff $checked($level) $results/6_final.odb]} {
+    set netlist($level) [readable $checked($level)/layout/final.v]
+    set spef($level) [readable $checked($level)/parasitics/SS.spef]
+
+    # OpenSTA keeps one set of parasitics for each corner named in read_spef, and a second read
+    # for that corner, such as the next tile's, replaces the first. Both corners therefore share
+    # one set, which holds because the kit has a single extraction rule set.
+    set fast [readable $checked($level)/parasitics/FF.spef]
+    if {[catch { exec cmp -s $spef($level) $fast }]} {
+      fail "$spef($level) and $fast differ, and both corners share one extraction here"
     }
-    if {![file readable $spef($level,$corner)]} { fail "missing parasitics $spef($level,$corner)" }
+  } else {
+    set netlist($level) $results/6_final.v
+    set spef($level) $results/6_final.spef
   }
-}
-if {!$parasitics} {
-  puts "note: no parasitics are read, so wires count as zero"
+  puts "flat timing: $level netlist [readable $netlist($level)]"
+  if {$spef($level) eq "none"} {
+    puts "note: $level has no parasitics, so its wires count as zero"
+  } else {
+    puts "flat timing: $level parasitics [readable $spef($level)]"
+    lappend parasitics $level
+  }
 }
 
 # libraries
-suppress_msg 1111 1140 1212
+# The kit's clock gate gives its falling clock arc the condition that the gate is open, and OpenSTA
+# then drops the unconditional arc. A gate held open (SE in the shift mode) would pass no rising
+# edge and leave its registers untimed, so the condition is removed in a copy of each SEQ library.
+set out [setting OUT $root/build/checks/flat_$mode]
+file mkdir $out
+# a SPEF of the wrong netlist names millions of missing objects, and the annotation check below catches it
+suppress_msg 1111 1140 1212 1648 1650
 define_corners {*}$corners
 set library [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
 foreach corner $corners {
   foreach flavor {RVT LVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+                   SIMPLE_%s_%s_nldm_211120.lib.gz} {
       read_liberty -corner $corner $library/asap7sc7p5t_[format $group $flavor $corner]
     }
+    set name asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+    set channel [open [readable $library/$name]]
+    set text [read $channel]
+    close $channel
+    set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {!$mended} { fail "no clock gate arc to mend in $library/$name" }
+    set channel [open $out/$name w]
+    puts -nonewline $channel $text
+    close $channel
+    read_liberty -corner $corner $out/$name
   }
   # the SRAMs have a typical view only, and the SDC derates it by 10%
   read_liberty -corner $corner $library/fakeram_256x128.lib
@@ -74,27 +104,19 @@ set tiles [get_cells -filter "ref_name == hash_tile" *]
 if {[llength $tiles] == 0} { fail "no hash_tile instance in $netlist(giewont_mtb)" }
 puts "flat timing: [llength $tiles] copies of hash_tile in giewont_mtb, mode $mode"
 
-proc read_one_spef {corner file args} {
-  set divider /
-  regexp -line {^\*DIVIDER\s+(\S)} [exec head -c 4096 $file] -> divider
-  sta::set_path_divider $divider
-  if {[catch { read_spef -corner $corner {*}$args $file } message]} {
-    fail "cannot read $file: $message"
-  }
-  sta::set_path_divider /
-}
-
-proc read_parasitics {} {
-  global spef corners tiles
-  foreach corner $corners {
+proc read_all_parasitics {} {
+  global spef tiles
+  if {$spef(hash_tile) ne "none"} {
     foreach tile $tiles {
-      read_one_spef $corner $spef(hash_tile,$corner) -path [get_full_name $tile]
+      read_parasitics $spef(hash_tile) 0 -path [get_full_name $tile]
     }
-    read_one_spef $corner $spef(giewont_mtb,$corner)
+  }
+  if {$spef(giewont_mtb) ne "none"} {
+    read_parasitics $spef(giewont_mtb) 0
   }
 }
 
-if {$parasitics} { read_parasitics }
+read_all_parasitics
 
 # constraints
 # The flow sets SCAN_EN_FREE so that hold repair covers shift paths, but sign-off holds scan_en in each mode.
@@ -106,34 +128,11 @@ if {[catch { source $sdc } message]} { fail "cannot read $sdc: $message" }
 
 # The SDC sets its loads after the parasitics are read, and OpenSTA times those loads only once the
 # parasitics are read again.
-if {$parasitics} {
-  read_parasitics
-
-  # A net that crosses a tile edge keeps only the parasitics of its driver's level, so it counts as
-  # partly annotated. Only a loaded net with no parasitics at all is a fault.
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  set first [string first "unannotated drivers." $annotation]
-  set second [string first "partially unannotated drivers." $annotation]
-  if {$first < 0 || $second < 0 || ![regexp {Found (\d+) partially} $annotation -> partial]} {
-    fail "cannot read the parasitic annotation report"
-  }
-  set listed [string range $annotation [expr {$first + 20}] [expr {[string last Found $annotation $second] - 1}]]
-  set missing {}
-  foreach name [split [string trim $listed] \n] {
-    if {[llength $missing] >= 20} break
-    set pin [get_pins -quiet [string trim $name]]
-    if {![llength $pin]} continue
-    set nets [get_nets -quiet -of_objects $pin]
-    if {[llength $nets] && [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]} {
-      lappend missing [string trim $name]
-    }
-  }
-  if {[llength $missing]} {
-    fail "no parasitics on loaded nets such as [join [lrange $missing 0 4] {, }]"
-  }
-  puts "flat timing: every loaded net has parasitics, $partial drivers cross a tile edge or are partly annotated"
+read_all_parasitics
+if {[llength $parasitics] == 2} {
+  check_annotation
+} elseif {$parasitics eq "hash_tile"} {
+  check_annotation u_tile_*
 }
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
@@ -177,10 +176,15 @@ foreach corner $corners {
 }
 
 # Clock arrival at every register, tiles included, to show how the top tree meets the tiles' own.
-# The latencies come from the port-budget helper that the SDC sources.
+# The latencies come from the port-budget procedures that the SDC sources.
 if {[info exists ::clock_tree_built]} {
   set clock [get_name [lindex [all_clocks] 0]]
   lassign [::clock_arrival::measure $clock] clock sinks means
+  set registers [llength [all_registers -clock_pins]]
+  if {[dict size $sinks] < $registers} {
+    puts "FAIL flat timing: $clock reaches [dict size $sinks] of $registers register clock pins in $mode"
+    incr failures
+  }
   foreach corner $corners {
     set times(top) {}
     set times(tile) {}
@@ -190,22 +194,30 @@ if {[info exists ::clock_tree_built]} {
       lappend times($group) [expr {1e12 * [dict get $latency $corner]}]
     }
     foreach group {top tile} {
-      if {![llength $times($group)]} continue
+      if {![llength $times($group)]} { fail "no $group register has a clock arrival at $corner" }
       set earliest [tcl::mathfunc::min {*}$times($group)]
       set latest [tcl::mathfunc::max {*}$times($group)]
-      set mean [expr {[tcl::mathop::+ {*}$times($group)] / [llength $times($group)]}]
+      set mean($group) [expr {[tcl::mathop::+ {*}$times($group)] / [llength $times($group)]}]
       puts [format "flat timing: %s %s, %d %s registers, clock arrival %.1f ps (%.1f to %.1f)" \
-        $mode $corner [llength $times($group)] $group $mean $earliest $latest]
+        $mode $corner [llength $times($group)] $group $mean($group) $earliest $latest]
     }
     set all [concat $times(top) $times(tile)]
     puts [format "FIGURE flat_clock_skew_%s_%s_ps %.1f" $mode $corner \
       [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    puts [format "FIGURE flat_tile_minus_top_arrival_%s_%s_ps %.1f" $mode $corner [expr {$mean(tile) - $mean(top)}]]
   }
 }
 
 if {$failures} {
-  puts "FAIL flat timing: $failures negative slacks in $mode"
+  puts "FAIL flat timing: $failures faults in $mode"
   exit 1
 }
-puts "PASS flat timing: no negative slack in $mode at [join $corners { and }]"
+set left_out {}
+if {[llength $parasitics] < 2} { lappend left_out "some parasitics" }
+if {![info exists ::clock_tree_built]} { lappend left_out "the clock trees" }
+if {[llength $left_out]} {
+  puts "PASS flat timing: no negative slack in $mode at [join $corners { and }], without [join $left_out { and }]"
+} else {
+  puts "PASS flat timing: no negative slack in $mode at [join $corners { and }]"
+}
 exit 0
