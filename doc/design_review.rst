@@ -166,6 +166,42 @@ review cases, before and after the fix, against the specification's 740.
        no run on the RTL has measured it
      - Model only, open. No bench run covers the mix.
 
+Logic that no input reaches
+---------------------------
+
+The tile's mutants run leaves five survivors that no sequence at the tile's
+ports can expose. Each was traced through the RTL, and a probe bound into all
+eight tiles over the eleven bench runs saw none of the conditions they need.
+The logic stays, since the register file is built as full ports over every
+entry, but these cells serve no function at the current micro-op schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Logic
+     - Why no input reaches it
+   * - Port C read mux terms for entries outside 16 to 31
+       (``tile_regfile.sv`` lines 69 and 70)
+     - The sequencer reads port C only at ``ELEMENTS + gather_element``,
+       the accumulators.
+   * - Port A read mux output for entries 0 to 15
+     - Port A reads a base entry only in ``OP_SQUARE_BASE``, exactly
+       ROW_LATENCY after the row that writes it, so the write-port bypass
+       always supplies the value.
+   * - Write port W0 hits on entries 0 to 15 (lines 48 and 49)
+     - The multiplier writes only entries 16 to 47. These are also the only
+       lines of the tile that coverage does not reach.
+   * - The all-ones carry term of the final adder (``const_add.sv`` line 35)
+     - It changes the sum only for a sum of 0x7ffffff7 with a carry of
+       0x7fffffff. A Yosys ``sat`` query over three cycles of ``mds_row``
+       with every input and start value free found no such pair.
+   * - ``staged_valid`` held high in ``mul_reduce``
+     - The repeated write puts back the value the entry already holds.
+       After a reset it writes a stale product into an entry from 16 up,
+       which every batch writes before it reads, and from the all-ones start
+       that sign-off uses its destination is entry 63, which does not exist.
+
 The reviewers also recomputed and found sound the multiply count (5,376 slots,
 and 45 and 39-multiply chains from d = 0x66666665), the MDS row bound, the
 register-file ports and entries, the floorplan algebra and the 2:1 outline, the
