@@ -49,13 +49,13 @@ set_false_path -hold -from [get_ports rst_n]
 
 # scan
 # The chip holds the scan ports in this mode, and their chains cross the spine to the far tiles
-# (up to 450 um), so the whole period is left inside the block.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# (up to 450 um), so only 10% of the period is left outside the block.
+set_input_delay {*}$outside -max [expr {0.1 * $period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 # scan_en only switches in shift mode and is held in this one, so its delay counts only where the flow
 # leaves it free. A zero delay there keeps the flow from building the enable tree for the core clock.
 set_input_delay {*}$outside 0 [get_ports scan_en]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {0.1 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 if {[info exists ::env(SCAN_EN_FREE)]} {
   # The flow leaves scan_en free only so that the shift paths get hold repair, and their setup is

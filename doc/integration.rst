@@ -141,9 +141,13 @@ driven by ``BUFx2_ASAP7_75t_R``, and each output drives 4 fF.
      - ``func``
      - 400 ps
      - 0
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - ``func``
+     - 89 ps (10% of the period)
      - 0
+   * - ``scan_en``
+     - ``func``
+     - 0, held low by case analysis
      - 0
    * - ``scan_in``, ``scan_out``, ``in_*``, ``out_*``
      - ``shift``
@@ -159,10 +163,10 @@ from a flop, through the reset gate for ``in_ready`` and ``out_valid``. Inside
 the top, each ``hash_tile`` port is given 60% of the period outside the tile
 (533 ps in ``func``) by the tile's constraints.
 
-The chip must hold the scan ports in the functional mode. They are given no
-time outside the macro there, and the whole period is left inside, because
-the tile chains run from the west and east edges across the spine to the far
-tiles (up to 450 um).
+The chip must hold the scan ports in the functional mode. They are given
+only 10% of the period outside the macro there, and the rest is left inside,
+because the tile chains run from the west and east edges across the spine to
+the far tiles (up to 450 um).
 
 Limits of the views
 -------------------

@@ -15,12 +15,12 @@ sdc = ["constraints/giewont_mtb_func.sdc"]
 name = "shift"
 sdc = ["constraints/giewont_mtb_shift.sdc"]
 
-# scan ports have no budget in the specification; the chip holds them in this mode, so none is left outside
+# scan ports have no budget in the specification; the chip holds them in this mode, so 10% is left outside
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.0888]
+output_ns = [0.0, 0.0888]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
