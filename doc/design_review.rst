@@ -7,8 +7,7 @@ a failing case, was checked against the plan and led to the fix shown. Cases
 C1 to C4 were found on a second reading of the fixed plan. Cases C5 and C6
 follow from the flop counts of the resized design, and C7 from the throughput
 model. The test or run named in the last column covers the case. A row marked
-open has no fix or no passing run yet, and a row marked not yet run has no
-result.
+open has no fix or no passing run yet.
 
 Bench runs are selected by ``+test=NAME`` on ``tb/giewont_mtb_tb.sv``, with
 their vectors from ``tests/gen_cases.py``. Model figures are the steady
@@ -94,9 +93,9 @@ review cases, before and after the fix, against the specification's 740.
      - Serious
      - Utilization is taken on the placed, scan-swapped cells, taps included,
        and the tile outline is derived from that area
-     - ``scripts/check_floorplan.tcl`` on the placed tile. The placement
-       run at 48 entries gives 51.7%. The check itself is not yet run at 48
-       entries.
+     - ``scripts/check_floorplan.tcl`` on the placed tile (``make
+       check-floorplan``) gives 51.70%, 4,097.7 um2 of cells in a
+       7,926.3 um2 core, pass
    * - R8
      - M6 is horizontal in the ASAP7 technology LEF, so stream wires cannot
        cross the north tile row on M6, and pins on M5 would sit over the
@@ -104,8 +103,9 @@ review cases, before and after the fix, against the specification's 740.
      - Moderate
      - Stream pins on M7, crossing the north row on M7. M6 carries horizontal
        runs in the spine.
-     - Floorplan check (pin layers and sides) and the top's global route with
-       the tile abstracts, not yet run
+     - The top's routing with the routed tile's abstract: global route without
+       overflow (M7 at 2.5% usage), detailed route to no violation, and
+       sign-off's routing check, pass
    * - C1
      - With row reuse, the root of a 4-leaf tree B is written over B's leaf
        digest 0 while an older tree A is still emitting, so B's root must wait
@@ -147,7 +147,8 @@ review cases, before and after the fix, against the specification's 740.
      - Twenty top chains. With the tiles' nine, the scan ports are 92 bits
        wide.
      - ``flow/scripts/scan_stitch.tcl`` stops on a chain over 400 flops.
-       The top has not yet been placed with twenty chains.
+       ``make check-scan`` on the routed netlists shifts all 92 chains (367
+       to 393 flops), pass
    * - C6
      - At RF_DEPTH = 48 the tile has 3,530 flops, over the 3,200 that eight
        chains of 400 can hold.
@@ -155,7 +156,8 @@ review cases, before and after the fix, against the specification's 740.
      - Nine tile chains, the longest 393 flops
      - ``flow/scripts/scan_stitch.tcl`` in the placement run at 48 entries
        (nine chains of 392 or 393). ``scripts/check_floorplan.tcl`` traces
-       and counts the chains, not yet run at 48 entries.
+       and counts the chains, and ``make check-scan`` shifts them in the
+       routed tile, pass
    * - C7
      - Alternating 128-leaf and one-leaf trees. Two 128-leaf blocks and a
        one-leaf block do not fit in the 32 row slots, so each new tree waits
@@ -212,6 +214,5 @@ The model rows were run with ``python3 model/throughput.py``. The bench was run
 on the RTL at RF_DEPTH = 48 with ``signoff run signoff/giewont_mtb.toml --only
 lock,design,bench``, and all eleven runs passed (errors, reset_transfer,
 reset_random, stream_1, stream_2, stream_4, traffic, stream_16, stream_128,
-mixed_256_4 and workload). The floorplan check at 48 entries, the top's
-placement with twenty chains at the new outline and the top's global route
-(R7, R8, C5) have not been run.
+mixed_256_4 and workload). R7, R8, C5 and C6 rest on the first build of both
+levels to GDS (``runs/tile_route.rst``, ``runs/top_route.rst``).

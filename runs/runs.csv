@@ -15,3 +15,6 @@ tile-route-2,hash_tile,RF_DEPTH 48,final report,-2.36,-4.16,5.06,0,0,4554,57.5,t
 tile-route-3,hash_tile,RF_DEPTH 48,final report,17.90,0,4.77,0,0,4566,57.6,tile_route.rst
 tile-route-4,hash_tile,RF_DEPTH 48,detailed route stopped (timing at global route),-0.64,-0.64,12.97,0,3,,,tile_route.rst
 bench-3,giewont_mtb,RF_DEPTH 48,RTL bench (11 runs),,,,,,,,bench_window.rst
+top-cts-1,giewont_mtb,frozen RTL (beat enable),clock tree and repair,-2.05,-2.05,8.88,,,,,top_route.rst
+top-grt-1,giewont_mtb,frozen RTL (beat enable),global route with repair,-1.37,-1.37,10.01,0,,,,top_route.rst
+top-final-1,giewont_mtb,frozen RTL (beat enable),sign-off (FAIL: slack electrical clocks lvs ir drc),-22.7,-33.0,1.1,0,969,5346.6,,top_route.rst

@@ -1,7 +1,7 @@
 read_db $::env(IMAGE_ODB)
 
 # The mesh would cover the cells, so supplies and the two top layers stay hidden.
-save_image -resolution 0.2 \
+save_image -width 1200 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M8 false} \

@@ -9,7 +9,7 @@ the flat `giewont_mtb` top broadcasts. The top also holds seven SRAMs for leaves
 digests and round constants. The target is ASAP7 at 1.125 GHz (888 ps), built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![giewont_mtb after placement](doc/images/giewont_mtb_placed.png)
+![giewont_mtb after routing](doc/images/giewont_mtb_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the port-level
 behaviour is [doc/interface.rst](doc/interface.rst), and the hand-off is described in
@@ -17,40 +17,52 @@ behaviour is [doc/interface.rst](doc/interface.rst), and the hand-off is describ
 
 ## Targets and results
 
-Measured figures are from the runs named beside them. "Placed" figures use the
-slow corner with ideal clocks and placement parasitics, so they are estimates until
-the routed sign-off run; SRAM timing rests on the kit's typical-only view.
+Figures are from the first full build to GDS and its sign-off
+(`runs/tile_route.rst`, `runs/top_route.rst`, `runs/signoff.csv`): `signoff run` at
+each level on the routed database with extracted parasitics, and `make check-own`.
+The tile signs off. The top does not yet, and each miss stands in `signoff/pending`.
+Timing through the SRAMs rests on the kit's typical-only view and is an estimate.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | placed worst slack: tile +6.15 ps, top +2.02 ps | `make tile-place`, `make top-place` (`runs/tile_placement.rst`, `runs/top_placement.rst`) |
-| hold, FF, 8 ps uncertainty | 0 ps | not yet measured after the clock tree | |
-| throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 716 over all bench runs | bench on the RTL (`make function`) |
-| modes | func and scan shift | both constrained; `signoff --early` passes sdc, constrained, exceptions | `make ci` |
-| scan chains | at most 400 flops | tile 9 chains of 392 or 393; top 20 chains of 367 or 368 | stitch reports of `make tile-place` and `make top-place` |
-| clock gating in every tile | present | 71 clock gates a tile | tile synthesis at 48 entries |
-| stream I/O budget | 400 ps in and out | in the SDC through `at_mean_arrival`; judged by `signoff --early` | `make ci` |
-| tile utilization | 52% | 52.0% placed (core 113.346 x 69.930 um) | `make tile-place`, `scripts/check_floorplan.tcl` |
-| top outline | 2:1, long edge north, channels at most 12 um | die 496.260 x 248.130 um, channels 10 um | `make top-place` |
-| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 power | set in the flow; checked on the placed tile by `scripts/check_floorplan.tcl` | `make ci` |
-| SLVT share at each level | at most 25% | placed: tile 0.13%, top 0% | `scripts/vt_share --placed` |
-| static IR drop | 2% (0.5% tile, 1.5% top) | not yet measured with the tiles' power | |
-| tile size | about 28,000 cells | 28,046 cells after synthesis (RF_DEPTH 48) | tile synthesis |
-| top size | about 14,000 cells | 16,591 cells at first synthesis; 24,566 placed, 5,010 of them buffers | `runs/cell_counts.rst`, `make top-place` |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top -22.7 ps at two stream outputs, every other path met | `signoff run` at each level |
+| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps, top +1.1 ps; flat across both levels -27.7 ps on scan inputs into the tiles | `signoff run`, `make check-flat` |
+| throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 725 over all bench runs | bench on the RTL |
+| modes | func and scan shift | both timed at SS and FF at both levels | `signoff run` |
+| scan chains | at most 400 flops | tile 9 chains of 392 or 393; top 92 chains of 367 to 393 shift end to end | `make check-scan` on the routed netlists |
+| clock gating in every tile | present | 71 clock gates a tile | tile synthesis |
+| stream I/O budget | 400 ps in and out | in the SDC from the mean clock arrival; two outputs miss by up to 22.7 ps | `signoff run` |
+| tile utilization | 52% | 51.70% placed and scan-swapped (4,097.7 um2 in a 113.346 x 69.930 um core) | `make check-floorplan` |
+| top outline | 2:1, long edge north, channels at most 12 um | die 496.260 x 248.130 um, channels 10 um | `make top-final` |
+| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as set; routing check passes at both levels | `signoff run` |
+| SLVT share at each level | at most 25% | tile 0.41%, top 0% | `make check-vt` |
+| static IR drop | 2% (0.5% tile, 1.5% top) | tile passes; top 19.9% (VDD) and 9.07% (VSS) along the spine rows next to the tiles | `signoff run` |
+| clock tree | none given | insertion 311.8 ps (SS) in the tile with 75.4 ps skew; 704.4 ps at the top with 116.6 ps skew | `make check-clocks` |
+| tile size | about 28,000 cells | 28,046 cells after synthesis (RF_DEPTH 48) | `signoff run` |
+| top size | about 14,000 cells | 21,485 cells after synthesis by sign-off's count | `signoff run` |
+| power | none given | tile 10.05 mW, top 144.0 mW with eight tiles and seven SRAMs at 3 mW (workload, TT) | `signoff run` |
 
 ## Status
 
-Both levels are placed on their designed floorplans and meet the placement target
-(WNS no worse than -44 ps). The RTL passes its bench, coverage and mutants at both
-levels. Neither level is signed off: the clock trees, routing, GDS, hand-off views
-from the routed tile and the full `signoff run` are not yet done, so most sign-off
-checks have not run. The RTL is not frozen.
+The RTL is frozen at this build. A later RTL change needs a reason from a report,
+a review or a failing test. The tile's outline is 115.506 x 72.090 um
+(die_area_um2 8,326.83), at 52% utilization of its placed, scan-swapped cells.
 
-Open items stand in `signoff/pending`. The locked planned cell counts are twice the
-specification's estimates, which loosens the size check; the bench takes 44 s
-against an aim of 40 s. Alternating 128-leaf and one-leaf trees reach 734 cycles per
-permutation in the batch model, the least margin of any stream, and no bench run
-covers that mix.
+The tile passes sign-off in full (SIGNOFF PASS). The top passes 23 checks, among
+them bench, gatesim, coverage, mutants, equiv, crossings, routing, power and levels,
+and fails slack, electrical, clocks, lvs, ir and drc. The misses have four causes, none in the
+RTL: long data nets repaired against low global-route capacitance, late output
+registers on long clock stubs under the collector's gate copies, a top grid that
+does not reach the spine rows' edge rails and whose via stacks break an M6 width
+rule, and an n-well fault inside the tiles' part of the merged layout. Flat timing
+across both levels adds a hold miss of 27.7 ps on scan inputs into the tiles.
+
+Other open items stand in `signoff/pending`. The locked planned cell counts are twice
+the specification's estimates, which loosens the size check. The bench takes 30 s on
+a quiet machine and up to 42 s beside a routing run, against an aim of 40 s.
+Alternating 128-leaf and one-leaf trees reach 735 cycles per permutation in the batch
+model, the least margin of any stream, and no bench run covers that mix. Design
+review lists logic in the tile that no input reaches.
 
 ## Test
 
@@ -65,8 +77,13 @@ from a clean build through global placement with the floorplan check
 `signoff run --early` on the top's synthesized netlist. It ends with a line
 `N passed, N failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole
-sign-off. It takes hours and runs outside CI.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on
+the tile and then on the top, and runs the project's own checks (`make check-own`):
+placed utilization, a scan shift through every chain, a four-state reset simulation
+in Icarus, the SLVT share, flat timing across both levels in both modes at SS and FF,
+and the clock report. No SDC limits clock-path slew, so no own check measures it. The
+build takes about three hours (the top's detailed routing alone 1 h 52 min at eight
+threads) and runs outside CI.
 
 ## Tools
 
