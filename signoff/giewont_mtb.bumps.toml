@@ -1,92 +1,106 @@
 # written by flow/scripts/top_bumps.tcl (make top-bumps); do not edit
 [power]
 sources.VDD = [
-  ["M9", 17.856, 21.000], ["M9", 17.856, 25.000], ["M9", 17.856, 29.000], ["M9", 24.999, 21.000], ["M9", 24.999, 25.000], ["M9", 24.999, 29.000], ["M9", 32.142, 21.000], ["M9", 32.142, 25.000], ["M9", 32.142, 29.000],
-  ["M9", 17.856, 71.000], ["M9", 17.856, 75.000], ["M9", 17.856, 79.000], ["M9", 24.999, 71.000], ["M9", 24.999, 75.000], ["M9", 24.999, 79.000], ["M9", 32.142, 71.000], ["M9", 32.142, 75.000], ["M9", 32.142, 79.000],
-  ["M9", 17.856, 121.000], ["M9", 17.856, 125.000], ["M9", 17.856, 129.000], ["M9", 24.999, 121.000], ["M9", 24.999, 125.000], ["M9", 24.999, 129.000], ["M9", 32.142, 121.000], ["M9", 32.142, 125.000], ["M9", 32.142, 129.000],
-  ["M9", 17.856, 171.000], ["M9", 17.856, 175.000], ["M9", 17.856, 179.000], ["M9", 24.999, 171.000], ["M9", 24.999, 175.000], ["M9", 24.999, 179.000], ["M9", 32.142, 171.000], ["M9", 32.142, 175.000], ["M9", 32.142, 179.000],
-  ["M9", 17.856, 221.000], ["M9", 17.856, 225.000], ["M9", 17.856, 229.000], ["M9", 24.999, 221.000], ["M9", 24.999, 225.000], ["M9", 24.999, 229.000], ["M9", 32.142, 221.000], ["M9", 32.142, 225.000], ["M9", 32.142, 229.000],
-  ["M9", 67.857, 21.000], ["M9", 67.857, 25.000], ["M9", 67.857, 29.000], ["M9", 75.000, 21.000], ["M9", 75.000, 25.000], ["M9", 75.000, 29.000], ["M9", 82.143, 21.000], ["M9", 82.143, 25.000], ["M9", 82.143, 29.000],
-  ["M9", 67.857, 71.000], ["M9", 67.857, 75.000], ["M9", 67.857, 79.000], ["M9", 75.000, 71.000], ["M9", 75.000, 75.000], ["M9", 75.000, 79.000], ["M9", 82.143, 71.000], ["M9", 82.143, 75.000], ["M9", 82.143, 79.000],
-  ["M9", 67.857, 121.000], ["M9", 67.857, 125.000], ["M9", 67.857, 129.000], ["M9", 75.000, 121.000], ["M9", 75.000, 125.000], ["M9", 75.000, 129.000], ["M9", 82.143, 121.000], ["M9", 82.143, 125.000], ["M9", 82.143, 129.000],
-  ["M9", 67.857, 171.000], ["M9", 67.857, 175.000], ["M9", 67.857, 179.000], ["M9", 75.000, 171.000], ["M9", 75.000, 175.000], ["M9", 75.000, 179.000], ["M9", 82.143, 171.000], ["M9", 82.143, 175.000], ["M9", 82.143, 179.000],
-  ["M9", 67.857, 221.000], ["M9", 67.857, 225.000], ["M9", 67.857, 229.000], ["M9", 75.000, 221.000], ["M9", 75.000, 225.000], ["M9", 75.000, 229.000], ["M9", 82.143, 221.000], ["M9", 82.143, 225.000], ["M9", 82.143, 229.000],
-  ["M9", 117.858, 21.000], ["M9", 117.858, 25.000], ["M9", 117.858, 29.000], ["M9", 125.001, 21.000], ["M9", 125.001, 25.000], ["M9", 125.001, 29.000], ["M9", 132.144, 21.000], ["M9", 132.144, 25.000], ["M9", 132.144, 29.000],
-  ["M9", 117.858, 71.000], ["M9", 117.858, 75.000], ["M9", 117.858, 79.000], ["M9", 125.001, 71.000], ["M9", 125.001, 75.000], ["M9", 125.001, 79.000], ["M9", 132.144, 71.000], ["M9", 132.144, 75.000], ["M9", 132.144, 79.000],
-  ["M9", 117.858, 121.000], ["M9", 117.858, 125.000], ["M9", 117.858, 129.000], ["M9", 125.001, 121.000], ["M9", 125.001, 125.000], ["M9", 125.001, 129.000], ["M9", 132.144, 121.000], ["M9", 132.144, 125.000], ["M9", 132.144, 129.000],
-  ["M9", 117.858, 171.000], ["M9", 117.858, 175.000], ["M9", 117.858, 179.000], ["M9", 125.001, 171.000], ["M9", 125.001, 175.000], ["M9", 125.001, 179.000], ["M9", 132.144, 171.000], ["M9", 132.144, 175.000], ["M9", 132.144, 179.000],
-  ["M9", 117.858, 221.000], ["M9", 117.858, 225.000], ["M9", 117.858, 229.000], ["M9", 125.001, 221.000], ["M9", 125.001, 225.000], ["M9", 125.001, 229.000], ["M9", 132.144, 221.000], ["M9", 132.144, 225.000], ["M9", 132.144, 229.000],
-  ["M9", 167.859, 21.000], ["M9", 167.859, 25.000], ["M9", 167.859, 29.000], ["M9", 175.002, 21.000], ["M9", 175.002, 25.000], ["M9", 175.002, 29.000], ["M9", 182.145, 21.000], ["M9", 182.145, 25.000], ["M9", 182.145, 29.000],
-  ["M9", 167.859, 71.000], ["M9", 167.859, 75.000], ["M9", 167.859, 79.000], ["M9", 175.002, 71.000], ["M9", 175.002, 75.000], ["M9", 175.002, 79.000], ["M9", 182.145, 71.000], ["M9", 182.145, 75.000], ["M9", 182.145, 79.000],
-  ["M9", 167.859, 121.000], ["M9", 167.859, 125.000], ["M9", 167.859, 129.000], ["M9", 175.002, 121.000], ["M9", 175.002, 125.000], ["M9", 175.002, 129.000], ["M9", 182.145, 121.000], ["M9", 182.145, 125.000], ["M9", 182.145, 129.000],
-  ["M9", 167.859, 171.000], ["M9", 167.859, 175.000], ["M9", 167.859, 179.000], ["M9", 175.002, 171.000], ["M9", 175.002, 175.000], ["M9", 175.002, 179.000], ["M9", 182.145, 171.000], ["M9", 182.145, 175.000], ["M9", 182.145, 179.000],
-  ["M9", 167.859, 221.000], ["M9", 167.859, 225.000], ["M9", 167.859, 229.000], ["M9", 175.002, 221.000], ["M9", 175.002, 225.000], ["M9", 175.002, 229.000], ["M9", 182.145, 221.000], ["M9", 182.145, 225.000], ["M9", 182.145, 229.000],
-  ["M9", 217.860, 21.000], ["M9", 217.860, 25.000], ["M9", 217.860, 29.000], ["M9", 225.003, 21.000], ["M9", 225.003, 25.000], ["M9", 225.003, 29.000], ["M9", 232.146, 21.000], ["M9", 232.146, 25.000], ["M9", 232.146, 29.000],
-  ["M9", 217.860, 71.000], ["M9", 217.860, 75.000], ["M9", 217.860, 79.000], ["M9", 225.003, 71.000], ["M9", 225.003, 75.000], ["M9", 225.003, 79.000], ["M9", 232.146, 71.000], ["M9", 232.146, 75.000], ["M9", 232.146, 79.000],
-  ["M9", 217.860, 121.000], ["M9", 217.860, 125.000], ["M9", 217.860, 129.000], ["M9", 225.003, 121.000], ["M9", 225.003, 125.000], ["M9", 225.003, 129.000], ["M9", 232.146, 121.000], ["M9", 232.146, 125.000], ["M9", 232.146, 129.000],
-  ["M9", 217.860, 171.000], ["M9", 217.860, 175.000], ["M9", 217.860, 179.000], ["M9", 225.003, 171.000], ["M9", 225.003, 175.000], ["M9", 225.003, 179.000], ["M9", 232.146, 171.000], ["M9", 232.146, 175.000], ["M9", 232.146, 179.000],
-  ["M9", 217.860, 221.000], ["M9", 217.860, 225.000], ["M9", 217.860, 229.000], ["M9", 225.003, 221.000], ["M9", 225.003, 225.000], ["M9", 225.003, 229.000], ["M9", 232.146, 221.000], ["M9", 232.146, 225.000], ["M9", 232.146, 229.000],
-  ["M9", 267.861, 21.000], ["M9", 267.861, 25.000], ["M9", 267.861, 29.000], ["M9", 275.004, 21.000], ["M9", 275.004, 25.000], ["M9", 275.004, 29.000], ["M9", 282.147, 21.000], ["M9", 282.147, 25.000], ["M9", 282.147, 29.000],
-  ["M9", 267.861, 71.000], ["M9", 267.861, 75.000], ["M9", 267.861, 79.000], ["M9", 275.004, 71.000], ["M9", 275.004, 75.000], ["M9", 275.004, 79.000], ["M9", 282.147, 71.000], ["M9", 282.147, 75.000], ["M9", 282.147, 79.000],
-  ["M9", 267.861, 121.000], ["M9", 267.861, 125.000], ["M9", 267.861, 129.000], ["M9", 275.004, 121.000], ["M9", 275.004, 125.000], ["M9", 275.004, 129.000], ["M9", 282.147, 121.000], ["M9", 282.147, 125.000], ["M9", 282.147, 129.000],
-  ["M9", 267.861, 171.000], ["M9", 267.861, 175.000], ["M9", 267.861, 179.000], ["M9", 275.004, 171.000], ["M9", 275.004, 175.000], ["M9", 275.004, 179.000], ["M9", 282.147, 171.000], ["M9", 282.147, 175.000], ["M9", 282.147, 179.000],
-  ["M9", 267.861, 221.000], ["M9", 267.861, 225.000], ["M9", 267.861, 229.000], ["M9", 275.004, 221.000], ["M9", 275.004, 225.000], ["M9", 275.004, 229.000], ["M9", 282.147, 221.000], ["M9", 282.147, 225.000], ["M9", 282.147, 229.000],
-  ["M9", 317.862, 21.000], ["M9", 317.862, 25.000], ["M9", 317.862, 29.000], ["M9", 325.005, 21.000], ["M9", 325.005, 25.000], ["M9", 325.005, 29.000], ["M9", 332.148, 21.000], ["M9", 332.148, 25.000], ["M9", 332.148, 29.000],
-  ["M9", 317.862, 71.000], ["M9", 317.862, 75.000], ["M9", 317.862, 79.000], ["M9", 325.005, 71.000], ["M9", 325.005, 75.000], ["M9", 325.005, 79.000], ["M9", 332.148, 71.000], ["M9", 332.148, 75.000], ["M9", 332.148, 79.000],
-  ["M9", 317.862, 121.000], ["M9", 317.862, 125.000], ["M9", 317.862, 129.000], ["M9", 325.005, 121.000], ["M9", 325.005, 125.000], ["M9", 325.005, 129.000], ["M9", 332.148, 121.000], ["M9", 332.148, 125.000], ["M9", 332.148, 129.000],
-  ["M9", 317.862, 171.000], ["M9", 317.862, 175.000], ["M9", 317.862, 179.000], ["M9", 325.005, 171.000], ["M9", 325.005, 175.000], ["M9", 325.005, 179.000], ["M9", 332.148, 171.000], ["M9", 332.148, 175.000], ["M9", 332.148, 179.000],
-  ["M9", 317.862, 221.000], ["M9", 317.862, 225.000], ["M9", 317.862, 229.000], ["M9", 325.005, 221.000], ["M9", 325.005, 225.000], ["M9", 325.005, 229.000], ["M9", 332.148, 221.000], ["M9", 332.148, 225.000], ["M9", 332.148, 229.000],
-  ["M9", 367.863, 21.000], ["M9", 367.863, 25.000], ["M9", 367.863, 29.000], ["M9", 375.006, 21.000], ["M9", 375.006, 25.000], ["M9", 375.006, 29.000], ["M9", 382.149, 21.000], ["M9", 382.149, 25.000], ["M9", 382.149, 29.000],
-  ["M9", 367.863, 71.000], ["M9", 367.863, 75.000], ["M9", 367.863, 79.000], ["M9", 375.006, 71.000], ["M9", 375.006, 75.000], ["M9", 375.006, 79.000], ["M9", 382.149, 71.000], ["M9", 382.149, 75.000], ["M9", 382.149, 79.000],
-  ["M9", 367.863, 121.000], ["M9", 367.863, 125.000], ["M9", 367.863, 129.000], ["M9", 375.006, 121.000], ["M9", 375.006, 125.000], ["M9", 375.006, 129.000], ["M9", 382.149, 121.000], ["M9", 382.149, 125.000], ["M9", 382.149, 129.000],
-  ["M9", 367.863, 171.000], ["M9", 367.863, 175.000], ["M9", 367.863, 179.000], ["M9", 375.006, 171.000], ["M9", 375.006, 175.000], ["M9", 375.006, 179.000], ["M9", 382.149, 171.000], ["M9", 382.149, 175.000], ["M9", 382.149, 179.000],
-  ["M9", 367.863, 221.000], ["M9", 367.863, 225.000], ["M9", 367.863, 229.000], ["M9", 375.006, 221.000], ["M9", 375.006, 225.000], ["M9", 375.006, 229.000], ["M9", 382.149, 221.000], ["M9", 382.149, 225.000], ["M9", 382.149, 229.000],
-  ["M9", 417.864, 21.000], ["M9", 417.864, 25.000], ["M9", 417.864, 29.000], ["M9", 425.007, 21.000], ["M9", 425.007, 25.000], ["M9", 425.007, 29.000], ["M9", 432.150, 21.000], ["M9", 432.150, 25.000], ["M9", 432.150, 29.000],
-  ["M9", 417.864, 71.000], ["M9", 417.864, 75.000], ["M9", 417.864, 79.000], ["M9", 425.007, 71.000], ["M9", 425.007, 75.000], ["M9", 425.007, 79.000], ["M9", 432.150, 71.000], ["M9", 432.150, 75.000], ["M9", 432.150, 79.000],
-  ["M9", 417.864, 121.000], ["M9", 417.864, 125.000], ["M9", 417.864, 129.000], ["M9", 425.007, 121.000], ["M9", 425.007, 125.000], ["M9", 425.007, 129.000], ["M9", 432.150, 121.000], ["M9", 432.150, 125.000], ["M9", 432.150, 129.000],
-  ["M9", 417.864, 171.000], ["M9", 417.864, 175.000], ["M9", 417.864, 179.000], ["M9", 425.007, 171.000], ["M9", 425.007, 175.000], ["M9", 425.007, 179.000], ["M9", 432.150, 171.000], ["M9", 432.150, 175.000], ["M9", 432.150, 179.000],
-  ["M9", 417.864, 221.000], ["M9", 417.864, 225.000], ["M9", 417.864, 229.000], ["M9", 425.007, 221.000], ["M9", 425.007, 225.000], ["M9", 425.007, 229.000], ["M9", 432.150, 221.000], ["M9", 432.150, 225.000], ["M9", 432.150, 229.000],
-  ["M9", 467.865, 21.000], ["M9", 467.865, 25.000], ["M9", 467.865, 29.000], ["M9", 475.008, 21.000], ["M9", 475.008, 25.000], ["M9", 475.008, 29.000], ["M9", 482.151, 21.000], ["M9", 482.151, 25.000], ["M9", 482.151, 29.000],
-  ["M9", 467.865, 71.000], ["M9", 467.865, 75.000], ["M9", 467.865, 79.000], ["M9", 475.008, 71.000], ["M9", 475.008, 75.000], ["M9", 475.008, 79.000], ["M9", 482.151, 71.000], ["M9", 482.151, 75.000], ["M9", 482.151, 79.000],
-  ["M9", 467.865, 121.000], ["M9", 467.865, 125.000], ["M9", 467.865, 129.000], ["M9", 475.008, 121.000], ["M9", 475.008, 125.000], ["M9", 475.008, 129.000], ["M9", 482.151, 121.000], ["M9", 482.151, 125.000], ["M9", 482.151, 129.000],
-  ["M9", 467.865, 171.000], ["M9", 467.865, 175.000], ["M9", 467.865, 179.000], ["M9", 475.008, 171.000], ["M9", 475.008, 175.000], ["M9", 475.008, 179.000], ["M9", 482.151, 171.000], ["M9", 482.151, 175.000], ["M9", 482.151, 179.000],
-  ["M9", 467.865, 221.000], ["M9", 467.865, 225.000], ["M9", 467.865, 229.000], ["M9", 475.008, 221.000], ["M9", 475.008, 225.000], ["M9", 475.008, 229.000], ["M9", 482.151, 221.000], ["M9", 482.151, 225.000], ["M9", 482.151, 229.000],
+  ["M9", 3.486, 7.565], ["M9", 3.486, 11.565], ["M9", 3.486, 15.565], ["M9", 10.629, 7.565], ["M9", 10.629, 11.565], ["M9", 10.629, 15.565], ["M9", 17.772, 7.565], ["M9", 17.772, 11.565], ["M9", 17.772, 15.565],
+  ["M9", 3.486, 57.565], ["M9", 3.486, 61.565], ["M9", 3.486, 65.565], ["M9", 10.629, 57.565], ["M9", 10.629, 61.565], ["M9", 10.629, 65.565], ["M9", 17.772, 57.565], ["M9", 17.772, 61.565], ["M9", 17.772, 65.565],
+  ["M9", 3.486, 107.565], ["M9", 3.486, 111.565], ["M9", 3.486, 115.565], ["M9", 10.629, 107.565], ["M9", 10.629, 111.565], ["M9", 10.629, 115.565], ["M9", 17.772, 107.565], ["M9", 17.772, 111.565], ["M9", 17.772, 115.565],
+  ["M9", 3.486, 157.565], ["M9", 3.486, 161.565], ["M9", 3.486, 165.565], ["M9", 10.629, 157.565], ["M9", 10.629, 161.565], ["M9", 10.629, 165.565], ["M9", 17.772, 157.565], ["M9", 17.772, 161.565], ["M9", 17.772, 165.565],
+  ["M9", 3.486, 207.565], ["M9", 3.486, 211.565], ["M9", 3.486, 215.565], ["M9", 10.629, 207.565], ["M9", 10.629, 211.565], ["M9", 10.629, 215.565], ["M9", 17.772, 207.565], ["M9", 17.772, 211.565], ["M9", 17.772, 215.565],
+  ["M9", 53.487, 7.565], ["M9", 53.487, 11.565], ["M9", 53.487, 15.565], ["M9", 60.630, 7.565], ["M9", 60.630, 11.565], ["M9", 60.630, 15.565], ["M9", 67.773, 7.565], ["M9", 67.773, 11.565], ["M9", 67.773, 15.565],
+  ["M9", 53.487, 57.565], ["M9", 53.487, 61.565], ["M9", 53.487, 65.565], ["M9", 60.630, 57.565], ["M9", 60.630, 61.565], ["M9", 60.630, 65.565], ["M9", 67.773, 57.565], ["M9", 67.773, 61.565], ["M9", 67.773, 65.565],
+  ["M9", 53.487, 107.565], ["M9", 53.487, 111.565], ["M9", 53.487, 115.565], ["M9", 60.630, 107.565], ["M9", 60.630, 111.565], ["M9", 60.630, 115.565], ["M9", 67.773, 107.565], ["M9", 67.773, 111.565], ["M9", 67.773, 115.565],
+  ["M9", 53.487, 157.565], ["M9", 53.487, 161.565], ["M9", 53.487, 165.565], ["M9", 60.630, 157.565], ["M9", 60.630, 161.565], ["M9", 60.630, 165.565], ["M9", 67.773, 157.565], ["M9", 67.773, 161.565], ["M9", 67.773, 165.565],
+  ["M9", 53.487, 207.565], ["M9", 53.487, 211.565], ["M9", 53.487, 215.565], ["M9", 60.630, 207.565], ["M9", 60.630, 211.565], ["M9", 60.630, 215.565], ["M9", 67.773, 207.565], ["M9", 67.773, 211.565], ["M9", 67.773, 215.565],
+  ["M9", 103.488, 7.565], ["M9", 103.488, 11.565], ["M9", 103.488, 15.565], ["M9", 110.631, 7.565], ["M9", 110.631, 11.565], ["M9", 110.631, 15.565], ["M9", 117.774, 7.565], ["M9", 117.774, 11.565], ["M9", 117.774, 15.565],
+  ["M9", 103.488, 57.565], ["M9", 103.488, 61.565], ["M9", 103.488, 65.565], ["M9", 110.631, 57.565], ["M9", 110.631, 61.565], ["M9", 110.631, 65.565], ["M9", 117.774, 57.565], ["M9", 117.774, 61.565], ["M9", 117.774, 65.565],
+  ["M9", 103.488, 107.565], ["M9", 103.488, 111.565], ["M9", 103.488, 115.565], ["M9", 110.631, 107.565], ["M9", 110.631, 111.565], ["M9", 110.631, 115.565], ["M9", 117.774, 107.565], ["M9", 117.774, 111.565], ["M9", 117.774, 115.565],
+  ["M9", 103.488, 157.565], ["M9", 103.488, 161.565], ["M9", 103.488, 165.565], ["M9", 110.631, 157.565], ["M9", 110.631, 161.565], ["M9", 110.631, 165.565], ["M9", 117.774, 157.565], ["M9", 117.774, 161.565], ["M9", 117.774, 165.565],
+  ["M9", 103.488, 207.565], ["M9", 103.488, 211.565], ["M9", 103.488, 215.565], ["M9", 110.631, 207.565], ["M9", 110.631, 211.565], ["M9", 110.631, 215.565], ["M9", 117.774, 207.565], ["M9", 117.774, 211.565], ["M9", 117.774, 215.565],
+  ["M9", 153.489, 7.565], ["M9", 153.489, 11.565], ["M9", 153.489, 15.565], ["M9", 160.632, 7.565], ["M9", 160.632, 11.565], ["M9", 160.632, 15.565], ["M9", 167.775, 7.565], ["M9", 167.775, 11.565], ["M9", 167.775, 15.565],
+  ["M9", 153.489, 57.565], ["M9", 153.489, 61.565], ["M9", 153.489, 65.565], ["M9", 160.632, 57.565], ["M9", 160.632, 61.565], ["M9", 160.632, 65.565], ["M9", 167.775, 57.565], ["M9", 167.775, 61.565], ["M9", 167.775, 65.565],
+  ["M9", 153.489, 107.565], ["M9", 153.489, 111.565], ["M9", 153.489, 115.565], ["M9", 160.632, 107.565], ["M9", 160.632, 111.565], ["M9", 160.632, 115.565], ["M9", 167.775, 107.565], ["M9", 167.775, 111.565], ["M9", 167.775, 115.565],
+  ["M9", 153.489, 157.565], ["M9", 153.489, 161.565], ["M9", 153.489, 165.565], ["M9", 160.632, 157.565], ["M9", 160.632, 161.565], ["M9", 160.632, 165.565], ["M9", 167.775, 157.565], ["M9", 167.775, 161.565], ["M9", 167.775, 165.565],
+  ["M9", 153.489, 207.565], ["M9", 153.489, 211.565], ["M9", 153.489, 215.565], ["M9", 160.632, 207.565], ["M9", 160.632, 211.565], ["M9", 160.632, 215.565], ["M9", 167.775, 207.565], ["M9", 167.775, 211.565], ["M9", 167.775, 215.565],
+  ["M9", 203.490, 7.565], ["M9", 203.490, 11.565], ["M9", 203.490, 15.565], ["M9", 210.633, 7.565], ["M9", 210.633, 11.565], ["M9", 210.633, 15.565], ["M9", 217.776, 7.565], ["M9", 217.776, 11.565], ["M9", 217.776, 15.565],
+  ["M9", 203.490, 57.565], ["M9", 203.490, 61.565], ["M9", 203.490, 65.565], ["M9", 210.633, 57.565], ["M9", 210.633, 61.565], ["M9", 210.633, 65.565], ["M9", 217.776, 57.565], ["M9", 217.776, 61.565], ["M9", 217.776, 65.565],
+  ["M9", 203.490, 107.565], ["M9", 203.490, 111.565], ["M9", 203.490, 115.565], ["M9", 210.633, 107.565], ["M9", 210.633, 111.565], ["M9", 210.633, 115.565], ["M9", 217.776, 107.565], ["M9", 217.776, 111.565], ["M9", 217.776, 115.565],
+  ["M9", 203.490, 157.565], ["M9", 203.490, 161.565], ["M9", 203.490, 165.565], ["M9", 210.633, 157.565], ["M9", 210.633, 161.565], ["M9", 210.633, 165.565], ["M9", 217.776, 157.565], ["M9", 217.776, 161.565], ["M9", 217.776, 165.565],
+  ["M9", 203.490, 207.565], ["M9", 203.490, 211.565], ["M9", 203.490, 215.565], ["M9", 210.633, 207.565], ["M9", 210.633, 211.565], ["M9", 210.633, 215.565], ["M9", 217.776, 207.565], ["M9", 217.776, 211.565], ["M9", 217.776, 215.565],
+  ["M9", 253.491, 7.565], ["M9", 253.491, 11.565], ["M9", 253.491, 15.565], ["M9", 260.634, 7.565], ["M9", 260.634, 11.565], ["M9", 260.634, 15.565], ["M9", 267.777, 7.565], ["M9", 267.777, 11.565], ["M9", 267.777, 15.565],
+  ["M9", 253.491, 57.565], ["M9", 253.491, 61.565], ["M9", 253.491, 65.565], ["M9", 260.634, 57.565], ["M9", 260.634, 61.565], ["M9", 260.634, 65.565], ["M9", 267.777, 57.565], ["M9", 267.777, 61.565], ["M9", 267.777, 65.565],
+  ["M9", 253.491, 107.565], ["M9", 253.491, 111.565], ["M9", 253.491, 115.565], ["M9", 260.634, 107.565], ["M9", 260.634, 111.565], ["M9", 260.634, 115.565], ["M9", 267.777, 107.565], ["M9", 267.777, 111.565], ["M9", 267.777, 115.565],
+  ["M9", 253.491, 157.565], ["M9", 253.491, 161.565], ["M9", 253.491, 165.565], ["M9", 260.634, 157.565], ["M9", 260.634, 161.565], ["M9", 260.634, 165.565], ["M9", 267.777, 157.565], ["M9", 267.777, 161.565], ["M9", 267.777, 165.565],
+  ["M9", 253.491, 207.565], ["M9", 253.491, 211.565], ["M9", 253.491, 215.565], ["M9", 260.634, 207.565], ["M9", 260.634, 211.565], ["M9", 260.634, 215.565], ["M9", 267.777, 207.565], ["M9", 267.777, 211.565], ["M9", 267.777, 215.565],
+  ["M9", 303.492, 7.565], ["M9", 303.492, 11.565], ["M9", 303.492, 15.565], ["M9", 310.635, 7.565], ["M9", 310.635, 11.565], ["M9", 310.635, 15.565], ["M9", 317.778, 7.565], ["M9", 317.778, 11.565], ["M9", 317.778, 15.565],
+  ["M9", 303.492, 57.565], ["M9", 303.492, 61.565], ["M9", 303.492, 65.565], ["M9", 310.635, 57.565], ["M9", 310.635, 61.565], ["M9", 310.635, 65.565], ["M9", 317.778, 57.565], ["M9", 317.778, 61.565], ["M9", 317.778, 65.565],
+  ["M9", 303.492, 107.565], ["M9", 303.492, 111.565], ["M9", 303.492, 115.565], ["M9", 310.635, 107.565], ["M9", 310.635, 111.565], ["M9", 310.635, 115.565], ["M9", 317.778, 107.565], ["M9", 317.778, 111.565], ["M9", 317.778, 115.565],
+  ["M9", 303.492, 157.565], ["M9", 303.492, 161.565], ["M9", 303.492, 165.565], ["M9", 310.635, 157.565], ["M9", 310.635, 161.565], ["M9", 310.635, 165.565], ["M9", 317.778, 157.565], ["M9", 317.778, 161.565], ["M9", 317.778, 165.565],
+  ["M9", 303.492, 207.565], ["M9", 303.492, 211.565], ["M9", 303.492, 215.565], ["M9", 310.635, 207.565], ["M9", 310.635, 211.565], ["M9", 310.635, 215.565], ["M9", 317.778, 207.565], ["M9", 317.778, 211.565], ["M9", 317.778, 215.565],
+  ["M9", 353.493, 7.565], ["M9", 353.493, 11.565], ["M9", 353.493, 15.565], ["M9", 360.636, 7.565], ["M9", 360.636, 11.565], ["M9", 360.636, 15.565], ["M9", 367.779, 7.565], ["M9", 367.779, 11.565], ["M9", 367.779, 15.565],
+  ["M9", 353.493, 57.565], ["M9", 353.493, 61.565], ["M9", 353.493, 65.565], ["M9", 360.636, 57.565], ["M9", 360.636, 61.565], ["M9", 360.636, 65.565], ["M9", 367.779, 57.565], ["M9", 367.779, 61.565], ["M9", 367.779, 65.565],
+  ["M9", 353.493, 107.565], ["M9", 353.493, 111.565], ["M9", 353.493, 115.565], ["M9", 360.636, 107.565], ["M9", 360.636, 111.565], ["M9", 360.636, 115.565], ["M9", 367.779, 107.565], ["M9", 367.779, 111.565], ["M9", 367.779, 115.565],
+  ["M9", 353.493, 157.565], ["M9", 353.493, 161.565], ["M9", 353.493, 165.565], ["M9", 360.636, 157.565], ["M9", 360.636, 161.565], ["M9", 360.636, 165.565], ["M9", 367.779, 157.565], ["M9", 367.779, 161.565], ["M9", 367.779, 165.565],
+  ["M9", 353.493, 207.565], ["M9", 353.493, 211.565], ["M9", 353.493, 215.565], ["M9", 360.636, 207.565], ["M9", 360.636, 211.565], ["M9", 360.636, 215.565], ["M9", 367.779, 207.565], ["M9", 367.779, 211.565], ["M9", 367.779, 215.565],
+  ["M9", 403.494, 7.565], ["M9", 403.494, 11.565], ["M9", 403.494, 15.565], ["M9", 410.637, 7.565], ["M9", 410.637, 11.565], ["M9", 410.637, 15.565], ["M9", 417.780, 7.565], ["M9", 417.780, 11.565], ["M9", 417.780, 15.565],
+  ["M9", 403.494, 57.565], ["M9", 403.494, 61.565], ["M9", 403.494, 65.565], ["M9", 410.637, 57.565], ["M9", 410.637, 61.565], ["M9", 410.637, 65.565], ["M9", 417.780, 57.565], ["M9", 417.780, 61.565], ["M9", 417.780, 65.565],
+  ["M9", 403.494, 107.565], ["M9", 403.494, 111.565], ["M9", 403.494, 115.565], ["M9", 410.637, 107.565], ["M9", 410.637, 111.565], ["M9", 410.637, 115.565], ["M9", 417.780, 107.565], ["M9", 417.780, 111.565], ["M9", 417.780, 115.565],
+  ["M9", 403.494, 157.565], ["M9", 403.494, 161.565], ["M9", 403.494, 165.565], ["M9", 410.637, 157.565], ["M9", 410.637, 161.565], ["M9", 410.637, 165.565], ["M9", 417.780, 157.565], ["M9", 417.780, 161.565], ["M9", 417.780, 165.565],
+  ["M9", 403.494, 207.565], ["M9", 403.494, 211.565], ["M9", 403.494, 215.565], ["M9", 410.637, 207.565], ["M9", 410.637, 211.565], ["M9", 410.637, 215.565], ["M9", 417.780, 207.565], ["M9", 417.780, 211.565], ["M9", 417.780, 215.565],
+  ["M9", 453.495, 7.565], ["M9", 453.495, 11.565], ["M9", 453.495, 15.565], ["M9", 460.638, 7.565], ["M9", 460.638, 11.565], ["M9", 460.638, 15.565], ["M9", 467.781, 7.565], ["M9", 467.781, 11.565], ["M9", 467.781, 15.565],
+  ["M9", 453.495, 57.565], ["M9", 453.495, 61.565], ["M9", 453.495, 65.565], ["M9", 460.638, 57.565], ["M9", 460.638, 61.565], ["M9", 460.638, 65.565], ["M9", 467.781, 57.565], ["M9", 467.781, 61.565], ["M9", 467.781, 65.565],
+  ["M9", 453.495, 107.565], ["M9", 453.495, 111.565], ["M9", 453.495, 115.565], ["M9", 460.638, 107.565], ["M9", 460.638, 111.565], ["M9", 460.638, 115.565], ["M9", 467.781, 107.565], ["M9", 467.781, 111.565], ["M9", 467.781, 115.565],
+  ["M9", 453.495, 157.565], ["M9", 453.495, 161.565], ["M9", 453.495, 165.565], ["M9", 460.638, 157.565], ["M9", 460.638, 161.565], ["M9", 460.638, 165.565], ["M9", 467.781, 157.565], ["M9", 467.781, 161.565], ["M9", 467.781, 165.565],
+  ["M9", 453.495, 207.565], ["M9", 453.495, 211.565], ["M9", 453.495, 215.565], ["M9", 460.638, 207.565], ["M9", 460.638, 211.565], ["M9", 460.638, 215.565], ["M9", 467.781, 207.565], ["M9", 467.781, 211.565], ["M9", 467.781, 215.565],
 ]
 sources.VSS = [
-  ["M9", 42.856, 46.000], ["M9", 42.856, 50.000], ["M9", 42.856, 54.000], ["M9", 49.999, 46.000], ["M9", 49.999, 50.000], ["M9", 49.999, 54.000], ["M9", 57.142, 46.000], ["M9", 57.142, 50.000], ["M9", 57.142, 54.000],
-  ["M9", 42.856, 96.000], ["M9", 42.856, 100.000], ["M9", 42.856, 104.000], ["M9", 49.999, 96.000], ["M9", 49.999, 100.000], ["M9", 49.999, 104.000], ["M9", 57.142, 96.000], ["M9", 57.142, 100.000], ["M9", 57.142, 104.000],
-  ["M9", 42.856, 146.000], ["M9", 42.856, 150.000], ["M9", 42.856, 154.000], ["M9", 49.999, 146.000], ["M9", 49.999, 150.000], ["M9", 49.999, 154.000], ["M9", 57.142, 146.000], ["M9", 57.142, 150.000], ["M9", 57.142, 154.000],
-  ["M9", 42.856, 196.000], ["M9", 42.856, 200.000], ["M9", 42.856, 204.000], ["M9", 49.999, 196.000], ["M9", 49.999, 200.000], ["M9", 49.999, 204.000], ["M9", 57.142, 196.000], ["M9", 57.142, 200.000], ["M9", 57.142, 204.000],
-  ["M9", 92.857, 46.000], ["M9", 92.857, 50.000], ["M9", 92.857, 54.000], ["M9", 100.000, 46.000], ["M9", 100.000, 50.000], ["M9", 100.000, 54.000], ["M9", 107.143, 46.000], ["M9", 107.143, 50.000], ["M9", 107.143, 54.000],
-  ["M9", 92.857, 96.000], ["M9", 92.857, 100.000], ["M9", 92.857, 104.000], ["M9", 100.000, 96.000], ["M9", 100.000, 100.000], ["M9", 100.000, 104.000], ["M9", 107.143, 96.000], ["M9", 107.143, 100.000], ["M9", 107.143, 104.000],
-  ["M9", 92.857, 146.000], ["M9", 92.857, 150.000], ["M9", 92.857, 154.000], ["M9", 100.000, 146.000], ["M9", 100.000, 150.000], ["M9", 100.000, 154.000], ["M9", 107.143, 146.000], ["M9", 107.143, 150.000], ["M9", 107.143, 154.000],
-  ["M9", 92.857, 196.000], ["M9", 92.857, 200.000], ["M9", 92.857, 204.000], ["M9", 100.000, 196.000], ["M9", 100.000, 200.000], ["M9", 100.000, 204.000], ["M9", 107.143, 196.000], ["M9", 107.143, 200.000], ["M9", 107.143, 204.000],
-  ["M9", 142.858, 46.000], ["M9", 142.858, 50.000], ["M9", 142.858, 54.000], ["M9", 150.001, 46.000], ["M9", 150.001, 50.000], ["M9", 150.001, 54.000], ["M9", 157.144, 46.000], ["M9", 157.144, 50.000], ["M9", 157.144, 54.000],
-  ["M9", 142.858, 96.000], ["M9", 142.858, 100.000], ["M9", 142.858, 104.000], ["M9", 150.001, 96.000], ["M9", 150.001, 100.000], ["M9", 150.001, 104.000], ["M9", 157.144, 96.000], ["M9", 157.144, 100.000], ["M9", 157.144, 104.000],
-  ["M9", 142.858, 146.000], ["M9", 142.858, 150.000], ["M9", 142.858, 154.000], ["M9", 150.001, 146.000], ["M9", 150.001, 150.000], ["M9", 150.001, 154.000], ["M9", 157.144, 146.000], ["M9", 157.144, 150.000], ["M9", 157.144, 154.000],
-  ["M9", 142.858, 196.000], ["M9", 142.858, 200.000], ["M9", 142.858, 204.000], ["M9", 150.001, 196.000], ["M9", 150.001, 200.000], ["M9", 150.001, 204.000], ["M9", 157.144, 196.000], ["M9", 157.144, 200.000], ["M9", 157.144, 204.000],
-  ["M9", 192.859, 46.000], ["M9", 192.859, 50.000], ["M9", 192.859, 54.000], ["M9", 200.002, 46.000], ["M9", 200.002, 50.000], ["M9", 200.002, 54.000], ["M9", 207.145, 46.000], ["M9", 207.145, 50.000], ["M9", 207.145, 54.000],
-  ["M9", 192.859, 96.000], ["M9", 192.859, 100.000], ["M9", 192.859, 104.000], ["M9", 200.002, 96.000], ["M9", 200.002, 100.000], ["M9", 200.002, 104.000], ["M9", 207.145, 96.000], ["M9", 207.145, 100.000], ["M9", 207.145, 104.000],
-  ["M9", 192.859, 146.000], ["M9", 192.859, 150.000], ["M9", 192.859, 154.000], ["M9", 200.002, 146.000], ["M9", 200.002, 150.000], ["M9", 200.002, 154.000], ["M9", 207.145, 146.000], ["M9", 207.145, 150.000], ["M9", 207.145, 154.000],
-  ["M9", 192.859, 196.000], ["M9", 192.859, 200.000], ["M9", 192.859, 204.000], ["M9", 200.002, 196.000], ["M9", 200.002, 200.000], ["M9", 200.002, 204.000], ["M9", 207.145, 196.000], ["M9", 207.145, 200.000], ["M9", 207.145, 204.000],
-  ["M9", 242.860, 46.000], ["M9", 242.860, 50.000], ["M9", 242.860, 54.000], ["M9", 250.003, 46.000], ["M9", 250.003, 50.000], ["M9", 250.003, 54.000], ["M9", 257.146, 46.000], ["M9", 257.146, 50.000], ["M9", 257.146, 54.000],
-  ["M9", 242.860, 96.000], ["M9", 242.860, 100.000], ["M9", 242.860, 104.000], ["M9", 250.003, 96.000], ["M9", 250.003, 100.000], ["M9", 250.003, 104.000], ["M9", 257.146, 96.000], ["M9", 257.146, 100.000], ["M9", 257.146, 104.000],
-  ["M9", 242.860, 146.000], ["M9", 242.860, 150.000], ["M9", 242.860, 154.000], ["M9", 250.003, 146.000], ["M9", 250.003, 150.000], ["M9", 250.003, 154.000], ["M9", 257.146, 146.000], ["M9", 257.146, 150.000], ["M9", 257.146, 154.000],
-  ["M9", 242.860, 196.000], ["M9", 242.860, 200.000], ["M9", 242.860, 204.000], ["M9", 250.003, 196.000], ["M9", 250.003, 200.000], ["M9", 250.003, 204.000], ["M9", 257.146, 196.000], ["M9", 257.146, 200.000], ["M9", 257.146, 204.000],
-  ["M9", 292.861, 46.000], ["M9", 292.861, 50.000], ["M9", 292.861, 54.000], ["M9", 300.004, 46.000], ["M9", 300.004, 50.000], ["M9", 300.004, 54.000], ["M9", 307.147, 46.000], ["M9", 307.147, 50.000], ["M9", 307.147, 54.000],
-  ["M9", 292.861, 96.000], ["M9", 292.861, 100.000], ["M9", 292.861, 104.000], ["M9", 300.004, 96.000], ["M9", 300.004, 100.000], ["M9", 300.004, 104.000], ["M9", 307.147, 96.000], ["M9", 307.147, 100.000], ["M9", 307.147, 104.000],
-  ["M9", 292.861, 146.000], ["M9", 292.861, 150.000], ["M9", 292.861, 154.000], ["M9", 300.004, 146.000], ["M9", 300.004, 150.000], ["M9", 300.004, 154.000], ["M9", 307.147, 146.000], ["M9", 307.147, 150.000], ["M9", 307.147, 154.000],
-  ["M9", 292.861, 196.000], ["M9", 292.861, 200.000], ["M9", 292.861, 204.000], ["M9", 300.004, 196.000], ["M9", 300.004, 200.000], ["M9", 300.004, 204.000], ["M9", 307.147, 196.000], ["M9", 307.147, 200.000], ["M9", 307.147, 204.000],
-  ["M9", 342.862, 46.000], ["M9", 342.862, 50.000], ["M9", 342.862, 54.000], ["M9", 350.005, 46.000], ["M9", 350.005, 50.000], ["M9", 350.005, 54.000], ["M9", 357.148, 46.000], ["M9", 357.148, 50.000], ["M9", 357.148, 54.000],
-  ["M9", 342.862, 96.000], ["M9", 342.862, 100.000], ["M9", 342.862, 104.000], ["M9", 350.005, 96.000], ["M9", 350.005, 100.000], ["M9", 350.005, 104.000], ["M9", 357.148, 96.000], ["M9", 357.148, 100.000], ["M9", 357.148, 104.000],
-  ["M9", 342.862, 146.000], ["M9", 342.862, 150.000], ["M9", 342.862, 154.000], ["M9", 350.005, 146.000], ["M9", 350.005, 150.000], ["M9", 350.005, 154.000], ["M9", 357.148, 146.000], ["M9", 357.148, 150.000], ["M9", 357.148, 154.000],
-  ["M9", 342.862, 196.000], ["M9", 342.862, 200.000], ["M9", 342.862, 204.000], ["M9", 350.005, 196.000], ["M9", 350.005, 200.000], ["M9", 350.005, 204.000], ["M9", 357.148, 196.000], ["M9", 357.148, 200.000], ["M9", 357.148, 204.000],
-  ["M9", 392.863, 46.000], ["M9", 392.863, 50.000], ["M9", 392.863, 54.000], ["M9", 400.006, 46.000], ["M9", 400.006, 50.000], ["M9", 400.006, 54.000], ["M9", 407.149, 46.000], ["M9", 407.149, 50.000], ["M9", 407.149, 54.000],
-  ["M9", 392.863, 96.000], ["M9", 392.863, 100.000], ["M9", 392.863, 104.000], ["M9", 400.006, 96.000], ["M9", 400.006, 100.000], ["M9", 400.006, 104.000], ["M9", 407.149, 96.000], ["M9", 407.149, 100.000], ["M9", 407.149, 104.000],
-  ["M9", 392.863, 146.000], ["M9", 392.863, 150.000], ["M9", 392.863, 154.000], ["M9", 400.006, 146.000], ["M9", 400.006, 150.000], ["M9", 400.006, 154.000], ["M9", 407.149, 146.000], ["M9", 407.149, 150.000], ["M9", 407.149, 154.000],
-  ["M9", 392.863, 196.000], ["M9", 392.863, 200.000], ["M9", 392.863, 204.000], ["M9", 400.006, 196.000], ["M9", 400.006, 200.000], ["M9", 400.006, 204.000], ["M9", 407.149, 196.000], ["M9", 407.149, 200.000], ["M9", 407.149, 204.000],
-  ["M9", 442.864, 46.000], ["M9", 442.864, 50.000], ["M9", 442.864, 54.000], ["M9", 450.007, 46.000], ["M9", 450.007, 50.000], ["M9", 450.007, 54.000], ["M9", 457.150, 46.000], ["M9", 457.150, 50.000], ["M9", 457.150, 54.000],
-  ["M9", 442.864, 96.000], ["M9", 442.864, 100.000], ["M9", 442.864, 104.000], ["M9", 450.007, 96.000], ["M9", 450.007, 100.000], ["M9", 450.007, 104.000], ["M9", 457.150, 96.000], ["M9", 457.150, 100.000], ["M9", 457.150, 104.000],
-  ["M9", 442.864, 146.000], ["M9", 442.864, 150.000], ["M9", 442.864, 154.000], ["M9", 450.007, 146.000], ["M9", 450.007, 150.000], ["M9", 450.007, 154.000], ["M9", 457.150, 146.000], ["M9", 457.150, 150.000], ["M9", 457.150, 154.000],
-  ["M9", 442.864, 196.000], ["M9", 442.864, 200.000], ["M9", 442.864, 204.000], ["M9", 450.007, 196.000], ["M9", 450.007, 200.000], ["M9", 450.007, 204.000], ["M9", 457.150, 196.000], ["M9", 457.150, 200.000], ["M9", 457.150, 204.000],
+  ["M9", 28.486, 32.565], ["M9", 28.486, 36.565], ["M9", 28.486, 40.565], ["M9", 35.629, 32.565], ["M9", 35.629, 36.565], ["M9", 35.629, 40.565], ["M9", 42.772, 32.565], ["M9", 42.772, 36.565], ["M9", 42.772, 40.565],
+  ["M9", 28.486, 82.565], ["M9", 28.486, 86.565], ["M9", 28.486, 90.565], ["M9", 35.629, 82.565], ["M9", 35.629, 86.565], ["M9", 35.629, 90.565], ["M9", 42.772, 82.565], ["M9", 42.772, 86.565], ["M9", 42.772, 90.565],
+  ["M9", 28.486, 132.565], ["M9", 28.486, 136.565], ["M9", 28.486, 140.565], ["M9", 35.629, 132.565], ["M9", 35.629, 136.565], ["M9", 35.629, 140.565], ["M9", 42.772, 132.565], ["M9", 42.772, 136.565], ["M9", 42.772, 140.565],
+  ["M9", 28.486, 182.565], ["M9", 28.486, 186.565], ["M9", 28.486, 190.565], ["M9", 35.629, 182.565], ["M9", 35.629, 186.565], ["M9", 35.629, 190.565], ["M9", 42.772, 182.565], ["M9", 42.772, 186.565], ["M9", 42.772, 190.565],
+  ["M9", 28.486, 232.565], ["M9", 28.486, 236.565], ["M9", 28.486, 240.565], ["M9", 35.629, 232.565], ["M9", 35.629, 236.565], ["M9", 35.629, 240.565], ["M9", 42.772, 232.565], ["M9", 42.772, 236.565], ["M9", 42.772, 240.565],
+  ["M9", 78.487, 32.565], ["M9", 78.487, 36.565], ["M9", 78.487, 40.565], ["M9", 85.630, 32.565], ["M9", 85.630, 36.565], ["M9", 85.630, 40.565], ["M9", 92.773, 32.565], ["M9", 92.773, 36.565], ["M9", 92.773, 40.565],
+  ["M9", 78.487, 82.565], ["M9", 78.487, 86.565], ["M9", 78.487, 90.565], ["M9", 85.630, 82.565], ["M9", 85.630, 86.565], ["M9", 85.630, 90.565], ["M9", 92.773, 82.565], ["M9", 92.773, 86.565], ["M9", 92.773, 90.565],
+  ["M9", 78.487, 132.565], ["M9", 78.487, 136.565], ["M9", 78.487, 140.565], ["M9", 85.630, 132.565], ["M9", 85.630, 136.565], ["M9", 85.630, 140.565], ["M9", 92.773, 132.565], ["M9", 92.773, 136.565], ["M9", 92.773, 140.565],
+  ["M9", 78.487, 182.565], ["M9", 78.487, 186.565], ["M9", 78.487, 190.565], ["M9", 85.630, 182.565], ["M9", 85.630, 186.565], ["M9", 85.630, 190.565], ["M9", 92.773, 182.565], ["M9", 92.773, 186.565], ["M9", 92.773, 190.565],
+  ["M9", 78.487, 232.565], ["M9", 78.487, 236.565], ["M9", 78.487, 240.565], ["M9", 85.630, 232.565], ["M9", 85.630, 236.565], ["M9", 85.630, 240.565], ["M9", 92.773, 232.565], ["M9", 92.773, 236.565], ["M9", 92.773, 240.565],
+  ["M9", 128.488, 32.565], ["M9", 128.488, 36.565], ["M9", 128.488, 40.565], ["M9", 135.631, 32.565], ["M9", 135.631, 36.565], ["M9", 135.631, 40.565], ["M9", 142.774, 32.565], ["M9", 142.774, 36.565], ["M9", 142.774, 40.565],
+  ["M9", 128.488, 82.565], ["M9", 128.488, 86.565], ["M9", 128.488, 90.565], ["M9", 135.631, 82.565], ["M9", 135.631, 86.565], ["M9", 135.631, 90.565], ["M9", 142.774, 82.565], ["M9", 142.774, 86.565], ["M9", 142.774, 90.565],
+  ["M9", 128.488, 132.565], ["M9", 128.488, 136.565], ["M9", 128.488, 140.565], ["M9", 135.631, 132.565], ["M9", 135.631, 136.565], ["M9", 135.631, 140.565], ["M9", 142.774, 132.565], ["M9", 142.774, 136.565], ["M9", 142.774, 140.565],
+  ["M9", 128.488, 182.565], ["M9", 128.488, 186.565], ["M9", 128.488, 190.565], ["M9", 135.631, 182.565], ["M9", 135.631, 186.565], ["M9", 135.631, 190.565], ["M9", 142.774, 182.565], ["M9", 142.774, 186.565], ["M9", 142.774, 190.565],
+  ["M9", 128.488, 232.565], ["M9", 128.488, 236.565], ["M9", 128.488, 240.565], ["M9", 135.631, 232.565], ["M9", 135.631, 236.565], ["M9", 135.631, 240.565], ["M9", 142.774, 232.565], ["M9", 142.774, 236.565], ["M9", 142.774, 240.565],
+  ["M9", 178.489, 32.565], ["M9", 178.489, 36.565], ["M9", 178.489, 40.565], ["M9", 185.632, 32.565], ["M9", 185.632, 36.565], ["M9", 185.632, 40.565], ["M9", 192.775, 32.565], ["M9", 192.775, 36.565], ["M9", 192.775, 40.565],
+  ["M9", 178.489, 82.565], ["M9", 178.489, 86.565], ["M9", 178.489, 90.565], ["M9", 185.632, 82.565], ["M9", 185.632, 86.565], ["M9", 185.632, 90.565], ["M9", 192.775, 82.565], ["M9", 192.775, 86.565], ["M9", 192.775, 90.565],
+  ["M9", 178.489, 132.565], ["M9", 178.489, 136.565], ["M9", 178.489, 140.565], ["M9", 185.632, 132.565], ["M9", 185.632, 136.565], ["M9", 185.632, 140.565], ["M9", 192.775, 132.565], ["M9", 192.775, 136.565], ["M9", 192.775, 140.565],
+  ["M9", 178.489, 182.565], ["M9", 178.489, 186.565], ["M9", 178.489, 190.565], ["M9", 185.632, 182.565], ["M9", 185.632, 186.565], ["M9", 185.632, 190.565], ["M9", 192.775, 182.565], ["M9", 192.775, 186.565], ["M9", 192.775, 190.565],
+  ["M9", 178.489, 232.565], ["M9", 178.489, 236.565], ["M9", 178.489, 240.565], ["M9", 185.632, 232.565], ["M9", 185.632, 236.565], ["M9", 185.632, 240.565], ["M9", 192.775, 232.565], ["M9", 192.775, 236.565], ["M9", 192.775, 240.565],
+  ["M9", 228.490, 32.565], ["M9", 228.490, 36.565], ["M9", 228.490, 40.565], ["M9", 235.633, 32.565], ["M9", 235.633, 36.565], ["M9", 235.633, 40.565], ["M9", 242.776, 32.565], ["M9", 242.776, 36.565], ["M9", 242.776, 40.565],
+  ["M9", 228.490, 82.565], ["M9", 228.490, 86.565], ["M9", 228.490, 90.565], ["M9", 235.633, 82.565], ["M9", 235.633, 86.565], ["M9", 235.633, 90.565], ["M9", 242.776, 82.565], ["M9", 242.776, 86.565], ["M9", 242.776, 90.565],
+  ["M9", 228.490, 132.565], ["M9", 228.490, 136.565], ["M9", 228.490, 140.565], ["M9", 235.633, 132.565], ["M9", 235.633, 136.565], ["M9", 235.633, 140.565], ["M9", 242.776, 132.565], ["M9", 242.776, 136.565], ["M9", 242.776, 140.565],
+  ["M9", 228.490, 182.565], ["M9", 228.490, 186.565], ["M9", 228.490, 190.565], ["M9", 235.633, 182.565], ["M9", 235.633, 186.565], ["M9", 235.633, 190.565], ["M9", 242.776, 182.565], ["M9", 242.776, 186.565], ["M9", 242.776, 190.565],
+  ["M9", 228.490, 232.565], ["M9", 228.490, 236.565], ["M9", 228.490, 240.565], ["M9", 235.633, 232.565], ["M9", 235.633, 236.565], ["M9", 235.633, 240.565], ["M9", 242.776, 232.565], ["M9", 242.776, 236.565], ["M9", 242.776, 240.565],
+  ["M9", 278.491, 32.565], ["M9", 278.491, 36.565], ["M9", 278.491, 40.565], ["M9", 285.634, 32.565], ["M9", 285.634, 36.565], ["M9", 285.634, 40.565], ["M9", 292.777, 32.565], ["M9", 292.777, 36.565], ["M9", 292.777, 40.565],
+  ["M9", 278.491, 82.565], ["M9", 278.491, 86.565], ["M9", 278.491, 90.565], ["M9", 285.634, 82.565], ["M9", 285.634, 86.565], ["M9", 285.634, 90.565], ["M9", 292.777, 82.565], ["M9", 292.777, 86.565], ["M9", 292.777, 90.565],
+  ["M9", 278.491, 132.565], ["M9", 278.491, 136.565], ["M9", 278.491, 140.565], ["M9", 285.634, 132.565], ["M9", 285.634, 136.565], ["M9", 285.634, 140.565], ["M9", 292.777, 132.565], ["M9", 292.777, 136.565], ["M9", 292.777, 140.565],
+  ["M9", 278.491, 182.565], ["M9", 278.491, 186.565], ["M9", 278.491, 190.565], ["M9", 285.634, 182.565], ["M9", 285.634, 186.565], ["M9", 285.634, 190.565], ["M9", 292.777, 182.565], ["M9", 292.777, 186.565], ["M9", 292.777, 190.565],
+  ["M9", 278.491, 232.565], ["M9", 278.491, 236.565], ["M9", 278.491, 240.565], ["M9", 285.634, 232.565], ["M9", 285.634, 236.565], ["M9", 285.634, 240.565], ["M9", 292.777, 232.565], ["M9", 292.777, 236.565], ["M9", 292.777, 240.565],
+  ["M9", 328.492, 32.565], ["M9", 328.492, 36.565], ["M9", 328.492, 40.565], ["M9", 335.635, 32.565], ["M9", 335.635, 36.565], ["M9", 335.635, 40.565], ["M9", 342.778, 32.565], ["M9", 342.778, 36.565], ["M9", 342.778, 40.565],
+  ["M9", 328.492, 82.565], ["M9", 328.492, 86.565], ["M9", 328.492, 90.565], ["M9", 335.635, 82.565], ["M9", 335.635, 86.565], ["M9", 335.635, 90.565], ["M9", 342.778, 82.565], ["M9", 342.778, 86.565], ["M9", 342.778, 90.565],
+  ["M9", 328.492, 132.565], ["M9", 328.492, 136.565], ["M9", 328.492, 140.565], ["M9", 335.635, 132.565], ["M9", 335.635, 136.565], ["M9", 335.635, 140.565], ["M9", 342.778, 132.565], ["M9", 342.778, 136.565], ["M9", 342.778, 140.565],
+  ["M9", 328.492, 182.565], ["M9", 328.492, 186.565], ["M9", 328.492, 190.565], ["M9", 335.635, 182.565], ["M9", 335.635, 186.565], ["M9", 335.635, 190.565], ["M9", 342.778, 182.565], ["M9", 342.778, 186.565], ["M9", 342.778, 190.565],
+  ["M9", 328.492, 232.565], ["M9", 328.492, 236.565], ["M9", 328.492, 240.565], ["M9", 335.635, 232.565], ["M9", 335.635, 236.565], ["M9", 335.635, 240.565], ["M9", 342.778, 232.565], ["M9", 342.778, 236.565], ["M9", 342.778, 240.565],
+  ["M9", 378.493, 32.565], ["M9", 378.493, 36.565], ["M9", 378.493, 40.565], ["M9", 385.636, 32.565], ["M9", 385.636, 36.565], ["M9", 385.636, 40.565], ["M9", 392.779, 32.565], ["M9", 392.779, 36.565], ["M9", 392.779, 40.565],
+  ["M9", 378.493, 82.565], ["M9", 378.493, 86.565], ["M9", 378.493, 90.565], ["M9", 385.636, 82.565], ["M9", 385.636, 86.565], ["M9", 385.636, 90.565], ["M9", 392.779, 82.565], ["M9", 392.779, 86.565], ["M9", 392.779, 90.565],
+  ["M9", 378.493, 132.565], ["M9", 378.493, 136.565], ["M9", 378.493, 140.565], ["M9", 385.636, 132.565], ["M9", 385.636, 136.565], ["M9", 385.636, 140.565], ["M9", 392.779, 132.565], ["M9", 392.779, 136.565], ["M9", 392.779, 140.565],
+  ["M9", 378.493, 182.565], ["M9", 378.493, 186.565], ["M9", 378.493, 190.565], ["M9", 385.636, 182.565], ["M9", 385.636, 186.565], ["M9", 385.636, 190.565], ["M9", 392.779, 182.565], ["M9", 392.779, 186.565], ["M9", 392.779, 190.565],
+  ["M9", 378.493, 232.565], ["M9", 378.493, 236.565], ["M9", 378.493, 240.565], ["M9", 385.636, 232.565], ["M9", 385.636, 236.565], ["M9", 385.636, 240.565], ["M9", 392.779, 232.565], ["M9", 392.779, 236.565], ["M9", 392.779, 240.565],
+  ["M9", 428.494, 32.565], ["M9", 428.494, 36.565], ["M9", 428.494, 40.565], ["M9", 435.637, 32.565], ["M9", 435.637, 36.565], ["M9", 435.637, 40.565], ["M9", 442.780, 32.565], ["M9", 442.780, 36.565], ["M9", 442.780, 40.565],
+  ["M9", 428.494, 82.565], ["M9", 428.494, 86.565], ["M9", 428.494, 90.565], ["M9", 435.637, 82.565], ["M9", 435.637, 86.565], ["M9", 435.637, 90.565], ["M9", 442.780, 82.565], ["M9", 442.780, 86.565], ["M9", 442.780, 90.565],
+  ["M9", 428.494, 132.565], ["M9", 428.494, 136.565], ["M9", 428.494, 140.565], ["M9", 435.637, 132.565], ["M9", 435.637, 136.565], ["M9", 435.637, 140.565], ["M9", 442.780, 132.565], ["M9", 442.780, 136.565], ["M9", 442.780, 140.565],
+  ["M9", 428.494, 182.565], ["M9", 428.494, 186.565], ["M9", 428.494, 190.565], ["M9", 435.637, 182.565], ["M9", 435.637, 186.565], ["M9", 435.637, 190.565], ["M9", 442.780, 182.565], ["M9", 442.780, 186.565], ["M9", 442.780, 190.565],
+  ["M9", 428.494, 232.565], ["M9", 428.494, 236.565], ["M9", 428.494, 240.565], ["M9", 435.637, 232.565], ["M9", 435.637, 236.565], ["M9", 435.637, 240.565], ["M9", 442.780, 232.565], ["M9", 442.780, 236.565], ["M9", 442.780, 240.565],
+  ["M9", 478.495, 32.565], ["M9", 478.495, 36.565], ["M9", 478.495, 40.565], ["M9", 485.638, 32.565], ["M9", 485.638, 36.565], ["M9", 485.638, 40.565], ["M9", 492.781, 32.565], ["M9", 492.781, 36.565], ["M9", 492.781, 40.565],
+  ["M9", 478.495, 82.565], ["M9", 478.495, 86.565], ["M9", 478.495, 90.565], ["M9", 485.638, 82.565], ["M9", 485.638, 86.565], ["M9", 485.638, 90.565], ["M9", 492.781, 82.565], ["M9", 492.781, 86.565], ["M9", 492.781, 90.565],
+  ["M9", 478.495, 132.565], ["M9", 478.495, 136.565], ["M9", 478.495, 140.565], ["M9", 485.638, 132.565], ["M9", 485.638, 136.565], ["M9", 485.638, 140.565], ["M9", 492.781, 132.565], ["M9", 492.781, 136.565], ["M9", 492.781, 140.565],
+  ["M9", 478.495, 182.565], ["M9", 478.495, 186.565], ["M9", 478.495, 190.565], ["M9", 485.638, 182.565], ["M9", 485.638, 186.565], ["M9", 485.638, 190.565], ["M9", 492.781, 182.565], ["M9", 492.781, 186.565], ["M9", 492.781, 190.565],
+  ["M9", 478.495, 232.565], ["M9", 478.495, 236.565], ["M9", 478.495, 240.565], ["M9", 485.638, 232.565], ["M9", 485.638, 236.565], ["M9", 485.638, 240.565], ["M9", 492.781, 232.565], ["M9", 492.781, 236.565], ["M9", 492.781, 240.565],
 ]

@@ -6,11 +6,14 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 set bump_pitch $::env(TOP_BUMP_PITCH)
 set pad $::env(TOP_BUMP_PAD)
 
-# bump sites: VDD on the odd half pitches, VSS on the whole pitches
+# bump sites on the centred lattice, VSS half a pitch up and right of VDD
+source $::env(TOP_SCRIPTS)/top_bump_origin.tcl
+set origin_x [bump_origin $die_width $bump_pitch $pad]
+set origin_y [bump_origin $die_height $bump_pitch $pad]
 set sites {VDD {} VSS {}}
-foreach {net start} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
-  for {set x $start} {$x <= $die_width - $pad / 2} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $start} {$y <= $die_height - $pad / 2} {set y [expr {$y + $bump_pitch}]} {
+foreach {net offset} [list VDD 0 VSS [expr {$bump_pitch / 2.0}]] {
+  for {set x [expr {$origin_x + $offset}]} {$x <= $die_width - $pad / 2} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {$origin_y + $offset}]} {$y <= $die_height - $pad / 2} {set y [expr {$y + $bump_pitch}]} {
       dict lappend sites $net [list $x $y]
     }
   }

@@ -16,9 +16,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# x edges of the SRAMs in the spine, where a spine run also ends
+set walls {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] <= $spine_bottom || [$box yMin] >= $spine_top} continue
+  lappend walls [$box xMin] [$box xMax]
+}
+set walls [lsort -integer -unique $walls]
+
 # Sinks are cut into runs along x, the spine apart from the channels between the tiles, and a run
-# ends at a gap wider than the span.
-proc split_sinks {sinks limit span spine_bottom spine_top} {
+# ends at a gap wider than the span, or in the spine where an SRAM's edge lies between two sinks.
+proc crosses_wall {walls from to} {
+  foreach wall $walls {
+    if {$from < $wall && $wall <= $to} { return 1 }
+  }
+  return 0
+}
+
+proc split_sinks {sinks limit span spine_bottom spine_top walls} {
   set classes {}
   foreach sink $sinks {
     set y [lindex $sink 1]
@@ -29,7 +46,9 @@ proc split_sinks {sinks limit span spine_bottom spine_top} {
     set segments {}
     set segment {}
     foreach sink [lsort -integer -index 0 $members] {
-      if {[llength $segment] && [lindex $sink 0] - [lindex $segment end 0] > $span} {
+      set last [lindex $segment end 0]
+      if {[llength $segment] && ([lindex $sink 0] - $last > $span
+          || ($class eq "spine" && [crosses_wall $walls $last [lindex $sink 0]]))} {
         lappend segments $segment
         set segment {}
       }
@@ -67,7 +86,7 @@ foreach gate [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $x $y $iterm]
   }
-  set groups [split_sinks $sinks $limit $span $spine_bottom $spine_top]
+  set groups [split_sinks $sinks $limit $span $spine_bottom $spine_top $walls]
   if {[llength $groups] == 1} continue
 
   for {set part 1} {$part < [llength $groups]} {incr part} {
@@ -104,4 +123,4 @@ foreach gate [$block getInsts] {
   }
   $gate setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
 }
-puts "gate split: $copies clock gate copies"
+puts "gate split: $copies clock gate copies, [llength $walls] SRAM edges in the spine"

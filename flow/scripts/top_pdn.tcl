@@ -15,8 +15,15 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / [$block getDbUnitsPerMicron]}]
 set core_y [expr {double([$core yMin]) / [$block getDbUnitsPerMicron]}]
-set m9_offset [expr {fmod($bump_pitch / 2 - $core_x + $bump_pitch, $m9_pitch)}]
-set m8_offset [expr {fmod($bump_pitch / 2 - $core_y + $bump_pitch, $m8_pitch)}]
+# the VDD straps pass under the VDD bumps of the centred lattice (flow/scripts/top_bump_origin.tcl)
+source $::env(TOP_SCRIPTS)/top_bump_origin.tcl
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax] - [$die xMin]) / [$block getDbUnitsPerMicron]}]
+set die_height [expr {double([$die yMax] - [$die yMin]) / [$block getDbUnitsPerMicron]}]
+set bump_x [bump_origin $die_width $bump_pitch $::env(TOP_BUMP_PAD)]
+set bump_y [bump_origin $die_height $bump_pitch $::env(TOP_BUMP_PAD)]
+set m9_offset [expr {fmod($bump_x - $core_x + $bump_pitch, $m9_pitch)}]
+set m8_offset [expr {fmod($bump_y - $core_y + $bump_pitch, $m8_pitch)}]
 
 # cell rails and mesh
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
