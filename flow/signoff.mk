@@ -115,7 +115,10 @@ STEP_top-final ?= $(MAKE) --no-print-directory -j1 top-final CORES=$(CORES)
 STEP_top-image ?= $(MAKE) --no-print-directory -j1 top-image CORES=$(CORES)
 # the tile's run goes to sign-off's own folder, because the top's check of the levels reads it there
 STEP_signoff-hash_tile ?= $(SIGNOFF) run signoff/hash_tile.toml -j $(CORES)
-STEP_signoff-giewont_mtb ?= $(SIGNOFF) run signoff/giewont_mtb.toml -j $(CORES)
+# The top's sign-off runs alone once the tile's has ended, and its DRC (about 250 windows of four
+# minutes each, one core a window) is most of it, so it takes twelve jobs.
+TOP_SIGNOFF_CORES ?= 12
+STEP_signoff-giewont_mtb ?= $(SIGNOFF) run signoff/giewont_mtb.toml -j $(TOP_SIGNOFF_CORES)
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
 

@@ -93,6 +93,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
 export TOP_GRT_OVERFLOW = 20
 export PRE_DETAIL_ROUTE_TCL = $(TOP_HOOKS)/pre_detail_route.tcl
+# ECO on the routed top (flow/scripts/top_eco.tcl): register clock pins over TOP_ECO_CLOCK_SLEW ps
+# at the fast corner get a clock buffer, and hold is repaired to TOP_ECO_HOLD_MARGIN ps, against
+# the extracted routes
+export PRE_FILLCELL_TCL = $(TOP_HOOKS)/pre_fillcell.tcl
+export TOP_ECO_CLOCK_SLEW = 50
+export TOP_ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export TOP_ECO_HOLD_MARGIN = 5
 
 # final report and layout
 export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/pre_final_report.tcl

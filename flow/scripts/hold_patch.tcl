@@ -7,7 +7,10 @@ proc hold_patch {margin_ps cell setup_reserve_ps passes {paths {}}} {
   set master [lindex [get_lib_cells */$cell] 0]
   set added 0
   for {set pass 0} {$pass < $passes} {incr pass} {
-    estimate_parasitics {*}$::hold_patch_parasitics
+    # "none" keeps the parasitics already read, such as an extraction
+    if {$::hold_patch_parasitics ne "none"} {
+      estimate_parasitics {*}$::hold_patch_parasitics
+    }
 
     # collect first, since a query of slack discards the paths
     set loads {}
