@@ -18,7 +18,7 @@ source $::env(TOP_SCRIPTS)/hold_patch.tcl
 
 set block [ord::get_db_block]
 set eco_report $::env(REPORTS_DIR)/5_3_eco.rpt
-set eco_file [open $eco_report w]
+set ::eco_file [open $eco_report w]
 proc eco_note {text} {
   puts "eco: $text"
   puts $::eco_file $text
@@ -171,7 +171,7 @@ eco_note "detailed route: $violations violations"
 # timing after the ECO, from a new extraction
 eco_extract
 eco_summary "extracted, after the ECO"
-close $eco_file
+close $::eco_file
 if {$violations > 0} {
   utl::error FLW 952 "ECO: detailed route left $violations violations, see $drc_report"
 }
