@@ -36,11 +36,13 @@ proc eco_extract {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  # the port budgets follow the mean clock arrival, which the extraction moves (31 ps at the slow
+  # corner on one build), so the constraints are read again on it
+  source $::env(TOP_SDC)
 }
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-source $::env(TOP_SDC)
 eco_extract
 
 # register clock pins whose slew at the fast corner, where wire delay weighs most, is over the mark
