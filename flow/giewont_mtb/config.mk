@@ -95,8 +95,12 @@ export TOP_GRT_OVERFLOW = 20
 export PRE_DETAIL_ROUTE_TCL = $(TOP_HOOKS)/pre_detail_route.tcl
 # ECO on the routed top (flow/scripts/top_eco.tcl): register clock pins over TOP_ECO_CLOCK_SLEW ps
 # at the fast corner get a clock buffer, and hold is repaired to TOP_ECO_HOLD_MARGIN ps, against
-# the extracted routes
+# the extracted routes. It is off by default: on its first build its detailed route reported
+# 543,082 violations at 30% of the first iteration and was stopped (runs/top_route3.rst).
+TOP_ECO ?= 0
+ifeq ($(TOP_ECO),1)
 export PRE_FILLCELL_TCL = $(TOP_HOOKS)/pre_fillcell.tcl
+endif
 export TOP_ECO_CLOCK_SLEW = 50
 export TOP_ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export TOP_ECO_HOLD_MARGIN = 5
