@@ -22,3 +22,6 @@ release-1-tile,hash_tile,frozen RTL,sign-off in make signoff (PASS),17.9,0,4.8,0
 release-1-top-grt,giewont_mtb,frozen RTL,global route with repair (make signoff),0.65,0,7.38,0,,,,top_route2.rst
 release-1-top,giewont_mtb,frozen RTL,sign-off in make signoff (drc not ended; open: slack electrical clocks lvs ir),-1.9,-3.5,-13.1,0,,5475.93,,top_route2.rst
 trial-walls-bumps-grt,giewont_mtb,frozen RTL,global route with repair (trial: SRAM edges and centred bumps),1.29,0,10.01,0,,,,top_route2.rst
+release-1-own,both,frozen RTL,own checks on the release build (open: check-flat),-2.1,-3.9,-20.4,,,,51.70,top_route3.rst
+third-top-eco,giewont_mtb,frozen RTL,ECO detailed route (stopped: 543082 violations at 30% of the first iteration),,,,,,,,top_route3.rst
+third-top,giewont_mtb,frozen RTL,sign-off (FAIL: clocks on a stale pending row; open: slack electrical lvs ir),-5.8,-11.4,-13.3,0,0,5521.5,,top_route3.rst

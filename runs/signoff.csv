@@ -1,18 +1,18 @@
 name,figure,value
 giewont_mtb,bench_cycles_per_permutation,715
-giewont_mtb,cell_area_um2,5475.93
+giewont_mtb,cell_area_um2,5521.49
 giewont_mtb,core_area_um2,121534
 giewont_mtb,die_area_um2,123137
 giewont_mtb,excepted_endpoints,4
 giewont_mtb,exceptions,6
-giewont_mtb,hold_slack_ns,-0.013127
+giewont_mtb,hold_slack_ns,-0.013334
 giewont_mtb,max_delays_ns,10.888
 giewont_mtb,period_ns,0.888
-giewont_mtb,power_mw,145.002
-giewont_mtb,setup_slack_ns,-0.001881
+giewont_mtb,power_mw,146.617
+giewont_mtb,setup_slack_ns,-0.005783
 giewont_mtb,synth_cells,21485
-giewont_mtb,timed_endpoints,37380
-giewont_mtb,wire_length_um,741803
+giewont_mtb,timed_endpoints,37388
+giewont_mtb,wire_length_um,735650
 hash_tile,bench_cycles_per_permutation,715
 hash_tile,cell_area_um2,4535.18
 hash_tile,core_area_um2,7926.29

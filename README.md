@@ -17,16 +17,18 @@ behaviour is [doc/interface.rst](doc/interface.rst), and the hand-off is describ
 
 ## Targets and results
 
-Figures are from the release run of `make signoff` on a clean checkout
-(`runs/top_route2.rst`, `runs/signoff.csv`): `signoff run` at each level on the routed
-database with extracted parasitics, and the project's own checks. The tile signs off.
-The top does not yet, and each miss stands in `signoff/pending`. Timing through the
-SRAMs rests on the kit's typical-only view and is an estimate.
+Tile figures are from the release run of `make signoff` on a clean checkout
+(`runs/top_route2.rst`); top figures are from the third routing pass, built with the
+committed flow on the release run's tile views (`runs/top_route3.rst`). Both are
+`signoff run` on the routed database with extracted parasitics, and the record is
+`runs/signoff.csv`. The tile signs off. The top does not yet, and each miss stands in
+`signoff/pending`. Timing through the SRAMs rests on the kit's typical-only view and is
+an estimate.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top -1.9 ps at two stream inputs, every other path met | `signoff run` at each level |
-| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top -13.1 ps on 36 endpoints; flat timing not yet run on this build | `signoff run`, `make check-flat` |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top -5.8 ps at two stream inputs, every other path met | `signoff run` at each level |
+| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top -13.3 ps on 24 endpoints (and -4.4 ps at SS, -1.7 ps at TT); flat timing FLAT | `signoff run`, `make check-flat` |
 | throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 725 over all bench runs | bench on the RTL |
 | modes | func and scan shift | both timed at SS and FF at both levels | `signoff run` |
 | scan chains | at most 400 flops | tile 9 chains of 392 or 393; top 92 chains of 367 to 393 shift end to end | `make check-scan` on the routed netlists |
@@ -36,11 +38,11 @@ SRAMs rests on the kit's typical-only view and is an estimate.
 | top outline | 2:1, long edge north, channels at most 12 um | die 496.260 x 248.130 um, channels 10 um | `make top-final` |
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as set; routing check passes at both levels | `signoff run` |
 | SLVT share at each level | at most 25% | tile 0.41%, top 0% | `make check-vt` |
-| static IR drop | 2% (0.5% tile, 1.5% top) | tile 0.28%; top VDD within 1.5%, VSS 2.75% at the north edge | `signoff run` |
-| clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew (first pass); top not yet measured on this build | `make check-clocks` |
+| static IR drop | 2% (0.5% tile, 1.5% top) | tile 0.28%; top VDD 1.62%, VSS 1.65% | `signoff run` |
+| clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew; top CLOCKS | `make check-clocks` |
 | tile size | about 28,000 cells | 28,046 cells after synthesis (RF_DEPTH 48) | `signoff run` |
 | top size | about 14,000 cells | 21,485 cells after synthesis by sign-off's count | `signoff run` |
-| power | none given | tile 10.05 mW, top 145.0 mW with eight tiles and seven SRAMs at 3 mW (workload, TT) | `signoff run` |
+| power | none given | tile 10.05 mW, top 146.6 mW with eight tiles and seven SRAMs at 3 mW (workload, TT) | `signoff run` |
 
 ## Status
 
@@ -48,16 +50,20 @@ The RTL is frozen at this build. A later RTL change needs a reason from a report
 a review or a failing test. The tile's outline is 115.506 x 72.090 um
 (die_area_um2 8,326.83), at 52% utilization of its placed, scan-swapped cells.
 
-The tile passes sign-off in full (SIGNOFF PASS). Of the top's checks that had reported
-(all but drc, mutants, levels, goals, faults and record), it passes all but slack,
-electrical, clocks, lvs and ir, each miss with its figure in `signoff/pending`: setup
-at SS misses by 1.9 ps on two stream inputs and hold at FF by 13.1 ps on 36 endpoints,
-four data pins exceed the 320 ps slew limit at SS by up to 13.8 ps, the collector's
-output registers arrive up to 61.6 ps from the mean against the 44.4 ps port-skew
-limit, 14 clock pins exceed 60 ps of slew at TT, and the VSS drop reaches 2.75% at the
-north edge, 48 um from the nearest VSS bump row. The n-well item is a fault of the
-command (below). The release run's DRC on the top had not ended when these figures were taken (see
-`runs/top_route2.rst`), so the top's DRC result on this build is not known. None of the misses needs an RTL change.
+The tile passes sign-off in full (SIGNOFF PASS). The top's latest build
+(`runs/top_route3.rst`) passes 25 of sign-off's checks, DRC among them, and misses
+slack, electrical, clocks, lvs and ir, each with its figure in `signoff/pending`: setup
+at SS misses by 5.8 ps on two stream inputs, hold at FF by 13.3 ps on 24 endpoints (at
+SS by 4.4 ps on one and at TT by 1.7 ps on three), two data pins reach 324.3 and
+320.1 ps against the 320 ps slew limit at SS, four port registers arrive up to 58.9 ps
+from the mean at SS against the 44.4 ps port-skew limit, and the drop reaches 1.62% on
+VDD and 1.65% on VSS against 1.5%. The hold and setup misses come from clock-tree nets
+whose extracted delay the estimate at global route does not show. The ECO step that
+repairs against the extraction (`flow/scripts/top_eco.tcl`) is off by default: its
+detailed route did not converge on its first build. The n-well item is a fault of the
+command (below). None of the misses needs an RTL change. `make signoff` has not yet run
+from a clean checkout on this flow; its last release run is the one in
+`runs/top_route2.rst`.
 
 Other open items stand in `signoff/pending`. The locked planned cell counts are twice
 the specification's estimates, which loosens the size check. The bench takes 30 s on
@@ -86,7 +92,9 @@ reset simulation in Icarus, the SLVT share, flat timing across both levels in bo
 at SS and FF, the clock report, and n-well taps in both levels' GDS. No SDC limits
 clock-path slew, so no own check measures it. In the release run on 15 cores
 the tile took 111 minutes to its views and the top 208 minutes to GDS; the top's
-sign-off at four jobs then needed hours more for its DRC windows. It runs outside CI.
+sign-off at four jobs then needed hours more for its DRC windows, so it now takes twelve
+jobs (`TOP_SIGNOFF_CORES`), with which the top's whole sign-off took 47 minutes on the
+third pass. It runs outside CI.
 
 The top's sign-off fails its n-well item on the wells inside the tiles. The check counts
 those wells but credits only the top's own taps, since it traces a hardened tile to its
