@@ -191,4 +191,44 @@ ECO step to route.
 Own checks on this top
 ----------------------
 
-``make check-own`` on this top (four cores, after the sign-off run): OWNRESULT
+``make check-own`` on this top (four cores, after the sign-off run, 00:26 to
+01:13): floorplan, scan shift (9 and 92 chains), the four-state reset
+simulation, the SLVT share (0.41% and 0%), the clock report and the n-well
+taps (130 and 2,632 wells) pass; check-flat is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func SS
+     - -4.6 ps (total -4.6 ps)
+     - -4.4 ps (total -4.4 ps)
+   * - func FF
+     - +201.9 ps
+     - -23.9 ps (total -262.4 ps)
+   * - shift SS
+     - +5,383.5 ps
+     - -4.4 ps
+   * - shift FF
+     - +5,603.3 ps
+     - -23.9 ps (total -262.4 ps)
+
+The worst flat hold runs from ``scan_in[59]`` into ``u_tile_6``; the next is
+-1.5 ps from ``u_tile_2/u_add/sum[27]`` into ``u_east_stage``. The clock
+report gives the top 733.9 ps of insertion at SS (689.6 to 816.7 ps, skew
+127.0 ps) and 437.8 ps at FF (skew 73.8 ps), against 705.9 ps and 136.8 ps
+on the release build; the tile is unchanged (311.8 ps, 75.4 ps at SS).
+
+Open after this pass
+--------------------
+
+* The ECO step's detailed route: find why it reports hundreds of thousands
+  of violations on a routed top where the ECO changed 264 nets, then run it;
+  it is the planned repair for the setup, hold and slew misses.
+* The tree's long M4 and M5 nets between levels: their extracted delay is
+  what the estimate misses.
+* IR drop 1.62% and 1.65% against 1.5%.
+* Flat hold into the tiles' scan inputs and from the tiles' outputs.
+* A release run of ``make signoff`` from a clean checkout on this flow.

@@ -28,7 +28,7 @@ an estimate.
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top -5.8 ps at two stream inputs, every other path met | `signoff run` at each level |
-| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top -13.3 ps on 24 endpoints (and -4.4 ps at SS, -1.7 ps at TT); flat timing FLAT | `signoff run`, `make check-flat` |
+| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top -13.3 ps on 24 endpoints (and -4.4 ps at SS, -1.7 ps at TT); flat timing -23.9 ps at FF and -4.6 ps setup at SS in func (`runs/top_route3.rst`) | `signoff run`, `make check-flat` |
 | throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 725 over all bench runs | bench on the RTL |
 | modes | func and scan shift | both timed at SS and FF at both levels | `signoff run` |
 | scan chains | at most 400 flops | tile 9 chains of 392 or 393; top 92 chains of 367 to 393 shift end to end | `make check-scan` on the routed netlists |
@@ -39,7 +39,7 @@ an estimate.
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as set; routing check passes at both levels | `signoff run` |
 | SLVT share at each level | at most 25% | tile 0.41%, top 0% | `make check-vt` |
 | static IR drop | 2% (0.5% tile, 1.5% top) | tile 0.28%; top VDD 1.62%, VSS 1.65% | `signoff run` |
-| clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew; top CLOCKS | `make check-clocks` |
+| clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew; top 733.9 ps (SS) with 127.0 ps skew, 437.8 ps (FF) with 73.8 ps | `make check-clocks` |
 | tile size | about 28,000 cells | 28,046 cells after synthesis (RF_DEPTH 48) | `signoff run` |
 | top size | about 14,000 cells | 21,485 cells after synthesis by sign-off's count | `signoff run` |
 | power | none given | tile 10.05 mW, top 146.6 mW with eight tiles and seven SRAMs at 3 mW (workload, TT) | `signoff run` |
