@@ -113,7 +113,7 @@ The step now reads them after each extraction.
 New top: the trial's global route, routed in detail, with the ECO
 -----------------------------------------------------------------
 
-The trial's global route of ``runs/top_route2.rst`` (``/exp`` build of
+The trial's global route of ``runs/top_route2.rst`` (a working build of
 ``27893ec``, whose flow files are those of this commit but for the ECO step
 and the sign-off jobs) was routed in detail at twelve threads: 2 h 52 min
 beside other runs, 24.5 GB; the violation count went 6,184, 814, 442, 12, 3,
