@@ -104,8 +104,27 @@ set tiles [get_cells -filter "ref_name == hash_tile" *]
 if {[llength $tiles] == 0} { fail "no hash_tile instance in $netlist(giewont_mtb)" }
 puts "flat timing: [llength $tiles] copies of hash_tile in giewont_mtb, mode $mode"
 
+# A net that crosses a tile's edge is one net in the flat design, but each level's SPEF holds only
+# its own half of it. Read level by level, such a net keeps the half of the level read last and
+# its far loads see no wire, so both levels are joined into one flat SPEF first.
+if {[llength $parasitics] == 2} {
+  set flat_spef $out/giewont_mtb_flat.spef
+  set start [clock seconds]
+  set caught [catch {
+    exec $root/scripts/spef_stitch $spef(giewont_mtb) $spef(hash_tile) $flat_spef \
+      --instances {*}[lmap tile $tiles { get_full_name $tile }]
+  } message]
+  puts $message
+  if {$caught} { fail "cannot join the parasitics of both levels" }
+  puts "flat timing: parasitics joined in [expr {[clock seconds] - $start}] s into $flat_spef"
+}
+
 proc read_all_parasitics {} {
-  global spef tiles
+  global spef tiles flat_spef
+  if {[info exists flat_spef]} {
+    read_parasitics $flat_spef 0
+    return
+  }
   if {$spef(hash_tile) ne "none"} {
     foreach tile $tiles {
       read_parasitics $spef(hash_tile) 0 -path [get_full_name $tile]
@@ -130,9 +149,9 @@ if {[catch { source $sdc } message]} { fail "cannot read $sdc: $message" }
 # parasitics are read again.
 read_all_parasitics
 if {[llength $parasitics] == 2} {
-  check_annotation
+  check_annotation * 0
 } elseif {$parasitics eq "hash_tile"} {
-  check_annotation u_tile_*
+  check_annotation u_tile_* 1
 }
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
@@ -164,6 +183,9 @@ foreach corner $corners {
     puts [format "FAIL flat timing: hold slack %.1f ps in %s at %s" $hold $mode $corner]
     incr failures
   }
+
+  # worst paths anywhere, which need not cross a tile's edge
+  report_checks -path_delay min_max -scenes $corner -fields {slew capacitance} -digits 1
 
   # paths into and out of the tiles
   foreach direction {into out_of} {

@@ -27,10 +27,10 @@ proc read_parasitics {file file_divider args} {
   if {$caught} { fail "cannot read $file: $message" }
 }
 
-# A net that crosses into a tile keeps only the parasitics of its driver's level, so it counts as
-# partly annotated. Only a loaded net with no parasitics at all is a fault, and only drivers whose
-# names match the pattern are judged.
-proc check_annotation {{pattern *}} {
+# Every loaded net must be annotated in full. A driver with no loads needs no parasitics, and only
+# drivers whose names match the pattern are judged. A net that crosses into a tile can keep only one
+# level's half when the levels are read one by one, and partly tolerates that.
+proc check_annotation {{pattern *} {partly 0}} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -60,5 +60,27 @@ proc check_annotation {{pattern *}} {
   if {[llength $missing]} {
     fail "no parasitics on [llength $missing] loaded nets, such as [join [lrange $missing 0 4] {, }]"
   }
-  puts "parasitics: every loaded net is annotated ($judged drivers without loads are not, $partial partly)"
+
+  # partly annotated drivers, each followed by its loads off the network
+  set cut {}
+  set loads 0
+  set judging 0
+  foreach line [split [string range $annotation [expr {$second + 30}] end] \n] {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      set judging [string match $pattern $name]
+      if {$judging} { lappend cut $name }
+    } elseif {[regexp {^  \S} $line]} {
+      incr loads $judging
+    } elseif {[string trim $line] ne ""} {
+      fail "cannot read the parasitic annotation report at: $line"
+    }
+  }
+  if {[llength $cut] != $partial && $pattern eq "*"} {
+    fail "the parasitic annotation report lists [llength $cut] of $partial partly annotated drivers"
+  }
+  if {[llength $cut] && !$partly} {
+    fail "[llength $cut] nets reach $loads loads off their parasitic networks, such as\
+      [join [lrange $cut 0 4] {, }]"
+  }
+  puts "parasitics: every loaded net is annotated ($judged drivers without loads are not, [llength $cut] partly)"
 }

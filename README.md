@@ -28,8 +28,8 @@ an estimate.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top +10.5 ps | `signoff run` at each level |
-| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top -4.0 ps on 12 endpoints from the stream inputs and the scheduler (SS and TT met); flat timing -24.6 ps at FF from `scan_in[59]` into a tile, SS met | `signoff run`, `make check-flat` |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top +10.5 ps; flat timing -16.2 ps on the load bus into `u_tile_0`, where the tile's view ignores a 303.5 ps input slew (`runs/flat_timing.rst`) | `signoff run` at each level, `make check-flat` |
+| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top -4.0 ps on 12 endpoints from the stream inputs and the scheduler (SS and TT met); flat timing -6.5 ps at FF inside the top from the ingest's `beat[104]`, SS met | `signoff run`, `make check-flat` |
 | throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 725 over all bench runs | bench on the RTL |
 | modes | func and scan shift | both timed at SS and FF at both levels | `signoff run` |
 | scan chains | at most 400 flops | tile 9 chains of 392 or 393; top 92 chains of 367 to 393 shift end to end | `make check-scan` on the routed netlists |
@@ -97,8 +97,9 @@ from a clean build through global placement with the floorplan check
 the tile beside the top's build and then on the top, and runs the project's own checks
 (`make check-own`): placed utilization, a scan shift through every chain, a four-state
 reset simulation in Icarus, the SLVT share, flat timing across both levels in both modes
-at SS and FF, the clock report, and n-well taps in both levels' GDS. No SDC limits
-clock-path slew, so no own check measures it. In the release run on 15 cores
+at SS and FF on one SPEF joined from both levels' extractions (`scripts/spef_stitch`),
+the clock report, and n-well taps in both levels' GDS. No SDC limits clock-path slew, so
+no own check measures it. In the release run on 15 cores
 the tile took 111 minutes to its views and the top 208 minutes to GDS; the top's
 sign-off at four jobs then needed hours more for its DRC windows, so it now takes twelve
 jobs (`TOP_SIGNOFF_CORES`), with which the top's whole sign-off took 47 minutes on the
