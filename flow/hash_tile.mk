@@ -79,13 +79,19 @@ tile-final: $(TILE_BUILD)/final.stamp
 
 # hand-off views
 # Each corner is written in a session of its own, because with several corners loaded every view
-# takes the slow corner's clock-to-output.
+# takes the slow corner's clock-to-output. A view replaces the old one only if its content differs,
+# since the top's synthesis reads the views and a new date alone would rebuild the whole top.
 tile-views: tile-final
-	mkdir -p $(TILE_VIEWS)
+	rm -rf $(TILE_VIEWS).new
+	mkdir -p $(TILE_VIEWS) $(TILE_VIEWS).new
 	for corner in slow fast typical; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_VIEW=1 || exit 1; \
+			VIEW_CORNER=$$corner VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS).new TILE_VIEW=1 || exit 1; \
 	done
+	for view in $(TILE_VIEWS).new/*; do \
+		cmp -s $$view $(TILE_VIEWS)/$$(basename $$view) || cp $$view $(TILE_VIEWS)/ || exit 1; \
+	done
+	rm -rf $(TILE_VIEWS).new
 
 tile-image: tile-final
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TILE_RESULTS)/6_final.odb IMAGE_PNG=$(TILE_BUILD)/hash_tile.png \
