@@ -87,7 +87,13 @@ Open
 
 * The tile's views need a transition limit on their input pins, and a setup time
   worked out at that slew, so that the top's repair keeps the nets into the tiles
-  sharp. Not done yet; it changes both levels' builds.
+  sharp. On the same top at SS, 2,445 of the 2,624 tile input pins see more than
+  80 ps and 2,062 more than 120 ps, up to 586.4 ps at ``u_tile_3/uop_const[18]``,
+  and neither the views nor sign-off's electrical check set a limit there. A
+  slow view written from the same routed tile with a fixed 80 ps at every input,
+  in place of the BUFx2 drive, moves the pins' setup times by -45.2 to +18.6 ps
+  (median +6.0 ps): the drive's own delay no longer counts into the time. Not
+  done yet, since it changes the views and so the top's build.
 * OpenSTA drops coupling capacitance on the tile-side leaf pins of the joined
   nets, about 3 fF across a tile's 369 port nets. Pin-shape capacitance at each
   joint counts in both extractions (0.03 to 0.05 fF).
