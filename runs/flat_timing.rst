@@ -89,7 +89,10 @@ Open
   worked out at that slew, so that the top's repair keeps the nets into the tiles
   sharp. On the same top at SS, 2,445 of the 2,624 tile input pins see more than
   80 ps and 2,062 more than 120 ps, up to 586.4 ps at ``u_tile_3/uop_const[18]``,
-  and neither the views nor sign-off's electrical check set a limit there. A
+  and neither the views nor sign-off's electrical check set a limit there. The
+  median is 201 ps (90th percentile 337 ps); the broadcast micro-op pins
+  (``uop_const``, ``uop_code``) are the slowest, at a median of 267 and 255 ps,
+  and the load bus (1,984 pins) sits at 183 ps. A
   slow view written from the same routed tile with a fixed 80 ps at every input,
   in place of the BUFx2 drive, moves the pins' setup times by -45.2 to +18.6 ps
   (median +6.0 ps): the drive's own delay no longer counts into the time. Not
