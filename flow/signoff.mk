@@ -76,13 +76,19 @@ check-vt:
 	@$(CHECK_INPUTS) scripts/vt_share $(CHECK_STAGE) $(CHECK_LEVELS) > $(CHECK_OUT)/vt_share.log 2>&1; status=$$?; \
 	grep -E '^(vt share|FIGURE|FAIL|PASS)' $(CHECK_OUT)/vt_share.log; exit $$status
 
+# The modes run side by side, about half an hour and 7 GB each on the top, and a mode passes
+# only on its PASS line.
 check-flat:
 	@mkdir -p $(CHECK_OUT)
-	@status=0; for mode in $(CHECK_MODES); do \
+	@for mode in $(CHECK_MODES); do \
+		$(CHECK_INPUTS) FLAT_MODE=$$mode OUT=$(CHECK_OUT)/flat_$$mode sta -no_splash -threads $(CORES) -exit \
+			scripts/flat_timing.tcl > $(CHECK_OUT)/flat_$$mode.log 2>&1 & \
+	done; wait; \
+	status=0; for mode in $(CHECK_MODES); do \
 		log=$(CHECK_OUT)/flat_$$mode.log; \
-		$(CHECK_INPUTS) FLAT_MODE=$$mode OUT=$(CHECK_OUT)/flat_$$mode sta -no_splash -threads $(CORES) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 		grep -E '^(note|flat timing|parasitics|FIGURE|FAIL|PASS)' $$log | grep -v 'worst paths'; \
-		grep -q '^PASS' $$log || grep -q '^FAIL' $$log || { status=1; echo "FAIL flat timing: sta stopped, see $$log"; }; \
+		grep -q '^PASS' $$log || status=1; \
+		grep -q '^PASS' $$log || grep -q '^FAIL' $$log || echo "FAIL flat timing: sta stopped, see $$log"; \
 	done; exit $$status
 
 # n-well taps in both levels' GDS, the tile's inside the top's too, which sign-off's well check
