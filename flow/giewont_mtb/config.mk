@@ -116,6 +116,10 @@ export TOP_ECO_HOLD_MARGIN = 5
 export TOP_ECO_VT ?= 1
 export TOP_ECO_SETUP_MARGIN = 5
 export TOP_ECO_HOLD_GUARD = 5
+# Sign-off allows port registers 44.4 ps (5% of the period) around the mean at SS. The ECO moves
+# early ones to within 40 ps, and the 4.4 ps left cover the difference between its extraction and
+# sign-off's, 0.1 ps on the third pass.
+export TOP_ECO_PORT_BAND = 40
 export PRE_FILLCELL_TCL = $(TOP_HOOKS)/pre_fillcell.tcl
 
 # final report and layout

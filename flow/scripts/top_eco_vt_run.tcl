@@ -15,7 +15,9 @@
 #   3. on hold misses, the clock buffers and gates above the launch register, from LVT to RVT, which
 #      delays the launch;
 #   4. then LVT cells on the paths that still miss hold, to RVT, while setup through each keeps
-#      TOP_ECO_SETUP_MARGIN ps.
+#      TOP_ECO_SETUP_MARGIN ps;
+#   5. the clock cells above port registers that arrive more than TOP_ECO_PORT_BAND ps ahead of
+#      the mean at the slow corner, from LVT to RVT.
 # Each swap is kept only if the slack it aims at improves, and every swapped pair must match in size
 # and pin shapes. Hold misses that these swaps leave need new cells and so new routes; this step
 # reports them.
@@ -219,7 +221,7 @@ eco_vt_note "slew: $slew_swaps drivers swapped to LVT"
 # A hold miss here comes from skew: the capture register's leaf arrives up to 70 ps after the launch
 # register's. An RVT clock buffer on the launch side delays that launch. Its other sinks move too,
 # so a swap is kept only if the endpoint gains, the worst hold and setup over the design get no
-# worse (or stay above their marks), and no pin goes over the slew limit.
+# worse (or stay above their marks), and no more pins than before go over the slew limit.
 proc eco_vt_rvt_twin {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_L$} $master -> stem]} {
@@ -345,6 +347,7 @@ for {set round 0} {$round < 10} {incr round} {
       if {$twin eq "" || [eco_vt_feeds_port_register $inst]} continue
       set hold_before [eco_vt_worst min]
       set setup_before [eco_vt_worst max]
+      set slew_before [llength [eco_vt_slew_violators]]
       set old [eco_vt_swap $inst $twin]
       set slack_now [eco_vt_hold_slack $endpoint]
       set hold_after [eco_vt_worst min]
@@ -352,7 +355,7 @@ for {set round 0} {$round < 10} {incr round} {
       if {$slack_now <= $slack
           || ($hold_after < $hold_before && $hold_after < 0)
           || ($setup_after < $setup_before && $setup_after < $margin)
-          || [llength [eco_vt_slew_violators]] > 0} {
+          || [llength [eco_vt_slew_violators]] > $slew_before} {
         eco_vt_undo $inst $old
         puts [format "eco vt: kept %s as %s: endpoint %.2f -> %.2f ps, worst hold %.2f -> %.2f ps, worst setup %.2f -> %.2f ps" \
           [$inst getName] [$old getName] $slack $slack_now $hold_before $hold_after $setup_before $setup_after]
@@ -405,10 +408,11 @@ for {set round 0} {$round < 10} {incr round} {
       set twin [eco_vt_rvt_twin $inst]
       if {$twin eq ""} continue
       set hold_before [eco_vt_worst min]
+      set slew_before [llength [eco_vt_slew_violators]]
       set old [eco_vt_swap $inst $twin]
       set slack_now [eco_vt_hold_slack $endpoint]
       if {$slack_now <= $slack || [eco_vt_setup_through $inst] < $margin
-          || [eco_vt_worst min] < min($hold_before, 0) || [llength [eco_vt_slew_violators]] > 0} {
+          || [eco_vt_worst min] < min($hold_before, 0) || [llength [eco_vt_slew_violators]] > $slew_before} {
         eco_vt_undo $inst $old
         continue
       }
@@ -421,6 +425,82 @@ for {set round 0} {$round < 10} {incr round} {
   if {$changed == 0} break
 }
 eco_vt_note "hold: $data_swaps data-path cells swapped to RVT"
+
+# 5. port skew: port registers clocked ahead of the band
+# The stream output registers are clocked ahead of the target for the outputs' setup, and a few
+# land just outside the band around the mean clock arrival that sign-off allows at SS. An RVT
+# clock cell above them delays them by a few ps; its other sinks move too, so a swap is kept only
+# if the register gains, the worst offset over the port registers gets no worse, and hold, setup
+# and slew keep their marks.
+set band $::env(TOP_ECO_PORT_BAND)
+proc eco_vt_port_offsets {} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set mean [mean_clock_arrival core_clk slow]
+  set offsets {}
+  dict for {name flag} $::eco_vt_port_registers {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {$pin eq "" || ![dict exists $latencies $pin slow]} continue
+    dict set offsets $name [expr {[sta::time_sta_ui [dict get $latencies $pin slow]] - $mean}]
+  }
+  return $offsets
+}
+proc eco_vt_worst_offset {offsets} {
+  set worst 0
+  dict for {name offset} $offsets {
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+set offsets [eco_vt_port_offsets]
+eco_vt_note [format "port skew before: %.2f ps at SS over %d port registers" [eco_vt_worst_offset $offsets] [dict size $offsets]]
+set skew_swaps 0
+for {set round 0} {$round < 5} {incr round} {
+  set early {}
+  dict for {name offset} $offsets {
+    if {$offset < -$band} {
+      lappend early [list $name $offset]
+    }
+  }
+  if {[llength $early] == 0} break
+  set changed 0
+  foreach item [lsort -real -index 1 $early] {
+    set name [lindex $item 0]
+    if {[dict get $offsets $name] >= -$band} continue
+    foreach inst [eco_vt_clock_buffers [get_pins "$name/CLK"] 4] {
+      set twin [eco_vt_rvt_twin $inst]
+      if {$twin eq ""} continue
+      set hold_before [eco_vt_worst min]
+      set setup_before [eco_vt_worst max]
+      set worst_before [eco_vt_worst_offset $offsets]
+      set slew_before [llength [eco_vt_slew_violators]]
+      set old [eco_vt_swap $inst $twin]
+      set trial [eco_vt_port_offsets]
+      set hold_after [eco_vt_worst min]
+      set setup_after [eco_vt_worst max]
+      if {[dict get $trial $name] <= [dict get $offsets $name]
+          || [eco_vt_worst_offset $trial] > max($worst_before, $band)
+          || ($hold_after < $hold_before && $hold_after < $guard)
+          || ($setup_after < $setup_before && $setup_after < $margin)
+          || [llength [eco_vt_slew_violators]] > $slew_before} {
+        eco_vt_undo $inst $old
+        continue
+      }
+      dict set ::eco_vt_swapped [$inst getName] [list [$old getName] [$twin getName] port_skew]
+      incr skew_swaps
+      incr changed
+      set offsets $trial
+      if {[dict get $offsets $name] >= -$band} break
+    }
+  }
+  if {$changed == 0} break
+}
+eco_vt_note "port skew: $skew_swaps clock cells swapped to RVT"
+eco_vt_note [format "port skew after: %.2f ps at SS" [eco_vt_worst_offset $offsets]]
+dict for {name offset} $offsets {
+  if {abs($offset) > $band} {
+    eco_vt_note [format "port skew left: %s %+.2f ps" $name $offset]
+  }
+}
 
 dict for {name swap} $::eco_vt_swapped {
   eco_vt_note "swapped $name [join $swap { }]"
