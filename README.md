@@ -18,9 +18,9 @@ behaviour is [doc/interface.rst](doc/interface.rst), and the hand-off is describ
 ## Targets and results
 
 Tile figures are from the release run of `make signoff` on a clean checkout
-(`runs/top_route2.rst`); top figures are from the third routing pass, built with the
-committed flow on the release run's tile views (`runs/top_route3.rst`), after the
-threshold-voltage ECO that the flow now runs on the routed top (`runs/top_eco.rst`). Both are
+(`runs/top_route2.rst`); top figures are from the fourth routing pass, built with the
+committed flow on the release run's tile views, with the threshold-voltage ECO that the
+flow runs on the routed top (`runs/top_route4.rst`). Both are
 `signoff run` on the routed database with extracted parasitics, and the record is
 `runs/signoff.csv`. The tile signs off. The top does not yet, and each miss stands in
 `signoff/pending`. Timing through the SRAMs rests on the kit's typical-only view and is
@@ -28,22 +28,22 @@ an estimate.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top +10.5 ps; flat timing -16.2 ps on the load bus into `u_tile_0`, where the tile's view ignores a 303.5 ps input slew (`runs/flat_timing.rst`) | `signoff run` at each level, `make check-flat` |
-| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top -4.0 ps on 12 endpoints from the stream inputs and the scheduler (SS and TT met); flat timing -6.5 ps at FF inside the top from the ingest's `beat[104]`, SS met | `signoff run`, `make check-flat` |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top +9.3 ps; flat timing -19.9 ps on the load bus into `u_tile_3`, where the tile's view does not model the slew at its pins (`runs/flat_timing.rst`) | `signoff run` at each level, `make check-flat` |
+| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top +5.7 ps (SS +41.2 ps, TT +21.1 ps); flat timing +2.9 ps at FF, +20.6 ps at SS | `signoff run`, `make check-flat` |
 | throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 725 over all bench runs | bench on the RTL |
 | modes | func and scan shift | both timed at SS and FF at both levels | `signoff run` |
 | scan chains | at most 400 flops | tile 9 chains of 392 or 393; top 92 chains of 367 to 393 shift end to end | `make check-scan` on the routed netlists |
 | clock gating in every tile | present | 71 clock gates a tile | tile synthesis |
-| stream I/O budget | 400 ps in and out | in the SDC from the mean clock arrival; met at SS, hold at FF misses on stream inputs (above) | `signoff run` |
+| stream I/O budget | 400 ps in and out | in the SDC from the mean clock arrival; met at every corner | `signoff run` |
 | tile utilization | 52% | 51.70% placed and scan-swapped (4,097.7 um2 in a 113.346 x 69.930 um core) | `make check-floorplan` |
 | top outline | 2:1, long edge north, channels at most 12 um | die 496.260 x 248.130 um, channels 10 um | `make top-final` |
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as set; routing check passes at both levels | `signoff run` |
 | SLVT share at each level | at most 25% | tile 0.41%, top 0% | `make check-vt` |
-| static IR drop | 2% (0.5% tile, 1.5% top) | tile 0.28%; top VDD 1.62%, VSS 1.65% on the third pass's grid; the flow's grid reads 1.11% and 0.82% built on the same routing, not yet routed | `signoff run` |
-| clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew; top 734.1 ps (SS) with 127.0 ps skew, 437.8 ps (FF) with 73.8 ps | `make check-clocks` |
+| static IR drop | 2% (0.5% tile, 1.5% top) | tile 0.28%; top VDD 1.26%, VSS 1.28% | `signoff run` |
+| clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew; top 726.9 ps (SS) with 95.8 ps skew, 431.6 ps (FF) with 63.7 ps | `make check-clocks` |
 | tile size | about 28,000 cells | 28,046 cells after synthesis (RF_DEPTH 48) | `signoff run` |
 | top size | about 14,000 cells | 21,485 cells after synthesis by sign-off's count | `signoff run` |
-| power | none given | tile 10.05 mW, top 146.6 mW with eight tiles and seven SRAMs at 3 mW (workload, TT) | `signoff run` |
+| power | none given | tile 10.05 mW, top 143.7 mW with eight tiles and seven SRAMs at 3 mW (workload, TT) | `signoff run` |
 
 ## Status
 
@@ -51,27 +51,33 @@ The RTL is frozen at this build. A later RTL change needs a reason from a report
 a review or a failing test. The tile's outline is 115.506 x 72.090 um
 (die_area_um2 8,326.83), at 52% utilization of its placed, scan-swapped cells.
 
-The tile passes sign-off in full (SIGNOFF PASS). The top's latest build is the third
-routing pass (`runs/top_route3.rst`) with the threshold-voltage ECO on it
-(`runs/top_eco.rst`): the ECO swaps 24 cells between RVT and LVT, whose layouts are
-the same, and so changes no route. Sign-off on it (`signoff run` at ten jobs)
-passes 25 checks, DRC, routing, mutants and record among them, and failed electrical
-only on a pending row that the ECO's slew swaps left with nothing under it (removed
-since). It misses slack, clocks, lvs and ir, each with its figure in
-`signoff/pending`: hold at FF by 4.0 ps on 12 endpoints (setup now passes at every
-corner, as does the slew limit), six port registers arrive up to 58.6 ps from the mean
-at SS against the 44.4 ps port-skew limit, and the drop reaches 1.62% on VDD and 1.65%
-on VSS against 1.5%. The hold misses that are left need hold cells, and the ECO step
-that adds cells and routes them (`flow/scripts/top_eco.tcl`) is off by default: on the
-reloaded top the router stops on a pin it cannot reach even with no edit. The flow's
-power grid now has M5 straps every 2.7 um and the SRAMs' own straps; built on the same
-routed top it reads 1.11% and 0.82%, but no top has been routed with it yet, and its
-first detailed-route pass left a third more violations to clear than the third pass
-did. The n-well item is a fault of the command (below). None of the misses needs an
-RTL change. `make signoff` has not yet run from a clean checkout on this flow; its last
-release run is the one in `runs/top_route2.rst`, and on this machine such a run takes
-about seven and a half hours (tile 1 h 45 min at four threads, top 4 h with 2 h 52 min
-of detailed routing at twelve, sign-off 47 min, own checks 47 min).
+The tile passes sign-off in full (SIGNOFF PASS). The top's latest build is the fourth
+routing pass (`runs/top_route4.rst`), the first routed to the end with the flow's present
+power grid and repair margins, with the threshold-voltage ECO on it. Sign-off on it
+(`signoff run` at twelve jobs) passes 24 checks, DRC, routing, mutants and levels among
+them, with setup met at every corner (+9.3 ps at SS), hold met (+5.7 ps at FF) and the
+drop at 1.26% on VDD and 1.28% on VSS. It fails electrical on one pin at SS (328.2 ps
+against the 320 ps slew limit), and holds two items open in `signoff/pending`: 22 port
+registers sit up to 3.2 ps outside the 44.4 ps port-skew band at SS, 21 of them output
+registers that the flow clocks ahead for the stream outputs, and the n-well item is a
+fault of the command (below). The ECO has since gained a step that moves the clock cells
+above early port registers to RVT. Run in its own session on this top, it brings the
+output registers inside the band and leaves only `status_sent`, 2.7 ps late, but it has
+not yet been applied to a routed top and signed off. The slew pin needs a larger driver or a buffer, and so new
+routes, and the ECO step that adds cells and routes them (`flow/scripts/top_eco.tcl`)
+is off by default, because on a reloaded top the router stops on a pin it cannot reach
+even with no edit. Flat timing across both levels (`make check-flat`) now reads one SPEF
+joined across the tile edge (`runs/flat_timing.rst`). It finds setup misses at SS on
+nets into the tiles, whose slew at the tile pins the tile's views do not model. None of
+the misses needs an RTL change.
+
+A release run of `make signoff` on a clean checkout of this flow has built the tile,
+signed it off and taken the top through global route, where it was stopped, so that the
+detailed route (about three and a half hours at twelve threads) runs in one stretch. Its
+global route matches the fourth pass's. The last complete release run is the one in
+`runs/top_route2.rst`. On this machine a whole run takes about eight hours: the tile
+1 h 50 min at four threads, the top 4 h 30 min, then the top's sign-off (52 min at twelve
+jobs) and the own checks (about 30 minutes with the flat timing modes side by side).
 
 Other open items stand in `signoff/pending`. The locked planned cell counts are twice
 the specification's estimates, which loosens the size check. The bench takes 30 s on
@@ -102,8 +108,12 @@ the clock report, and n-well taps in both levels' GDS. No SDC limits clock-path 
 no own check measures it. In the release run on 15 cores
 the tile took 111 minutes to its views and the top 208 minutes to GDS; the top's
 sign-off at four jobs then needed hours more for its DRC windows, so it now takes twelve
-jobs (`TOP_SIGNOFF_CORES`), with which the top's whole sign-off took 47 minutes on the
-third pass. It runs outside CI.
+jobs (`TOP_SIGNOFF_CORES`), with which the top's whole sign-off took 52 minutes on the
+fourth pass. It runs outside CI. Run again in the same checkout, it picks up where it
+stopped: the flows redo only stages older than their inputs, and the tile's views keep
+their dates unless their content changes, so that the top is not rebuilt for nothing.
+The top's hooks and settings are not among its stages' inputs, so after an edit there the
+top's results must be removed by hand (`build/giewont_mtb`).
 
 The top's sign-off fails its n-well item on the wells inside the tiles. The check counts
 those wells but credits only the top's own taps, since it traces a hardened tile to its
