@@ -32,3 +32,4 @@ grid-probes,giewont_mtb,frozen RTL,grid rebuilt on the third pass's routing (gri
 fourth-top-gridc,giewont_mtb,frozen RTL,detailed route first pass (stopped: 13968 violations; figures at global route),10.3,0,7.4,0,,,,top_eco.rst
 flat-stitch,both,frozen RTL,flat timing on one joined SPEF of the third pass after the ECO (FAIL: func SS setup -16.2; FF hold -6.5),-16.2,-50.8,-6.5,,,,,flat_timing.rst
 fourth-top-route,giewont_mtb,frozen RTL,sign-off after the threshold-voltage ECO (FAIL: electrical one slew pin; record renewed; open: clocks port skew and lvs wells),9.3,0,5.7,0,0,5995.0,,top_route4.rst
+fourth-top-port-eco,giewont_mtb,frozen RTL,tail again with the ECO port-skew step; signoff --only slack electrical clocks (open: one slew pin; port skew 1 of 558 over),9.9,0,5.4,0,,,,top_route4.rst

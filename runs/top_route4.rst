@@ -179,8 +179,14 @@ The five cells are the leaf buffers of two of the output gates
 (``u_digest_collector.u_out_gate``). The session's worst offset before the step
 equals sign-off's (47.57 ps over 558 registers). The 21 early output registers
 come inside the band; ``status_sent`` stays 2.7 ps late, and all its clock
-cells are LVT already. These swaps were not applied to the fourth pass's
-database, and sign-off has not been run with them.
+cells are LVT already.
+
+The fourth pass's tail (fill stage with the ECO, final report, GDS) was then run
+again with this step, and ``signoff run --only slack,electrical,clocks`` (six
+jobs) read it: slack passes (setup +9.9 ps, hold +5.4 ps), the slew pin is
+unchanged, and port skew has 1 of 558 registers over, ``status_sent`` at
+47.07 ps. The rest of sign-off and the own checks were not run again on this
+database; ``runs/signoff.csv`` holds the figures from before the step.
 
 Open
 ----

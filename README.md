@@ -61,9 +61,9 @@ against the 320 ps slew limit), and holds two items open in `signoff/pending`: 2
 registers sit up to 3.2 ps outside the 44.4 ps port-skew band at SS, 21 of them output
 registers that the flow clocks ahead for the stream outputs, and the n-well item is a
 fault of the command (below). The ECO has since gained a step that moves the clock cells
-above early port registers to RVT. Run in its own session on this top, it brings the
-output registers inside the band and leaves only `status_sent`, 2.7 ps late, but it has
-not yet been applied to a routed top and signed off. The slew pin needs a larger driver or a buffer, and so new
+above early port registers to RVT. With it, the fourth pass's tail run again brings the
+output registers inside the band, and sign-off's clocks check then finds only
+`status_sent` over, 2.7 ps late. The slew pin needs a larger driver or a buffer, and so new
 routes, and the ECO step that adds cells and routes them (`flow/scripts/top_eco.tcl`)
 is off by default, because on a reloaded top the router stops on a pin it cannot reach
 even with no edit. Flat timing across both levels (`make check-flat`) now reads one SPEF
