@@ -191,3 +191,58 @@ runs above.
   free the cores for the sign-off above; its later passes are not known. Grid
   C's extra M2 to M5 via stacks double the V2 to V4 shapes the router sees
   (V2 161,835 against 81,867).
+
+Routing ECO for the last slew pin and port register
+----------------------------------------------------
+
+After the threshold-voltage ECO the fourth pass keeps two misses that no swap
+can mend (``runs/top_route4.rst``): ``_30346_/B`` at 328.2 ps against the
+320 ps slew limit at SS, on a 23.7 fF net from ``_30345_`` (NAND2x1, LVT
+already), and ``status_sent``, whose clock arrives 47.07 ps after the mean at
+SS behind clock cells that are all LVT. A probe on the sign-off database moved
+the two BUFx5 cells ahead of ``_30345_`` to LVT: the pin's slew fell only to
+326.0 ps, since the load sets it.
+
+The routing ECO (``flow/scripts/top_eco_route.tcl``, ``TOP_ECO_ROUTE=1``, off
+by default) runs in the fill stage after the threshold-voltage swaps. A
+session of its own loads the stage's database as it stands after the swaps,
+extracts it and chooses the edits (``flow/scripts/top_eco_route_run.tcl``);
+the stage's own session makes them, legalizes the resized cells with every
+other cell locked, puts fill back, strips the wires of the nets whose pins
+changed, and runs the incremental global route and the detailed router. Where
+the router stops on a pin without an access point (DRT-1231) on a net that was
+not touched, as on the third pass's reloaded top, that net loses its wires
+too and the router runs again. A third session extracts the result and
+reports slack, slew and port skew. The extraction stays out of the stage's
+own session because it rewrites every net's wires (see the threshold-voltage
+ECO above); the older ECO (``flow/scripts/top_eco.tcl``) extracts in the
+session that then routes, which may be where its 235,584 to 543,082
+violations came from. That was not tested.
+
+The port-register procedures that both ECOs use moved to
+``flow/scripts/top_eco_ports.tcl``. On the fourth pass's routed top, the fill
+stage with the moved procedures wrote the same 12 threshold-voltage swaps as
+the fourth pass's own fill stage (the two swap files hold the same lines).
+
+On the fourth pass's routed top (``5_2_route.odb``, fill stage at three
+threads, ``5_3_eco_route_choose.rpt``):
+
+.. code-block:: text
+
+   extracted, before the routing ECO: setup 5.81 ps, hold 4.97 ps, 1 pins over the slew limit,
+     port skew 47.07 ps (1 of 558 port registers outside 40 ps)
+   slew: _30345_ NAND2x1_ASAP7_75t_L -> NAND2x2_ASAP7_75t_L for _30346_/B
+   port skew: u_digest_collector.status_sent$_SDFF_PN0_ from clknet_leaf_34_clock_spine_regs
+     (+47.07 ps) to clknet_leaf_30_clock_spine_regs (about -0.05 ps); setup in 78.23,
+     hold out 68.07, hold in 4.97, setup out 214.82 ps
+
+The stage's session then made both edits: the NAND2x2 legalized in place
+(0.0 um displacement), 138,021 fill cells went back, and 5 nets lost their
+wires. The detailed router's first pass reached 10% with no violation. Both
+trials were stopped there, at 14:12 and 15:08, by a memory guard that
+protects the release run: beside the release run's router (21.9 GB at twelve
+threads) the ECO's router took 16.5 GB at three threads, and the machine has
+47 GB. A pass of the router over this top costs about as much with five nets
+to route as with all of them (see the first section), so the step is still
+untested past that point, and it stays off until a run routes it to the end
+and sign-off reads the result.

@@ -120,6 +120,14 @@ export TOP_ECO_HOLD_GUARD = 5
 # early ones to within 40 ps, and the 4.4 ps left cover the difference between its extraction and
 # sign-off's, 0.1 ps on the third pass.
 export TOP_ECO_PORT_BAND = 40
+# Routing ECO on the routed top (flow/scripts/top_eco_route.tcl), after the threshold-voltage ECO:
+# drivers of pins still over the slew limit are resized, and port registers still outside the band
+# move to a clock net within TOP_ECO_ROUTE_RADIUS um whose sinks arrive within the band less
+# TOP_ECO_ROUTE_PORT_MARGIN ps; the nets they touch are routed again.
+export TOP_ECO_ROUTE ?= 0
+export TOP_ECO_ROUTE_RADIUS = 20
+export TOP_ECO_ROUTE_PORT_MARGIN = 4
+export TOP_ECO_ROUTE_RETRIES = 5
 export PRE_FILLCELL_TCL = $(TOP_HOOKS)/pre_fillcell.tcl
 
 # final report and layout

@@ -266,43 +266,8 @@ proc eco_vt_clock_buffers {start_pin levels} {
 }
 # Registers at the ports: sign-off holds their clock arrival within a band around the mean at SS,
 # and an RVT clock cell moves it, so no clock cell above one of them is swapped.
-set ::eco_vt_port_registers {}
-proc eco_vt_is_register {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
-}
-# forward from the inputs and back from the outputs, through the logic between them
-set todo {}
-# (the reset and the scan enable reach every register, and sign-off gives them no budget)
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  if {[string match rst_n* [$port getName]] || [string match scan_en* [$port getName]]} continue
-  lappend todo [list $net [$port getIoType]]
-}
-set seen {}
-while {[llength $todo] > 0} {
-  lassign [lindex $todo 0] net direction
-  set todo [lrange $todo 1 end]
-  if {[dict exists $seen [$net getName],$direction]} continue
-  dict set seen [$net getName],$direction 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$direction eq "INPUT" && [$iterm isOutputSignal]} continue
-    if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} continue
-    if {[eco_vt_is_register $inst]} {
-      dict set ::eco_vt_port_registers [$inst getName] 1
-      continue
-    }
-    foreach other [$inst getITerms] {
-      set next [$other getNet]
-      if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
-      if {($direction eq "INPUT") == [$other isOutputSignal]} {
-        lappend todo [list $next $direction]
-      }
-    }
-  }
-}
+source $::env(TOP_SCRIPTS)/top_eco_ports.tcl
+set ::eco_vt_port_registers [eco_port_registers $block]
 eco_vt_note "[dict size $::eco_vt_port_registers] port registers, whose clock cells stay as they are"
 # whether a clock cell drives a port register, through the buffers and gates below it
 proc eco_vt_feeds_port_register {inst} {
@@ -434,25 +399,10 @@ eco_vt_note "hold: $data_swaps data-path cells swapped to RVT"
 # and slew keep their marks.
 set band $::env(TOP_ECO_PORT_BAND)
 proc eco_vt_port_offsets {} {
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
-  set mean [mean_clock_arrival core_clk slow]
-  set offsets {}
-  dict for {name flag} $::eco_vt_port_registers {
-    set pin [get_pins -quiet "$name/CLK"]
-    if {$pin eq "" || ![dict exists $latencies $pin slow]} continue
-    dict set offsets $name [expr {[sta::time_sta_ui [dict get $latencies $pin slow]] - $mean}]
-  }
-  return $offsets
-}
-proc eco_vt_worst_offset {offsets} {
-  set worst 0
-  dict for {name offset} $offsets {
-    set worst [expr {max($worst, abs($offset))}]
-  }
-  return $worst
+  return [eco_port_offsets $::eco_vt_port_registers]
 }
 set offsets [eco_vt_port_offsets]
-eco_vt_note [format "port skew before: %.2f ps at SS over %d port registers" [eco_vt_worst_offset $offsets] [dict size $offsets]]
+eco_vt_note [format "port skew before: %.2f ps at SS over %d port registers" [eco_worst_offset $offsets] [dict size $offsets]]
 set skew_swaps 0
 for {set round 0} {$round < 5} {incr round} {
   set early {}
@@ -471,14 +421,14 @@ for {set round 0} {$round < 5} {incr round} {
       if {$twin eq ""} continue
       set hold_before [eco_vt_worst min]
       set setup_before [eco_vt_worst max]
-      set worst_before [eco_vt_worst_offset $offsets]
+      set worst_before [eco_worst_offset $offsets]
       set slew_before [llength [eco_vt_slew_violators]]
       set old [eco_vt_swap $inst $twin]
       set trial [eco_vt_port_offsets]
       set hold_after [eco_vt_worst min]
       set setup_after [eco_vt_worst max]
       if {[dict get $trial $name] <= [dict get $offsets $name]
-          || [eco_vt_worst_offset $trial] > max($worst_before, $band)
+          || [eco_worst_offset $trial] > max($worst_before, $band)
           || ($hold_after < $hold_before && $hold_after < $guard)
           || ($setup_after < $setup_before && $setup_after < $margin)
           || [llength [eco_vt_slew_violators]] > $slew_before} {
@@ -495,7 +445,7 @@ for {set round 0} {$round < 5} {incr round} {
   if {$changed == 0} break
 }
 eco_vt_note "port skew: $skew_swaps clock cells swapped to RVT"
-eco_vt_note [format "port skew after: %.2f ps at SS" [eco_vt_worst_offset $offsets]]
+eco_vt_note [format "port skew after: %.2f ps at SS" [eco_worst_offset $offsets]]
 dict for {name offset} $offsets {
   if {abs($offset) > $band} {
     eco_vt_note [format "port skew left: %s %+.2f ps" $name $offset]
