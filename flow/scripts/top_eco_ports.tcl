@@ -1,18 +1,13 @@
-# Port registers and their clock arrivals, for the ECOs on the routed top
-#
-# Sign-off holds the clock arrival of each register at the ports within a band around the mean
-# clock arrival at SS. Sourced by the ECOs' timing sessions (flow/scripts/top_eco_vt_run.tcl and
-# flow/scripts/top_eco_route_run.tcl), after the constraints are read.
+# port registers and their clock offsets, shared by the ECOs on the routed top
 
-# whether an instance starts or ends timing paths (a register, a latch, a clock gate or a macro)
+# registers, latches, clock gates and macros
 proc eco_is_register {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
 }
 
-# The registers at the ports, forward from the inputs and back from the outputs through the logic
-# between them, as a dict of instance names. The reset and the scan enable reach every register,
-# and sign-off gives them no budget.
+# registers reached from the ports through logic, as a dict of names
+# The reset and the scan enable reach every register and have no port budget, so they are skipped.
 proc eco_port_registers {block} {
   set registers {}
   set todo {}

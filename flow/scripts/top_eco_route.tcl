@@ -1,16 +1,6 @@
-# Routing ECO on the routed top (TOP_ECO_ROUTE=1), in the fill stage's session
-#
-# The threshold-voltage ECO changes no route and so cannot mend a pin over the slew limit whose
-# driver is already LVT, nor a port register clocked late behind LVT clock cells. This step does
-# both with new routes (see flow/scripts/top_eco_route_run.tcl for what it chooses and why):
-#   1. a session of its own extracts this session's database and chooses the edits;
-#   2. here the edits are made, the resized cells are legalized with every other cell locked, fill
-#      goes back in, and the nets whose pins changed lose their wires;
-#   3. incremental global route, then the detailed router on the whole top. Where the router stops
-#      on a pin without an access point (DRT-1231) on a net that was not touched, that net loses
-#      its wires too and the router runs again, up to TOP_ECO_ROUTE_RETRIES times;
-#   4. a third session extracts the result and reports slack, slew and port skew.
-# The step stops the flow where the router leaves violations.
+# The threshold-voltage swaps cannot mend a pin whose driver is already LVT, nor a port register
+# clocked late behind LVT clock cells. The edits are chosen on an extraction in a session of its
+# own (flow/scripts/top_eco_route_run.tcl) and made here, on wires the extraction has not touched.
 
 set block [ord::get_db_block]
 set edits_file $::env(RESULTS_DIR)/5_3_eco_route_edits.tcl
@@ -113,6 +103,8 @@ dict for {name net} $nets {
 puts "eco route: [llength $changed] resized cells, [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
 
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched.
+# That net then loses its wires too and the router runs again.
 set drc_report $::env(REPORTS_DIR)/5_3_eco_route_drc.rpt
 set attempt 0
 while {1} {

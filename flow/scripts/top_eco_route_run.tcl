@@ -1,20 +1,5 @@
-# Routing ECO on the routed top: the timing session
-#
-# flow/scripts/top_eco_route.tcl runs this script in an OpenROAD session of its own, as the
-# threshold-voltage ECO does, since the extraction here rewrites every net's wires. It loads the
-# fill stage's database as it stands after the threshold-voltage swaps (TOP_ECO_ROUTE_IN), extracts
-# it and reads both corners on that extraction.
-#
-# With TOP_ECO_ROUTE_MODE = choose, it picks the edits that need new routes and writes them to
-# TOP_ECO_ROUTE_EDITS:
-#   1. the driver of each pin over the slew limit is resized to the smallest equivalent cell of the
-#      same threshold voltage that brings the pin within the limit, as long as hold through the
-#      driver keeps TOP_ECO_HOLD_GUARD ps at the fast corner and setup keeps its margin;
-#   2. a port register whose clock arrives more than TOP_ECO_PORT_BAND ps from the mean at SS moves
-#      to the clock net, within TOP_ECO_ROUTE_RADIUS um and under the same clock gates, whose sinks
-#      arrive nearest the mean, as long as the paths into and out of the register can take the
-#      shift with the setup and hold margins.
-# With TOP_ECO_ROUTE_MODE = check, it reports slack, slew and port skew on the routed result.
+# This runs in a session of its own, because the extraction rewrites every net's wires. In mode
+# choose it writes the edits for flow/scripts/top_eco_route.tcl, in mode check it reports the result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(TOP_ECO_ROUTE_IN)] 5_1_grt.sdc
@@ -116,7 +101,7 @@ proc eco_route_slack_through {inst property} {
   return $worst
 }
 
-# 1. slew: drivers resized
+# slew: the smallest larger driver of the same Vt that brings the pin within the limit
 set dont_use {}
 if {[info exists ::env(DONT_USE_CELLS)]} {
   set dont_use $::env(DONT_USE_CELLS)
@@ -175,8 +160,7 @@ foreach pin [eco_route_slew_violators] {
   eco_route_note [format "slew: %s %s -> %s for %s" [$inst getName] $old $chosen [get_full_name $pin]]
 }
 
-# 2. port skew: registers outside the band move to another clock net
-# the clock gates above a clock pin, from the register up
+# port skew: registers outside the band move to a nearby clock net under the same gates
 proc eco_route_gates {iterm} {
   set gates {}
   while {1} {
@@ -215,7 +199,7 @@ dict for {name offset} $offsets {
   set old_net [$clock_iterm getNet]
   set gates [eco_route_gates $clock_iterm]
   lassign [$inst getLocation] x y
-  # clock nets that reach a register within the radius, and the mean arrival of their sinks
+  # nearby clock nets and the mean arrival of their sinks
   set nets {}
   foreach other [$block getInsts] {
     lassign [$other getLocation] ox oy
