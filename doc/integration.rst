@@ -23,7 +23,7 @@ Hand-off views
      - ``build/hash_tile/views/hash_tile_slow.lib``,
        ``build/hash_tile/views/hash_tile_fast.lib``,
        ``build/hash_tile/views/hash_tile_typical.lib``
-     - ``make tile-views``, one session a corner
+     - ``make tile-views``, one session a corner and input slew
    * - Tile layout, netlist, constraints, parasitics
      - ``6_final.gds``, ``6_final.v``, ``6_final.sdc``, ``6_final.spef`` in
        ``build/hash_tile/results/asap7/hash_tile/base/``
@@ -179,6 +179,22 @@ are estimates.
 The tile's timing views are written from its routed database with the
 extracted parasitics (``TILE_VIEW_SOURCE`` = 6_final). Figures of the top that
 rest on the earlier placed views are estimates.
+
+Each input pin's setup and hold times are tables over the slew at the pin
+(10, 40, 80, 160 and 320 ps), and the pin carries a 320 ps transition limit, so
+the top's repair keeps the nets into the tiles inside the tables. Every point is
+written in its own session with that slew at all inputs but ``clk``. The other
+statements of a view come from a session with a ``BUFx2_ASAP7_75t_R`` at each
+input, and the merge (``flow/scripts/view_merge.py``) stops if a slew view
+differs from it anywhere else. The placed views of CI have only the 10 and
+320 ps points.
+
+OpenSTA leaves the tile's 5% on-chip variation out of the input constraints
+that it writes. Each slew session therefore times every input twice, with the
+derates of the tile's SDC and with none, and the merge adds the difference in
+setup and hold slack to each table point. On ``load_data[37]`` at SS that is
+25.6 ps of setup. The output arcs are as OpenSTA writes them in a session with
+the derates loaded.
 
 The kit's technology data give M8 and M9 no resistance, so a drop analysis of
 the macro must set their resistance first.

@@ -24,12 +24,11 @@ ci-function-tile:
 ci-tile-flow:
 	$(call ci_record,tile-flow,$(MAKE) -j1 --no-print-directory tile-place tile-check tile-early tile-placed-views)
 
+# two slews, half the sessions, since the early top needs the views' form but no finer table
+TILE_PLACED_VIEW_SLEWS = 10 320
+
 tile-placed-views: tile-place
-	mkdir -p $(TILE_VIEWS)
-	for corner in slow fast typical; do \
-		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEW_DIR=$(TILE_VIEWS) TILE_VIEW=1 || exit 1; \
-	done
+	$(call tile_views_write,3_place,$(TILE_VIEWS),$(TILE_PLACED_VIEW_SLEWS))
 
 # the top is synthesized on the placed tile's views and judged on its netlist
 ci-top-early: ci-tile-flow

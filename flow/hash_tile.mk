@@ -79,15 +79,36 @@ tile-final: $(TILE_BUILD)/final.stamp
 
 # hand-off views
 # Each corner is written in a session of its own, because with several corners loaded every view
-# takes the slow corner's clock-to-output. A view replaces the old one only if its content differs,
-# since the top's synthesis reads the views and a new date alone would rebuild the whole top.
-tile-views: tile-final
-	rm -rf $(TILE_VIEWS).new
-	mkdir -p $(TILE_VIEWS) $(TILE_VIEWS).new
+# takes the slow corner's clock-to-output. Each input slew gets its own session too, and the merge
+# turns every input's setup and hold into a table over those slews, with the shift that the tile's
+# own derates give (flow/scripts/tile_views.tcl). A merged view takes everything
+# else from the view with the SDC's driving cell, and the merge stops if a slew view differs there.
+TILE_VIEW_SLEWS ?= 10 40 80 160 320
+TILE_SLEW_VIEWS = $(TILE_BUILD)/slew_views
+
+define tile_views_write
+	rm -rf $(TILE_SLEW_VIEWS)
+	mkdir -p $(TILE_SLEW_VIEWS) $(2)
 	for corner in slow fast typical; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS).new TILE_VIEW=1 || exit 1; \
+			VIEW_CORNER=$$corner VIEW_SOURCE=$(1) VIEW_DIR=$(TILE_SLEW_VIEWS) TILE_VIEW=1 || exit 1; \
+		for slew in $(3); do \
+			$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$${corner}_$${slew}ps \
+				VIEW_CORNER=$$corner VIEW_SOURCE=$(1) VIEW_DIR=$(TILE_SLEW_VIEWS) TILE_VIEW=1 VIEW_INPUT_SLEW=$$slew || exit 1; \
+		done; \
+		$(PYTHON) flow/scripts/view_merge.py --base $(TILE_SLEW_VIEWS)/hash_tile_$$corner.lib \
+			$(foreach slew,$(3),--view $(slew) $(TILE_SLEW_VIEWS)/hash_tile_$${corner}_$(slew)ps.lib) \
+			--output $(2)/hash_tile_$$corner.lib || exit 1; \
 	done
+	cp $(TILE_SLEW_VIEWS)/hash_tile.lef $(2)/
+endef
+
+# A view replaces the old one only if its content differs, since the top's synthesis reads the
+# views and a new date alone would rebuild the whole top.
+tile-views: tile-final
+	rm -rf $(TILE_VIEWS).new
+	mkdir -p $(TILE_VIEWS)
+	$(call tile_views_write,$(TILE_VIEW_SOURCE),$(TILE_VIEWS).new,$(TILE_VIEW_SLEWS))
 	for view in $(TILE_VIEWS).new/*; do \
 		cmp -s $$view $(TILE_VIEWS)/$$(basename $$view) || cp $$view $(TILE_VIEWS)/ || exit 1; \
 	done
