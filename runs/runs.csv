@@ -33,3 +33,6 @@ fourth-top-gridc,giewont_mtb,frozen RTL,detailed route first pass (stopped: 1396
 flat-stitch,both,frozen RTL,flat timing on one joined SPEF of the third pass after the ECO (FAIL: func SS setup -16.2; FF hold -6.5),-16.2,-50.8,-6.5,,,,,flat_timing.rst
 fourth-top-route,giewont_mtb,frozen RTL,sign-off after the threshold-voltage ECO (FAIL: electrical one slew pin; record renewed; open: clocks port skew and lvs wells),9.3,0,5.7,0,0,5995.0,,top_route4.rst
 fourth-top-port-eco,giewont_mtb,frozen RTL,tail again with the ECO port-skew step; signoff --only slack electrical clocks (open: one slew pin; port skew 1 of 558 over),9.9,0,5.4,0,,,,top_route4.rst
+route-eco-trial,giewont_mtb,frozen RTL,fill stage with the routing ECO on the fourth top (edits chosen and made; router stopped at 10% of its first pass by the memory guard),5.8,,5.0,,,,,top_eco.rst
+tile-views-slew,both,frozen RTL,sign-off's timing sessions of the fourth top on tile views with slew tables and OCV (setup into u_tile_3 -23.7 against -19.9 flat),-23.7,-88.1,5.4,,,,,tile_views.rst
+release-run,both,frozen RTL,make signoff from a clean checkout to the end (tile SIGNOFF PASS; top SIGNOFF OPEN: electrical 2 slew pins and clocks port skew and lvs wells; check-flat open at -20.6),9.4,0,6.6,0,0,5995.0,,release_run.rst

@@ -1,0 +1,97 @@
+Tile views against flat timing
+=============================
+
+On the fourth pass the top's own timing on the tile's views met setup at SS
+(+9.9 ps), while flat timing across both levels missed by 19.9 ps on the path
+from ``u_east_stage/load_data_out[37]`` into ``u_tile_3``'s load bus
+(``runs/flat_timing.rst``). Two faults of the views add up to that gap.
+
+* Every input had one setup and one hold time, worked out for a
+  ``BUFx2_ASAP7_75t_R`` at the pin (20.6 ps of slew at ``load_data[37]``). At
+  the top the nets into the tile pins reach 206.6 ps at the median and 774.9 ps
+  at worst at SS, and the tile's first cell behind each input, a hold buffer,
+  is then much slower than the view assumed. The views set no transition limit
+  on their inputs, so nothing at the top flagged those slews.
+* ``write_timing_model`` leaves the derates of the tile's SDC (5% early and
+  late, cells and nets) out of the input constraints. In a tile session with
+  an 80 ps input slew, the setup check at ``load_data[37]`` (falling) read
+  -1.44 ps of slack with the derates and -27.04 ps without them, and -27.04 ps
+  is exactly the view's value. The output arcs do change with the derates, so
+  the views are written with them loaded.
+
+Fix
+---
+
+``make tile-views`` now writes each corner in one session at the SDC's drive
+and five more at fixed input slews of 10, 40, 80, 160 and 320 ps, the range of
+the cells' own tables. Each slew session also reads every input's setup and
+hold slack with the derates and with none (``tile_views.tcl``), and
+``flow/scripts/view_merge.py`` turns each input's constraints into a table
+over ``constrained_pin_transition``, adds the derate shift to each point, and
+gives each input a ``max_transition`` of 320 ps. Everything else comes from the
+session at the SDC's drive, and the merge stops if a slew view differs there.
+On ``load_data[37]`` at SS the shift is 25.1 ps (rising) and 25.6 ps
+(falling) of setup, and the merged setup table runs from -29.6 ps at 10 ps to
++30.6 ps at 320 ps (rising).
+
+The base views still match the earlier ones byte for byte. The merge was seen
+to fail, with no output written, on a slew view with the pin ``uop_valid``
+removed, on a shift file without the line for ``uop_valid fall min``, on a
+missing shift file, on a missing view, on a value that is not a number, on a
+view of another corner and on a single slew.
+
+Result on the fourth top
+------------------------
+
+Sign-off's own timing sessions of the fourth top (the routed database and its
+extraction, func mode) were run with the tile's views swapped. Only the views
+changed, not the top, so the top's repair has not yet seen the new limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path or figure
+     - earlier views
+     - slew tables only
+     - slew tables and OCV
+     - flat timing
+   * - setup at SS into ``u_tile_3/load_data[37]``
+     - +18.82 ps
+     - +2.14 ps
+     - -23.72 ps
+     - -19.86 ps
+   * - setup at SS into ``u_tile_0/load_data[199]``
+     - +24.27 ps
+     - -0.13 ps
+     - -23.69 ps
+     - -19.26 ps
+   * - setup at SS into ``u_tile_0/load_data[189]``
+     - +18.00 ps
+     - +4.79 ps
+     - -17.02 ps
+     - -11.97 ps
+   * - worst setup at SS
+     - +9.93 ps
+     - -0.13 ps
+     - -23.72 ps (-88.06 ps in all)
+     - -19.9 ps
+   * - hold at FF into ``u_tile_1/scan_in[5]``
+     - +33.51 ps
+     - +45.29 ps
+     - +33.87 ps
+     - +33.64 ps
+   * - tile input pins over 320 ps (of 2,616)
+     - 360 at SS, none flagged
+     - 360 flagged
+     - 360 flagged at SS, 119 at FF
+     -
+
+With the new views the top reads setup into the tiles 3.9 to 5.1 ps below flat
+timing, and hold within 0.3 ps of it. By a breakdown of the first path, 3.8 ps
+of what is left comes from the tile's clock pin, which the views take as ideal
+while at the top the derates also reach the clock path to that pin.
+
+Not run: a top built on the new views. Its repair must now bring 360 nets into
+the tiles within the 320 ps limit at SS and meet the tighter setup, and no run
+has yet shown what that costs. The CI views of the placed tile use only the 10
+and 320 ps points.

@@ -17,10 +17,8 @@ behaviour is [doc/interface.rst](doc/interface.rst), and the hand-off is describ
 
 ## Targets and results
 
-Tile figures are from the release run of `make signoff` on a clean checkout
-(`runs/top_route2.rst`); top figures are from the fourth routing pass, built with the
-committed flow on the release run's tile views, with the threshold-voltage ECO that the
-flow runs on the routed top (`runs/top_route4.rst`). Both are
+Figures are from the release run of `make signoff` on a clean checkout
+(`runs/release_run.rst`), which built both levels on the flow of `f740410`. They are
 `signoff run` on the routed database with extracted parasitics, and the record is
 `runs/signoff.csv`. The tile signs off. The top does not yet, and each miss stands in
 `signoff/pending`. Timing through the SRAMs rests on the kit's typical-only view and is
@@ -28,8 +26,8 @@ an estimate.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top +9.3 ps; flat timing -19.9 ps on the load bus into `u_tile_3`, where the tile's view does not model the slew at its pins (`runs/flat_timing.rst`) | `signoff run` at each level, `make check-flat` |
-| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top +5.7 ps (SS +41.2 ps, TT +21.1 ps); flat timing +2.9 ps at FF, +20.6 ps at SS | `signoff run`, `make check-flat` |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top +9.4 ps; flat timing -20.6 ps on the load bus into `u_tile_0`, where the tile's views did not model the slew at its pins nor the tile's own OCV (`runs/tile_views.rst`) | `signoff run` at each level, `make check-flat` |
+| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top +6.6 ps (SS +41.4 ps, TT +23.4 ps); flat timing +2.9 ps at FF, +20.6 ps at SS | `signoff run`, `make check-flat` |
 | throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 725 over all bench runs | bench on the RTL |
 | modes | func and scan shift | both timed at SS and FF at both levels | `signoff run` |
 | scan chains | at most 400 flops | tile 9 chains of 392 or 393; top 92 chains of 367 to 393 shift end to end | `make check-scan` on the routed netlists |
@@ -40,7 +38,7 @@ an estimate.
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as set; routing check passes at both levels | `signoff run` |
 | SLVT share at each level | at most 25% | tile 0.41%, top 0% | `make check-vt` |
 | static IR drop | 2% (0.5% tile, 1.5% top) | tile 0.28%; top VDD 1.26%, VSS 1.28% | `signoff run` |
-| clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew; top 726.9 ps (SS) with 95.8 ps skew, 431.6 ps (FF) with 63.7 ps | `make check-clocks` |
+| clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew; top 727.4 ps (SS) with 87.2 ps skew, 431.9 ps (FF) with 60.5 ps | `make check-clocks` |
 | tile size | about 28,000 cells | 28,046 cells after synthesis (RF_DEPTH 48) | `signoff run` |
 | top size | about 14,000 cells | 21,485 cells after synthesis by sign-off's count | `signoff run` |
 | power | none given | tile 10.05 mW, top 143.7 mW with eight tiles and seven SRAMs at 3 mW (workload, TT) | `signoff run` |
@@ -51,33 +49,32 @@ The RTL is frozen at this build. A later RTL change needs a reason from a report
 a review or a failing test. The tile's outline is 115.506 x 72.090 um
 (die_area_um2 8,326.83), at 52% utilization of its placed, scan-swapped cells.
 
-The tile passes sign-off in full (SIGNOFF PASS). The top's latest build is the fourth
-routing pass (`runs/top_route4.rst`), the first routed to the end with the flow's present
-power grid and repair margins, with the threshold-voltage ECO on it. Sign-off on it
-(`signoff run` at twelve jobs) passes 24 checks, DRC, routing, mutants and levels among
-them, with setup met at every corner (+9.3 ps at SS), hold met (+5.7 ps at FF) and the
-drop at 1.26% on VDD and 1.28% on VSS. It fails electrical on one pin at SS (328.2 ps
-against the 320 ps slew limit), and holds two items open in `signoff/pending`: 22 port
-registers sit up to 3.2 ps outside the 44.4 ps port-skew band at SS, 21 of them output
-registers that the flow clocks ahead for the stream outputs, and the n-well item is a
-fault of the command (below). The ECO has since gained a step that moves the clock cells
-above early port registers to RVT. With it, the fourth pass's tail run again brings the
-output registers inside the band, and sign-off's clocks check then finds only
-`status_sent` over, 2.7 ps late. The slew pin needs a larger driver or a buffer, and so new
-routes, and the ECO step that adds cells and routes them (`flow/scripts/top_eco.tcl`)
-is off by default, because on a reloaded top the router stops on a pin it cannot reach
-even with no edit. Flat timing across both levels (`make check-flat`) now reads one SPEF
-joined across the tile edge (`runs/flat_timing.rst`). It finds setup misses at SS on
-nets into the tiles, whose slew at the tile pins the tile's views do not model. None of
-the misses needs an RTL change.
+In the release run (`runs/release_run.rst`) the tile passes sign-off in full (SIGNOFF
+PASS). The top ends SIGNOFF OPEN: 27 checks pass, DRC, routing, slack, ir, mutants and levels among them, with setup met at every
+corner (+9.4 ps at SS), hold met (+6.6 ps at FF) and the drop at 1.26% on VDD and 1.28% on VSS. Three items stay
+open in `signoff/pending`. Two pins are over the 320 ps slew limit at SS (326.0 and
+321.6 ps), `status_sent` is clocked 2.6 ps outside the 44.4 ps port-skew band, and the
+n-well item is a fault of the command (below). The threshold-voltage ECO that the flow
+runs on the routed top mends none of the three, since each needs new routes.
+Of the own checks, floorplan, scan (92 chains of 367 to 393 flops at the top), the
+four-state simulation, the SLVT share, the clock report and the n-well taps pass. Flat
+timing misses setup at SS by 20.6 ps on the load bus into `u_tile_0`, an item in
+`signoff/pending`, and passes hold (+2.9 ps at FF) and the shift mode.
 
-A release run of `make signoff` on a clean checkout of this flow has built the tile,
-signed it off and taken the top through global route, where it was stopped, so that the
-detailed route (about three and a half hours at twelve threads) runs in one stretch. Its
-global route matches the fourth pass's. The last complete release run is the one in
-`runs/top_route2.rst`. On this machine a whole run takes about eight hours: the tile
-1 h 50 min at four threads, the top 4 h 30 min, then the top's sign-off (52 min at twelve
-jobs) and the own checks (about 30 minutes with the flat timing modes side by side).
+Two changes came after the release run and are not yet in a build. The tile's views now give
+each input's setup and hold as tables over the slew at the pin, with the tile's own
+on-chip variation, which OpenSTA had left out, and each input has a 320 ps transition
+limit (`runs/tile_views.rst`). Timed on the new views, the fourth routing pass misses
+setup into the tiles by up to 23.7 ps, within 5.1 ps of flat timing, and 360 of its nets
+into the tiles are over the limit, so the top must be built again on them. A routing ECO
+step for the slew pins and the late port register (`TOP_ECO_ROUTE`, off by default)
+chooses and makes its edits on the fourth pass, but its router has not yet run to the
+end (`runs/top_eco.rst`). None of the misses needs an RTL change.
+
+On this machine a whole release run takes about nine hours: the tile 1 h 50 min at four
+threads, the top 4 h 50 min (3 h 21 min of it in the detailed router at twelve threads),
+then the top's sign-off (about an hour at twelve jobs) and the own checks (about 45
+minutes).
 
 Other open items stand in `signoff/pending`. The locked planned cell counts are twice
 the specification's estimates, which loosens the size check. The bench takes 30 s on
@@ -105,11 +102,8 @@ the tile beside the top's build and then on the top, and runs the project's own 
 reset simulation in Icarus, the SLVT share, flat timing across both levels in both modes
 at SS and FF on one SPEF joined from both levels' extractions (`scripts/spef_stitch`),
 the clock report, and n-well taps in both levels' GDS. No SDC limits clock-path slew, so
-no own check measures it. In the release run on 15 cores
-the tile took 111 minutes to its views and the top 208 minutes to GDS; the top's
-sign-off at four jobs then needed hours more for its DRC windows, so it now takes twelve
-jobs (`TOP_SIGNOFF_CORES`), with which the top's whole sign-off took 52 minutes on the
-fourth pass. It runs outside CI. Run again in the same checkout, it picks up where it
+no own check measures it. The top's sign-off takes twelve jobs (`TOP_SIGNOFF_CORES`),
+since at four its DRC windows alone took hours. It runs outside CI. Run again in the same checkout, it picks up where it
 stopped: the flows redo only stages older than their inputs, and the tile's views keep
 their dates unless their content changes, so that the top is not rebuilt for nothing.
 The top's hooks and settings are not among its stages' inputs, so after an edit there the
