@@ -1,203 +1,568 @@
 Giewont-MTB Integration Notes
 =============================
 
-Giewont-MTB is delivered as one hard macro, ``giewont_mtb``, with the
-hardened ``hash_tile`` placed eight times inside it. The chip sees only the top
-level. The tile views are delivered as well, because the top's timing and
-flat timing across both levels use them.
+Giewont-MTB is delivered as one hard macro, ``giewont_mtb``. The hardened
+``hash_tile`` is placed eight times inside it, beside seven SRAMs. The chip sees
+its outline, the stream pins on the north edge, the scan pins on the west and
+east edges, the M9 supply straps, one clock and one reset.
 
-Hand-off views
---------------
+Figures are from the release run of ``make signoff``, built from commit
+``f740410`` (build rel7). Where a figure was read from that run's routed
+database by a query, and no report of the run prints it, the text says so. The
+tile signs off in that run and the top does not (Open items).
+
+
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 30 70
 
-   * - View
-     - File
-     - Written by
-   * - Tile abstract
-     - ``build/hash_tile/views/hash_tile.lef``
-     - ``make tile-views``
-   * - Tile timing, slow, fast and typical
-     - ``build/hash_tile/views/hash_tile_slow.lib``,
-       ``build/hash_tile/views/hash_tile_fast.lib``,
-       ``build/hash_tile/views/hash_tile_typical.lib``
-     - ``make tile-views``, one session a corner and input slew
-   * - Tile layout, netlist, constraints, parasitics
-     - ``6_final.gds``, ``6_final.v``, ``6_final.sdc``, ``6_final.spef`` in
-       ``build/hash_tile/results/asap7/hash_tile/base/``
-     - The flow's final stage
-   * - Top layout, netlist, constraints, parasitics
-     - ``6_final.gds``, ``6_final.v``, ``6_final.sdc``, ``6_final.spef`` in
-       ``build/giewont_mtb/results/asap7/giewont_mtb/base/``
-     - The flow's final stage
-   * - Constraints by mode
-     - ``constraints/giewont_mtb_func.sdc``, ``constraints/giewont_mtb_shift.sdc``,
-       ``constraints/hash_tile_func.sdc``, ``constraints/hash_tile_shift.sdc``
-     - Committed
+   * - Item
+     - Value
+   * - Die
+     - 496.260 x 248.130 um, origin (0, 0) at the lower left corner
+   * - Core
+     - (1.080, 1.080) to (495.180, 247.050) um
+   * - Orientation
+     - R0 only, long edge north
+   * - Signal layers
+     - M1 to M7
+   * - Supply layers
+     - M8 and M9, supply pins on M9
+   * - Tiles
+     - ``u_tile_0`` to ``u_tile_3`` in R0 from west to east at y = 174.040 um,
+       ``u_tile_4`` to ``u_tile_7`` in MX at y = 2.000 um, each 115.506 x
+       72.090 um
+   * - SRAMs
+     - Seven, upright in the spine between y = 82.080 and 166.080 um
 
-The tile's files are built by ``make tile-final`` and ``make tile-views``, and
-the top's by ``make top-final``. The top's routed stages have not yet run to
-the end, so its files above have not been built. No target writes the top's
-own abstract and timing views.
+The block must not be mirrored or rotated. A mirror about the vertical axis
+would put bit 0 of each stream at the east end of its bus, and any other
+orientation moves the stream pins off the north edge. The pin centres lie on
+the kit's stock tracks counted from the block's origin (M7 at x = 0.016 +
+0.064 k um, M6 at y = 0.016 + 0.064 k um). Placed at a multiple of 0.064 um
+from the chip's track origin in both axes, the pins stay on the chip's tracks.
 
-Clock and reset
----------------
+The NoC router abuts the north edge and may do so along its whole length,
+from x = 0 to 496.260 um. The block's shapes reach its boundary there. Its
+stream pins touch the north edge, and its signal routes come within 0.2 um of
+it on M2 to M7. On the west and east edges the scan pins touch the boundary,
+and signal routes on M2 to M6 come within 0.2 um of it. The M8 and M9 straps
+stop at least 0.765 um short of every edge. An abutting block keeps the kit's
+spacing between its own shapes and this boundary. The south edge has no pins
+and no signal route within 39 um of it, and the south tile row sits 2.000 um
+from it. These clearances were read from the release run's routed
+database.
 
-``clk`` is the only clock pin. It carries ``core_clk`` in the functional mode
-and ``shift_clk`` in the shift mode, with the periods and uncertainties of the
-specification (Clocking). ``scan_en`` selects the mode. The clock tree inside
-the macro starts at the ``clk`` pin at the centre of the north edge.
-
-``rst_n`` is asynchronous and active low. It goes only to a two-flop
-synchronizer, so the chip can drive it from any domain. It must be low for at
-least the minimum reset length of the specification, and the stream ports
-accept nothing while the logic behind them is in reset. The edges concerned
-are given in the interface document.
 
 North edge pins
 ---------------
 
-Both streams and ``clk`` and ``rst_n`` are on the north edge on M7. Pin shapes
-are 0.032 x 0.256 um, and each pin centre sits on an M7 track (0.064 um
-pitch). The order, west to east, is:
-
-1. ``in_data[0]`` to ``in_data[127]``, then ``in_valid`` and ``in_ready``, then
-   ``in_data[128]`` to ``in_data[255]``, over the west half. ``in_valid`` loads
-   all 256 beat registers within its 400 ps budget, so it enters above the
-   middle of the bus.
-2. ``clk`` at the centre of the edge and ``rst_n`` 1.5 um east of it.
-3. ``out_valid`` and ``out_ready``, then ``out_data[0]`` to ``out_data[255]``,
-   over the east half.
-
-With die width W, the 258 pins of each half share a span of W / 2 - 5 um at a
-pitch of (W / 2 - 5 um) / 258. Pin n of the west half (n = 0 for
-``in_data[0]``, 128 for ``in_valid``) is centred at 2 + (n + 0.5) x pitch from the west edge, and pin
-n of the east half (n = 0 for ``out_valid``) at W / 2 + 3 + (n + 0.5) x pitch,
-each moved to the nearest track. This leaves 2 um at each end of the edge and
-3 um on either side of the centre for ``clk`` and ``rst_n``. At the die that
-follows from the tile's placement run at RF_DEPTH = 48 (W = 496.3 um, see the
-specification, Floorplan) the pitch is 0.942 um. The pitch is final once the
-outline is fixed at RTL freeze.
-
-Scan ports
-----------
-
-The scan ports are on M6 within the spine's height, spread evenly from its
-north end southward with 2 um kept clear at each end. The pin script takes
-the number of chains from the width of ``scan_in`` in the netlist and the
-top's own chains from the flow's SCAN_CHAINS setting (20), and gives each
-tile row half of the remaining 72.
+Both streams, ``clk`` and ``rst_n`` are on the north edge on M7. Each pin is a
+0.032 um wide and 0.256 um deep rectangle from y = 247.874 to 248.130 um,
+centred on an M7 track. This order is the router's pin order. Within each bus
+bit 0 is westmost, and the router's facing pins take the same order from west
+to east, so every connection is a straight M7 run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 30 10 20 20 20
 
-   * - Edge
-     - Order, north to south
-   * - West
-     - ``scan_in[0]`` to ``scan_in[35]`` (north tiles), ``scan_en``,
-       ``scan_in[72]`` to ``scan_in[91]`` (top), ``scan_in[36]`` to
-       ``scan_in[71]`` (south tiles)
-   * - East
-     - ``scan_out[0]`` to ``scan_out[35]``, ``scan_out[72]`` to
-       ``scan_out[91]``, ``scan_out[36]`` to ``scan_out[71]``
+   * - Pins, west to east
+     - Count
+     - First centre x (um)
+     - Last centre x (um)
+     - Spacing (um)
+   * - ``in_data[0]`` to ``in_data[127]``
+     - 128
+     - 2.448
+     - 122.128
+     - 0.896 or 0.960
+   * - ``in_valid``
+     - 1
+     - 123.088
+     -
+     -
+   * - ``in_ready``
+     - 1
+     - 124.048
+     -
+     -
+   * - ``in_data[128]`` to ``in_data[255]``
+     - 128
+     - 125.008
+     - 244.688
+     - 0.896 or 0.960
+   * - ``clk``
+     - 1
+     - 248.144
+     -
+     -
+   * - ``rst_n``
+     - 1
+     - 249.616
+     -
+     -
+   * - ``out_valid``
+     - 1
+     - 251.600
+     -
+     -
+   * - ``out_ready``
+     - 1
+     - 252.560
+     -
+     -
+   * - ``out_data[0]`` to ``out_data[255]``
+     - 256
+     - 253.456
+     - 493.776
+     - 0.896 or 0.960
 
-The chain numbering is given in the interface document and the chain lengths
-and their inversion in the specification (Scan). The north tiles are
-``u_tile_0`` to ``u_tile_3`` and the south tiles ``u_tile_4`` to ``u_tile_7``.
+Each half of the edge holds 258 pins at a nominal pitch of (W / 2 - 5 um) /
+258 = 0.94236 um for the die width W. Pin n of the west half (n = 0 for
+``in_data[0]``, 128 for ``in_valid``, 129 for ``in_ready`` and i + 2 for
+``in_data[i]`` from i = 128) is centred on the M7 track nearest to 2 + (n +
+0.5) x 0.94236 um. Pin n of the east half (n = 0 for ``out_valid``, 1 for
+``out_ready`` and i + 2 for ``out_data[i]``) is centred on the track nearest to
+251.130 + (n + 0.5) x 0.94236 um. Neighbouring pins are therefore 14 or 15
+tracks apart, and the mean is 0.942 um. ``in_valid`` enters above the middle of
+its bus because it must reach all 256 beat registers within its budget. The
+positions were read from the release run's routed database.
+
 
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. The macro's supply pins are its M9
-straps, 1.6 um wide. The M9 straps run at a pitch of 50 / 7 um and the M8 straps
-below them at 10 um, placed so that a strap of each rail lies under every bump
-site of that rail. The bump sites are on a 50 um grid for each rail, ``VDD`` at
-the odd multiples of 25 um and ``VSS`` at the multiples of 50 um in both axes,
-counted from the die's lower left corner. The mesh reaches the tiles through
-their M5 straps and the SRAMs through their M4 pins.
-
-The static drop limit is shared between the top's mesh, from the bumps to the
-tile and SRAM pins, and the tiles, as the specification gives (Power and
-layers).
-
-Port budgets
-------------
-
-Budgets count from the mean clock arrival at the macro's registers. Inputs are
-driven by ``BUFx2_ASAP7_75t_R``, and each output drives 4 fF.
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M9
+straps, which run north to south over the whole die. The M8 straps below them
+run east to west and are not pins. All straps are 1.6 um wide.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 30 30
+   :widths: 10 10 10 42 28
+
+   * - Net
+     - Layer
+     - Straps
+     - Centres (um)
+     - Extent (um)
+   * - ``VDD``
+     - M9
+     - 69
+     - x = 3.486 + 7.143 k, k = 0 to 68
+     - y = 0.765 to 247.059
+   * - ``VSS``
+     - M9
+     - 69
+     - x = 7.057 + 7.143 k, k = 0 to 68
+     - y = 1.071 to 247.365
+   * - ``VDD``
+     - M8
+     - 25
+     - y = 1.565 + 10 k, k = 0 to 24
+     - x = 1.320 to 493.470 at most
+   * - ``VSS``
+     - M8
+     - 25
+     - y = 6.565 + 10 k, k = 0 to 24
+     - x = 1.512 to 493.581
+
+The grid is designed for one bump of each rail every 50 um in both axes.
+``VDD`` bumps sit at x = 10.630 + 50 i and y = 11.565 + 50 j, and ``VSS`` bumps
+at x = 35.630 + 50 i and y = 36.565 + 50 j, with i = 0 to 9 and j = 0 to 4,
+which gives each rail 50 sites. The lattice is centred on the die. Three M9
+straps of the site's own rail pass within the 16 um pad of every site, and the
+top's drop analysis feeds each site at nine points on those straps, 450 a
+rail.
+
+At each site the chip must hold the nominal supply, 0.7 V in the drop
+analysis. In the workload at the typical corner the block takes 143.7 mW,
+about 205 mA on each rail, or 4.1 mA a site on average. Of this the tiles take
+10.05 mW each. Each SRAM is counted at the statement of work's 3 mW, which
+makes the figure an estimate.
+
+The specification allows 2% of static drop per rail, and the drops of the
+levels add. The whole 2% is shared between the top and the tile, and the
+chip's own grid up to the bump sites has no share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 14 30
+
+   * - Level
+     - From, to
+     - Share
+     - Release run (VDD, VSS)
+   * - Chip
+     - Supply to the bump sites
+     - 0
+     - Not analysed
+   * - Top
+     - Bump sites to the tile and SRAM pins and the top's own cells
+     - 1.5%
+     - 1.26%, 1.28%
+   * - Tile
+     - Tile supply pins (M5 straps) to its cells
+     - 0.5%
+     - 0.28%, 0.24%
+
+The worst top drop (8.99 mV on ``VSS`` at ``u_tile_0``) and the worst tile
+drop add to at most 1.56%, which leaves 0.44% of the limit unused but
+allocated to no level. The kit's RC data give M8 and M9 no resistance, and
+sign-off's analysis took 0.401 ohm per square for both.
+
+
+Clock
+-----
+
+``clk`` is the only clock pin. It carries ``core_clk`` (888 ps) in the
+functional mode and ``shift_clk`` (10 ns) in the shift mode. The tree inside
+the block starts at the pin at the centre of the north edge, runs down the
+middle channel of the north tile row to the spine, and branches west and east.
+It is built of ``BUFx12_ASAP7_75t_L``, the tile's own clock buffer.
+
+The top's tree is balanced against the tiles' own insertion delay, and the
+tiles' registers and the top's registers see the edge at nearly the same time.
+Delays are counted from the edge at ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock pins of
+     - SS (ps)
+     - FF (ps)
+     - Source
+   * - Top registers, mean (range)
+     - 727.4 (688.3 to 775.6)
+     - 431.9 (404.6 to 465.1)
+     - Clock report
+   * - Input port registers, mean (range)
+     - 724.8 (707.9 to 774.4)
+     - 435.9 (424.2 to 463.9)
+     - Database query
+   * - Output port registers, mean (range)
+     - 701.7 (688.3 to 739.2)
+     - 413.5 (404.6 to 436.9)
+     - Database query
+   * - Tile clock pins
+     - 444.9 to 473.2
+     - 267.3 to 280.1
+     - Clock report
+   * - Tile registers, mean (range)
+     - 733.6 (678.0 to 781.5)
+     - 427.6 (395.3 to 453.1)
+     - Flat timing
+   * - SRAM clock pins
+     - 724.9 to 749.4
+     - 434.4 to 459.9
+     - Clock report
+
+The port registers are the 261 registers that the stream inputs reach and the
+259 that drive the stream outputs. Their arrivals were read from the release
+run's routed database and sign-off's extraction. The output port registers run
+about 20 ps ahead of the others by design, which gives the outputs that much
+more of their budget.
+
+The stream budgets count from the mean clock arrival at the top's registers,
+727.4 ps at SS, 538.3 ps at TT and 431.9 ps at FF. The constraints reference
+the register nearest that mean at every corner. The router's stream registers
+must therefore see the edge when the block's mean register does. The chip's
+tree must treat the ``clk`` pin as a sink with an insertion delay of 727.4 ps
+at SS and 431.9 ps at FF, and deliver the edge there that much earlier than to
+the router's registers. Any difference in that balance, at any corner, comes
+out of the 400 ps outside the block, for setup in one direction and hold in
+the other. The block's delay grows by a factor of 1.68 from FF to SS, and a
+chip tree of the same buffer tracks it best. Every port register but one lies
+within 44.4 ps of the mean (Open items).
+
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin. It reaches only the first
+of two plain flops in ``reset_sync``, which are not scanned. The chip may drive
+it from any clock domain or none. The constraints bound the path from the
+pin to that flop to one period of the mode's clock and check no hold. ``rst_n``
+must be low for at least the minimum reset length of the specification, 8
+rising edges of ``clk`` (Giewont-MTB Specification, Reset).
+
+The synchronized reset asserts and releases at a clock edge, two or three
+edges after ``rst_n`` changes. While it is asserted ``in_ready`` and
+``out_valid`` are low, so no transfer completes while the logic behind a port
+is in reset. An input beat taken at the first two edges after ``rst_n`` falls
+is lost to the reset. The reset clears every packet in flight, any output not
+yet taken and the constants-valid flag. The first packet after a reset must
+therefore be a constant packet, since a tree header before it gets the status
+NO_CONSTANTS. ``in_ready`` can rise in the first cycle after release. The edge
+at which each port closes and opens is given in the Giewont-MTB Interface
+(Reset at the ports).
+
+
+Scan
+----
+
+The scan pins are on M6 within the spine's height, ``scan_in`` and ``scan_en``
+on the west edge and ``scan_out`` on the east edge. Each pin is a 0.256 um
+deep and 0.032 um tall rectangle against the edge, centred on an M6 track.
+Neighbouring pins are 1.024 to 1.088 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 28 28
+
+   * - Pins, north to south
+     - Edge
+     - First centre y (um)
+     - Last centre y (um)
+   * - ``scan_in[0]`` to ``scan_in[35]``
+     - West
+     - 171.536
+     - 135.440
+   * - ``scan_en``
+     - West
+     - 134.352
+     -
+   * - ``scan_in[72]`` to ``scan_in[91]``
+     - West
+     - 133.328
+     - 113.744
+   * - ``scan_in[36]`` to ``scan_in[71]``
+     - West
+     - 112.720
+     - 76.624
+   * - ``scan_out[0]`` to ``scan_out[35]``
+     - East
+     - 171.536
+     - 134.992
+   * - ``scan_out[72]`` to ``scan_out[91]``
+     - East
+     - 133.968
+     - 114.128
+   * - ``scan_out[36]`` to ``scan_out[71]``
+     - East
+     - 113.104
+     - 76.624
+
+Bit 9t + c of ``scan_in`` and ``scan_out`` is chain c of tile t, and bits 72 to
+91 are the top's own chains. Every flop is on a chain except the two in
+``reset_sync``, 35,595 in all. SDFHx1 has only an inverted output, and a bit
+leaves ``scan_out`` inverted after a chain of odd length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Chains
+     - Bits
+     - Flops
+     - Output
+   * - Chain c of tile t, c = 4 or 8
+     - 9t + c
+     - 393
+     - Inverted
+   * - Other tile chains
+     - 9t + c
+     - 392
+     - True
+   * - Top chains 72, 76, 80, 84 and 88
+     - 72 to 91
+     - 367
+     - Inverted
+   * - Other top chains
+     - 72 to 91
+     - 368
+     - True
+
+In the shift mode ``scan_en`` is held high, which also opens every clock gate,
+and ``clk`` carries ``shift_clk`` at 10 ns. Capture cycles run in the
+functional mode with ``scan_en`` low. The scan shift simulation of the release
+run shifts every chain end to end on the routed netlists.
+
+Sign-off holds ``scan_en`` at one value in each mode and times none of its
+changes. With ``scan_en`` freed on the release run's routed database, it
+reaches the farthest tile pin (``u_tile_7``) 5,038 ps after it changes at the
+pin at SS, and the tile needs it 983 ps ahead of its own clock pin. The chip
+must therefore change ``scan_en`` at least 5.61 ns before the next rising edge
+of ``clk`` at the pin, and no sooner than 0.53 ns after the previous one (0.34
+ns at FF). Both figures include the clock uncertainty. A change of
+``scan_en`` therefore needs at least 6.14 ns between two edges of ``clk``,
+which a shift cycle gives and a core clock cycle does not.
+
+
+Modes and timing
+----------------
+
+Modes and corners
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 16 42
+
+   * - Mode
+     - Clock
+     - Period
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - ``core_clk``
+     - 888 ps
+     - 0
+     - Operation and scan capture
+   * - ``shift``
+     - ``shift_clk``
+     - 10 ns
+     - 1
+     - Scan shift
+
+Both clocks are defined on ``clk`` with 27 ps of setup and 8 ps of hold
+uncertainty. The constraints are ``constraints/giewont_mtb_func.sdc`` and
+``constraints/giewont_mtb_shift.sdc``. Sign-off times setup and hold in each
+mode at SS (0.63 V, 100 C), TT and FF, with 5% early and late derates on cells
+and nets and 10% on the SRAMs.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the block's registers (Clock).
+Inputs are driven by ``BUFx2_ASAP7_75t_R``, and each output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
 
    * - Ports
      - Mode
-     - Outside the macro (max)
-     - Hold (min)
+     - Outside the block, max
+     - Outside the block, min
    * - ``in_*``, ``out_*``
      - ``func``
      - 400 ps
      - 0
    * - ``scan_in``, ``scan_out``
      - ``func``
-     - 89 ps (10% of the period)
+     - 88.8 ps (10% of the period)
      - 0
    * - ``scan_en``
      - ``func``
-     - 0, held low by case analysis
-     - 0
-   * - ``scan_in``, ``scan_out``, ``in_*``, ``out_*``
+     - Held low by case analysis
+     -
+   * - All but ``clk``, ``rst_n`` and ``scan_en``
      - ``shift``
      - 4 ns (40% of the period)
      - 0
    * - ``rst_n``
-     - both
-     - At most one period to the synchronizer, clock latency ignored
+     - Both
+     - One period to the synchronizer, clock latency ignored
      - Not checked
 
-Each stream input goes straight into a flop, and each stream output comes
-from a flop, through the reset gate for ``in_ready`` and ``out_valid``. Inside
-the top, each ``hash_tile`` port is given 60% of the period outside the tile
-(533 ps in ``func``) by the tile's constraints.
+Each stream input goes straight into a flop, and each stream output comes from
+a flop, through the reset gate for ``in_ready`` and ``out_valid``. No input
+reaches an output through logic alone. The chip must hold the scan ports in the
+functional mode. Only 10% of the period is left outside there, because the tile
+chains run from the west and east edges across the spine to the far tiles (up
+to 450 um).
 
-The chip must hold the scan ports in the functional mode. They are given
-only 10% of the period outside the macro there, and the rest is left inside,
-because the tile chains run from the west and east edges across the spine to
-the far tiles (up to 450 um).
+Results
+~~~~~~~
+
+The table gives the worst path of each kind in the top's sign-off of the
+release run. Each of them ends or starts at a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Check
+     - Corner
+     - Slack
+     - Path
+   * - Setup, ``func``
+     - SS
+     - +9.4 ps
+     - ``in_data[187]`` to the beat register
+   * - Output setup, ``func``
+     - SS
+     - +31.8 ps
+     - Output register to ``out_data[95]``
+   * - Hold, ``func``
+     - FF
+     - +6.6 ps
+     - ``out_ready`` to ``status_sent``
+   * - Output hold, ``func``
+     - FF
+     - +48.2 ps
+     - Output register to ``out_data[177]``
+   * - Setup, ``shift``
+     - SS
+     - +5,364.9 ps
+     - ``scan_in[67]`` to ``u_tile_7`` chain 4
+   * - Output setup, ``shift``
+     - SS
+     - +5,352.0 ps
+     - ``u_tile_0`` chain 4 to ``scan_out[4]``
 
 Limits of the views
--------------------
+~~~~~~~~~~~~~~~~~~~
 
-The SRAM views of the kit are typical-only, so timing through the SRAMs is
-derated by 10% at all corners in place of real slow and fast views. All
-figures that rest on them (SRAM paths, the top's slack, power and the IR drop)
-are estimates.
+The kit's SRAM views are typical-only, so timing through the SRAMs is derated
+by 10% at every corner in place of real slow and fast views. Every figure that
+rests on them (the SRAM paths, the top's slack, power and the drop) is an
+estimate.
 
-The tile's timing views are written from its routed database with the
-extracted parasitics (``TILE_VIEW_SOURCE`` = 6_final). Figures of the top that
-rest on the earlier placed views are estimates.
+The release run's top was built and timed on tile views that gave each tile
+input one setup and one hold time, worked out for a ``BUFx2_ASAP7_75t_R`` at the
+pin and without the tile's own on-chip variation. The flow now writes each
+input's setup and hold as tables over the slew at the pin (10, 40, 80, 160 and
+320 ps), adds the tile's own 5% derates, and gives each input a 320 ps
+transition limit. No build of the top has used these views yet.
 
-Each input pin's setup and hold times are tables over the slew at the pin
-(10, 40, 80, 160 and 320 ps), and the pin carries a 320 ps transition limit, so
-the top's repair keeps the nets into the tiles inside the tables. Every point is
-written in its own session with that slew at all inputs but ``clk``. The other
-statements of a view come from a session with a ``BUFx2_ASAP7_75t_R`` at each
-input, and the merge (``flow/scripts/view_merge.py``) stops if a slew view
-differs from it anywhere else. The placed views of CI have only the 10 and
-320 ps points.
+The simulation models of the SRAMs are the project's own, because the kit's
+model merges a write into the old word.
 
-OpenSTA leaves the tile's 5% on-chip variation out of the input constraints
-that it writes. Each slew session therefore times every input twice, with the
-derates of the tile's SDC and with none, and the merge adds the difference in
-setup and hold slack to each table point. On ``load_data[37]`` at SS that is
-25.6 ps of setup. The output arcs are as OpenSTA writes them in a session with
-the derates loaded.
 
-The kit's technology data give M8 and M9 no resistance, so a drop analysis of
-the macro must set their resistance first.
+Hand-off views
+--------------
 
-The simulation models of the SRAMs are the project's own (``tb/models``),
-because the kit's model merges a write into the old word.
+The views handed to chip integration, as ``make handoff`` writes them into
+``build/handoff``, are listed in this section.
+
+
+Open items
+----------
+
+The release run gives SIGNOFF PASS for the tile and SIGNOFF OPEN for the top.
+The items below remain open at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 12 32
+
+   * - Item
+     - Release run
+     - Limit
+     - State
+   * - Slew at SS, both modes
+     - 2 pins over, 326.0 and 321.6 ps
+     - 320 ps
+     - Needs larger drivers and new routes. A routing ECO step for them is built,
+       and its router has not yet run to the end.
+   * - Port register skew at SS
+     - ``status_sent`` at 774.4 ps, 47.0 ps after the mean, 1 of 558 registers
+     - 44.4 ps
+     - The same routing ECO step moves it to an earlier clock leaf.
+   * - Flat timing across both levels
+     - Setup -20.6 ps at SS, from the west broadcast stage into
+       ``u_tile_0`` ``load_data[199]``. Hold +2.9 ps at FF.
+     - 0
+     - The tile views that model this path came after the release run. The top
+       must be built on them.
+   * - N-well taps in sign-off
+     - 1,040 wells inside the tiles counted without their taps
+     - 0
+     - A fault of the sign-off command. The project's own check finds a tap in
+       each of the 2,632 n-wells of the merged layout.

@@ -911,91 +911,12 @@ starts. No bench run covers this mix, so the figure rests on the model alone.
 Floorplan
 ---------
 
-Tile outline
-~~~~~~~~~~~~
-
-Tile utilization is the area of the placed, scan-swapped standard cells, taps
-included, over the tile core, measured on the placed database before the
-clock tree. The specification fixes it at 52%. Scan swaps each DFFHQNx1
-(0.292 um2) for an SDFHx1 (0.365 um2), which adds 0.073 um2 a flop. The tile's
-floorplan script takes the core area from the synthesized netlist as
-
-   A_t = (A_synth + 0.073 N_ff + A_tap) g / 0.52
-
-where A_synth is the cell area with plain flops, N_ff the number of flops,
-A_tap the area of the taps and end caps, and g = 1.035 the growth of the
-cell area through the placement repair. The core sits m = 1.08 um inside the
-tile's outline on each side, so the outline is 2m wider and 2m taller than
-the core.
-
-Die
-~~~
-
 The die is a 2:1 rectangle with its long edge north. Four tiles sit north of a
-horizontal spine in orientation R0 with their ports on the south edge, and four
-sit south of it mirrored (MX) with their ports on the north edge. With tile
-width W_t, tile height H_t, spine height S, channel width c between tiles in a
-row and edge margin e, the die is
-
-   W = 4 W_t + 3 c + 2 e
-   H = 2 H_t + S + 2 e
-
-and W = 2 H gives the tile's aspect
-
-   W_t = H_t + (2 S + 2 e - 3 c) / 4.
-
-With c = 10 um (the specification allows at most 12 um for a plain channel),
-this is W_t = H_t + D with D = (2 S + 2 e - 30) / 4. The core keeps the same
-difference D, and its height is
-
-   H_core = (sqrt(D^2 + 4 A_t) - D) / 2,
-
-rounded to whole rows, with the width then rounded to whole sites. The spine
-holds the SRAMs upright (84 um for ``fakeram_256x128``) with room for the grid
-and pin access above and below, which gives S = 100 um. With e = 2 um,
-D = 43.5 um.
-
-The table gives the outline from a placement run of the tile at RF_DEPTH = 48
-with the copied address registers. The outline is fixed at RTL freeze from
-the measured area.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 22 32
-
-   * - Item
-     - Placement run
-     - Formula
-   * - Synthesized cells A_synth
-     - 3,692.4 um2
-     -
-   * - Scan swap, 3,530 flops
-     - 257.3 um2
-     - 0.073 N_ff
-   * - Taps and end caps, 1,105 cells
-     - 32.2 um2
-     -
-   * - Tile core A_t
-     - 7,926 um2
-     - (A_synth + 0.073 N_ff + A_tap) g / 0.52
-   * - Tile core
-     - 113.3 x 69.9 um (259 rows)
-     - H_core, then A_t / H_core
-   * - Tile outline W_t x H_t
-     - 115.5 x 72.1 um
-     - core + 2m
-   * - Placed cells, utilization
-     - 4,098 um2, 51.7%
-     - placed cells / A_t
-
-The top's floorplan script reads W_t and H_t from the tile's LEF, sets
-S = 2 W_t + 1.5 c - 2 H_t - e (raised to the SRAM height plus 6 um above and
-below if it would be lower), rounds the die height to whole rows and sets the
-die width to twice the height. The east and west margins take up the
-rounding. From the outline above this gives S = 100.0 um and a die of
-496.3 x 248.1 um, with margins of 2.1 um. The top's placement run at the
-final RTL has this die. Tiles ``u_tile_0`` to ``u_tile_3`` form the north row
-from west to east, and ``u_tile_4`` to ``u_tile_7`` the south row.
+horizontal spine in orientation R0 with their ports on the south edge, and
+four sit south of it mirrored (MX) with their ports on the north edge. Tiles
+``u_tile_0`` to ``u_tile_3`` form the north row from west to east, and
+``u_tile_4`` to ``u_tile_7`` the south row. The outlines of the tile, the die
+and the spine and the channel width are derived under Sizes and margins.
 
 Spine
 ~~~~~
@@ -1090,20 +1011,17 @@ Power and layers
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 27 27 28
+   :widths: 20 30 50
 
    * - Level
      - Signal layers
      - Supply
-     - Static drop limit
    * - ``hash_tile``
      - M1 to M5
      - M1 and M2 rails, M5 straps, M4 and M5 core ring, pins on M5
-     - 0.5%
    * - ``giewont_mtb``
      - M1 to M7
      - M8 and M9 mesh over the die
-     - 1.5%
 
 The tile's grid departs from the plan, which gave it M4 and M5 straps. Its
 rails are 0.27 um apart, so an M4 strap over the rows would cut the rails
@@ -1119,10 +1037,8 @@ M6 allows. The top's own M5 straps stop at a tile's halo, so the top's rows end
 2.3 um from a tile, where both rails of the last row still reach a strap; the
 flow checks after the grid is built that no rail runs more than 6 um from a
 via to M5. The top's analysis feeds it at the bump sites on M9 that
-the integration notes give, and counts 3 mW for each SRAM. The specification
-allows 2% of static drop per rail. A cell in a tile sees the top's drop at the
-tile's pins plus the drop inside the tile. Because the two add, the limit is
-split between the levels as the table shows.
+the integration notes give, and counts 3 mW for each SRAM. The levels' shares
+of the static drop limit are given under Sizes and margins (Static drop).
 
 SLVT cells are at most 25% of the cells at each level.
 
@@ -1165,3 +1081,313 @@ in the shift mode.
 SDFHx1 has only an inverted output, and each stage of a chain inverts. A bit
 shifted through a chain of n flops leaves ``scan_out`` inverted when n is odd,
 and the scan shift simulation checks each chain against its stitched length.
+
+
+Sizes and margins
+-----------------
+
+The sizes below follow from the causes given with them. Measured figures are
+from the release run of ``make signoff``, built from commit ``f740410``
+(build rel7), unless the text names another run.
+
+Top size
+~~~~~~~~
+
+The top's planned size is 21,485 standard cells, as the release run
+synthesizes it and sign-off counts it. The tiles and the SRAMs are macros and
+are not among them. The statement of work estimated 14,000 cells. Sign-off's
+size check counts 19,983 of the 21,485, leaving out 1,500 buffers and 2 tie
+cells, and holds them to 1.5 times the locked planned size of 28,000 cells.
+The locked planned sizes of both levels are twice the estimates, which stands
+as an open item (``limits_planned_cells``). At 14,000 planned cells the bound
+would be 21,000, which the 19,983 counted cells meet. The design is neither
+padded nor cut toward the estimate.
+
+The flow synthesizes the top flat and keeps only the two broadcast stages as
+modules, so that their identical registers are not merged. The flat netlist
+names the flops and clock gates of each unit, but 13,118 of its logic cells
+carry generated names and belong to no unit. The split by unit below comes
+from a second run of the flow's synthesis with every module kept
+(``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0``), made at commit
+``5389452``, whose RTL, synthesis settings and tile view are those of the
+release run. Without the two settings the same run gives a netlist identical
+to the release run's. With them it gives 23,006 cells, 1,521 more, because
+logic is no longer simplified across the units' boundaries. The flops are
+counted by instance name in the release run's flat netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 13 13 48
+
+   * - Unit
+     - Cells, modules kept
+     - Flops, release run synthesis
+     - Largest registers
+   * - ``job_scheduler``
+     - 7,897
+     - 1,978
+     - Sixteen job entries of 66 bits (1,056 flops)
+   * - ``digest_collector``
+     - 6,368
+     - 2,642
+     - Corner turn of 8 x 8 x 31 bits (1,984 flops), output beat (256),
+       digest row (248)
+   * - ``stream_ingest``
+     - 2,993
+     - 542
+     - Beat register (256), leaf row (248)
+   * - ``sequencer``
+     - 1,600
+     - 395
+     - Load bus (248), constant (31), micro-op
+   * - ``broadcast_stage``, two
+     - 1,810
+     - 896
+     - One regional register of 448 bits each
+   * - ``config_decoder``
+     - 676
+     - 111
+     - Header fields and packet state
+   * - SRAM wrappers, seven
+     - 1,635
+     - 795
+     - Registered outputs of 128 bits (six) and 32 bits (one)
+   * - ``reset_sync`` and the top module
+     - 27
+     - 5
+     - Synchronizer and the logic's reset stage
+   * - Total
+     - 23,006
+     - 7,364
+     -
+
+The flops alone are 7,364 of the 21,485 cells, more than half of the estimate.
+The scheduler and the collector take 14,265 of the cells counted by module.
+Their largest parts are set by the architecture, the sixteen job entries (Top,
+Job table) and the corner turn of eight tiles' eight digest elements (Top,
+Collector and output).
+
+Tile outline
+~~~~~~~~~~~~
+
+Tile utilization is the area of the placed, scan-swapped standard cells, taps
+included, over the tile core, measured on the placed database before the
+clock tree. The specification fixes it at 52%. Scan swaps each DFFHQNx1
+(0.292 um2) for an SDFHx1 (0.365 um2), which adds 0.073 um2 a flop. The tile's
+floorplan script therefore sets the core area from the synthesized netlist as
+
+   A_t = (A_synth + 0.073 N_ff + A_tap) g / 0.52
+
+where A_synth is the cell area with plain flops, N_ff the number of flops,
+A_tap the area of the taps and end caps, and g = 1.035 the growth of the cell
+area through the placement repair. The die sets the core's aspect (Die and
+spine), so that its width exceeds its height by D = 43.5 um. The core height
+is
+
+   H_core = (sqrt(D^2 + 4 A_t) - D) / 2,
+
+rounded to whole rows, and the width is then rounded to whole sites. The core
+sits m = 1.08 um inside the outline on each side, because rails on the edge of
+a block lose their vias. The outline was fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Item
+     - Release run
+     - Formula
+   * - Synthesized cells A_synth
+     - 3,692.4 um2
+     -
+   * - Scan swap, 3,530 flops
+     - 257.3 um2
+     - 0.073 N_ff
+   * - Taps and end caps, 1,105 cells
+     - 32.2 um2
+     -
+   * - Tile core A_t
+     - 7,926.3 um2
+     - (A_synth + 0.073 N_ff + A_tap) g / 0.52
+   * - Tile core
+     - 113.346 x 69.930 um (259 rows)
+     - H_core, then A_t / H_core
+   * - Tile outline W_t x H_t
+     - 115.506 x 72.090 um
+     - core + 2m
+   * - Placed cells, utilization
+     - 4,097.7 um2, 51.70%
+     - placed cells / A_t
+
+Die and spine
+~~~~~~~~~~~~~
+
+With tile outline W_t x H_t, spine height S, channel width c and edge margin
+e, the die is
+
+   W = 4 W_t + 3 c + 2 e
+   H = 2 H_t + S + 2 e
+
+and the 2:1 outline (W = 2 H) ties the tile's aspect to the spine,
+
+   W_t - H_t = D = (2 S + 2 e - 3 c) / 4.
+
+The spine holds the SRAMs upright, 84 um tall for ``fakeram_256x128``, with
+room for the grid and for pin access above and below, which needs about 100 um.
+With S = 100 um, e = 2 um and c = 10 um this gives D = 43.5 um, which the
+tile's outline takes to within its rounding (43.416 um). The top's floorplan
+script reads W_t and H_t from the tile's LEF and sets
+S = 2 W_t + 1.5 c - 2 H_t - e, raised to the SRAM height plus 6 um above and
+below if it would be lower.
+It rounds the die height up to whole rows (0.27 um), sets the width to twice
+the height, and lets the east and west margins take up the rounding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 28 38
+
+   * - Size
+     - From the formula
+     - Release run
+   * - Spine S
+     - 99.832 um
+     - 99.950 um, after the die height is rounded up to 919 rows
+   * - Die W x H
+     - 496.024 x 248.012 um
+     - 496.260 x 248.130 um
+   * - Core
+     - die less 1.08 um on each side
+     - 494.100 x 245.970 um
+   * - Channel c
+     - 10 um
+     - 9.990 to 10.026 um between tile outlines
+   * - East and west margins
+     - e = 2 um, 2.118 um after the rounding
+     - 2.124 and 2.106 um
+   * - North and south margins
+     - e = 2 um
+     - 2.000 um
+
+The tile positions are rounded to the placement grid, which moves the
+channels and the east and west margins by up to 0.026 um.
+
+Channels
+~~~~~~~~
+
+The channels between the tiles of a row are 10 um wide, inside the 12 um that
+the specification allows for a plain channel. A channel holds the top's M5
+straps of both rails, which come within 1 um of a tile, and 6 um of rows
+between row halos of 2 um. The middle channel of the north row also carries
+the clock trunk down to the spine.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the registers of its level,
+so a port register's offset from that mean adds to or takes from its budget.
+Sign-off holds each port register within 44.4 ps (5% of the period) of the
+mean. The port delays, drivers and loads are tabulated in the integration
+notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Ports
+     - Outside
+     - Cause
+   * - Stream ports, ``func``
+     - 400 ps
+     - The statement of work's figure, because the NoC router abuts the block.
+       Each stream input goes straight into a flop and each output comes from
+       one, which leaves 461 ps inside for the wire between pin and flop, less
+       the flop's setup or clock-to-output time.
+   * - Tile ports, ``func``
+     - 60%, 532.8 ps
+     - Every tile port is registered at the tile's edge. The top's side carries
+       the regional register's fan-out to four tiles along half the spine, and
+       the tile's side only the port band. The top takes the larger share.
+   * - Top scan ports, ``func``
+     - 10%, 88.8 ps
+     - The chip holds them in this mode, and their chains cross the spine to
+       the far tiles (up to 450 um).
+   * - Scan and stream ports, ``shift``
+     - 40% at the top, 60% at the tile
+     - The shift period of 10 ns leaves every chain several nanoseconds.
+   * - ``rst_n``
+     - One period
+     - Asynchronous, into the first synchronizer flop only.
+
+The release run meets the stream budgets with +9.4 ps of setup on the inputs
+and +31.8 ps on the outputs at SS, and +6.6 ps of hold at FF. The output
+registers' clock gates lead the other registers by 20 ps (Clocking), which the
+outputs' margin includes.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The tile's own tree sets the top's insertion delay. The tile's registers see
+the edge 311.8 ps after its clock pin at SS (269.2 to 344.6 ps) and 176.9 ps
+after it at FF (151.3 to 196.9 ps), by the tile's clock report. The top's tree
+runs from the clock pin at the centre of the north edge to the tile clock
+pins, the farthest about 190 um along the spine and 174 um below the clock
+pin. It then delays its own registers by the tile's delay beyond the tile
+pins, so that both levels' registers see the edge together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock pins
+     - SS (ps)
+     - FF (ps)
+     - Source
+   * - Tile clock pins
+     - 444.9 to 473.2
+     - 267.3 to 280.1
+     - Clock report
+   * - Top registers, mean (range)
+     - 727.4 (688.3 to 775.6)
+     - 431.9 (404.6 to 465.1)
+     - Clock report
+   * - Tile registers, mean (range)
+     - 733.6 (678.0 to 781.5)
+     - 427.6 (395.3 to 453.1)
+     - Flat timing
+
+Flat timing reads the tiles' registers 6.2 ps after the top's at SS and 3.6 ps
+at FF, and a skew of 103.5 ps over all 35,604 registers at SS. The top's mean
+arrival is the reference of the stream budgets, and the chip's tree balances
+the block's clock pin against it (Giewont-MTB Integration Notes, Clock).
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows 2% of static drop per rail. A cell in a tile sees the
+top's drop at the tile's pins plus the drop inside the tile, and the two levels
+share the limit. The tile takes 10.05 mW of the block's 143.7 mW (workload, TT)
+and is fed from the top's mesh along each of its M5 straps, 5.4 um apart. Its
+path from pin to cell is short and gets the small share. The top's mesh carries
+the whole block from bump sites 50 um apart. The top's analysis takes the bump
+sites as ideal supplies, and the chip's grid up to them has no share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Level
+     - Share
+     - Release run, VDD
+     - Release run, VSS
+   * - ``giewont_mtb``
+     - 1.5%
+     - 1.26%, 8.85 mV at ``u_tile_7``
+     - 1.28%, 8.99 mV at ``u_tile_0``
+   * - ``hash_tile``
+     - 0.5%
+     - 0.28%, 1.95 mV
+     - 0.24%, 1.70 mV
+
+The drops are at the 0.7 V of the analysis. The worst top and tile drops add
+to at most 1.56%, 0.44% inside the limit. The power of the SRAMs rests on the
+statement of work's 3 mW a macro, and these drops are therefore estimates.
