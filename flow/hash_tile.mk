@@ -83,6 +83,7 @@ tile-final: $(TILE_BUILD)/final.stamp
 # turns every input's setup and hold into a table over those slews, with the shift that the tile's
 # own derates give (flow/scripts/tile_views.tcl). A merged view takes everything
 # else from the view with the SDC's driving cell, and the merge stops if a slew view differs there.
+# The three corners run side by side, one session at a time each (about 1.5 GB).
 TILE_VIEW_SLEWS ?= 10 40 80 160 320
 TILE_SLEW_VIEWS = $(TILE_BUILD)/slew_views
 
@@ -90,7 +91,7 @@ define tile_views_write
 	rm -rf $(TILE_SLEW_VIEWS)
 	mkdir -p $(TILE_SLEW_VIEWS) $(2)
 	for corner in slow fast typical; do \
-		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+		( $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner VIEW_SOURCE=$(1) VIEW_DIR=$(TILE_SLEW_VIEWS) TILE_VIEW=1 || exit 1; \
 		for slew in $(3); do \
 			$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$${corner}_$${slew}ps \
@@ -98,8 +99,10 @@ define tile_views_write
 		done; \
 		$(PYTHON) flow/scripts/view_merge.py --base $(TILE_SLEW_VIEWS)/hash_tile_$$corner.lib \
 			$(foreach slew,$(3),--view $(slew) $(TILE_SLEW_VIEWS)/hash_tile_$${corner}_$(slew)ps.lib) \
-			--output $(2)/hash_tile_$$corner.lib || exit 1; \
-	done
+			--output $(2)/hash_tile_$$corner.lib ) > $(TILE_SLEW_VIEWS)/$$corner.log 2>&1 & \
+	done; \
+	status=0; for corner in slow fast typical; do wait -n || status=1; done; \
+	cat $(TILE_SLEW_VIEWS)/*.log; exit $$status
 	cp $(TILE_SLEW_VIEWS)/hash_tile.lef $(2)/
 endef
 
