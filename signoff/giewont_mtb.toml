@@ -44,6 +44,7 @@ load_ff = 4
 name = "hash_tile"
 lef = "build/hash_tile/views/hash_tile.lef"
 gds = "build/hash_tile/results/asap7/hash_tile/base/6_final.gds"
+report = "build/signoff/hash_tile/report.json"
 lib = { slow = "build/hash_tile/views/hash_tile_slow.lib", fast = "build/hash_tile/views/hash_tile_fast.lib", typical = "build/hash_tile/views/hash_tile_typical.lib" }
 
 [[macro]]
