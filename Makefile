@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
 SIGNOFF ?= signoff
-CORES ?= 4
+CORES = 4
 BUILD := build
 
 .PHONY: help cases model-check throughput function ci signoff clean

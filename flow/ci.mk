@@ -20,9 +20,13 @@ ci-function-top:
 ci-function-tile:
 	$(call ci_record,function-tile,$(SIGNOFF) run signoff/hash_tile.toml --only $(CI_FUNCTION) -j 5 --out $(CI_OUT)/function-tile)
 
-# the top is synthesized on views of the placed tile here, so CI needs no routed tile
+# The top is synthesized on views of the placed tile here, so CI needs no routed tile. The tile's
+# flow runs beside the other jobs, at four threads.
+CI_TILE_THREADS = 4
+
 ci-tile-flow:
-	$(call ci_record,tile-flow,$(MAKE) -j1 --no-print-directory tile-place tile-check tile-early tile-placed-views)
+	$(call ci_record,tile-flow,$(MAKE) -j1 --no-print-directory tile-place tile-check tile-early tile-placed-views \
+		TILE_THREADS=$(CI_TILE_THREADS))
 
 # two slews, half the sessions, since the early top needs the views' form but no finer table
 TILE_PLACED_VIEW_SLEWS = 10 320

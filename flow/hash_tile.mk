@@ -4,54 +4,117 @@ TILE_BUILD = $(CURDIR)/build/hash_tile
 TILE_RESULTS = $(TILE_BUILD)/results/asap7/hash_tile/base
 TILE_VIEWS = $(TILE_BUILD)/views
 TILE_VIEW_SOURCE ?= 6_final
-TILE_THREADS ?= 4
+TILE_CONFIG = $(CURDIR)/flow/hash_tile/config.mk
+
+# The tile's flow runs alone in make signoff, so it takes twelve threads. Placement and the detailed
+# router come out differently at another thread count, so a change of TILE_THREADS changes the
+# tile's placement and routes, and its stamps redo the flow from the floorplan on.
+TILE_THREADS = 12
 
 # the platform sets DONT_USE_CELLS with '=', so only make's command line can add to it.
 # DFFHQx4 is barred because it has no scan twin.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# stage stamps
+# A stage's stamp holds the sha256 of every file the stage reads, of each of its settings and of the
+# stamp before it. A stage whose stamp changes removes its results and those of every later stage,
+# and the flow then builds them again. The flow takes the checkout's files as old (make -o), so a
+# file's date alone redoes nothing. STAMP_ADOPT=1 keeps the results of a stage that has no stamp yet
+# and records its present inputs, for a build folder made before the stamps.
+STAMP_CHECK = $(PYTHON) $(CURDIR)/flow/scripts/stage_stamp.py --root $(CURDIR) \
+	$(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run) $(if $(filter 1,$(STAMP_ADOPT)),--adopt)
+stamp_quote = $(foreach word,$(1),'$(word)')
+
+# A stage reads the hooks that the config names in the settings below, and every script those
+# source through a folder setting such as TOP_SCRIPTS, which the stamp finds in their text. Each
+# hook setting goes with the first stage that sources it, and each other setting with the first
+# stage whose hooks name it, or with synthesis if the flow or the SDC names it.
+ORFS_HOOKS_SYNTH = SYNTH_CANONICALIZE_TCL PRE_SYNTH_TCL POST_SYNTH_TCL
+ORFS_HOOKS_FLOORPLAN = FOOTPRINT_TCL FASTROUTE_TCL MACRO_PLACEMENT_TCL TAPCELL_TCL PDN_TCL \
+	$(foreach step,FLOORPLAN MACRO_PLACE TAPCELL PDN,PRE_$(step)_TCL POST_$(step)_TCL)
+ORFS_HOOKS_PLACE = $(foreach step,GLOBAL_PLACE_SKIP_IO IO_PLACEMENT GLOBAL_PLACE RESIZE DETAIL_PLACE \
+	REPAIR_TIMING_POST_PLACE,PRE_$(step)_TCL POST_$(step)_TCL)
+ORFS_HOOKS_CTS = PRE_CTS_TCL POST_CTS_TCL
+ORFS_HOOKS_GRT = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
+ORFS_HOOKS_ROUTE = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+ORFS_HOOKS_FILL = PRE_FILLCELL_TCL POST_FILLCELL_TCL
+ORFS_HOOKS_FINAL = $(foreach step,DENSITY_FILL FINAL_REPORT,PRE_$(step)_TCL POST_$(step)_TCL)
+space := $(subst ,, )
+comma := ,
+stage_hooks = $(foreach stage,$(1),$(stage)=$(subst $(space),$(comma),$(strip $(ORFS_HOOKS_$(stage)))))
+
+# a setting as the flow reads it from an ORFS config
+config_value = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(1) \
+	--eval 'config-value: ; @echo $$($(2))' config-value || echo unreadable-$(2))
+
+# the sign-off's SDC procedures, which every SDC sources
+SIGNOFF_SDC_PROCS = /opt/signoff/sdc.tcl
+
+.PHONY: stage-force
+stage-force:
+
+# The flow's check for KLayout is a phony target, so every finish would merge the GDS again with a
+# new date in its headers. Taken as old, it lets the merge wait for a new layout.
+ORFS_OLD = check-klayout
+
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/hash_tile/config.mk \
+	DESIGN_CONFIG=$(TILE_CONFIG) \
 	WORK_HOME=$(TILE_BUILD) \
 	NUM_CORES=$(TILE_THREADS) \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+	DONT_USE_CELLS='$(TILE_DONT_USE)' \
+	$(addprefix -o ,$(ORFS_OLD) \
+		$(abspath $(TILE_SYNTH_INPUTS) $(wildcard flow/hash_tile/*.tcl flow/scripts/*.tcl)))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-cts tile-grt tile-route tile-final \
 	tile-views tile-image tile-clean
 
 # stage inputs
-# The stock flow sees neither its hooks nor its settings change. A stage whose own hooks change is
-# removed, and the flow's timestamps then rebuild it and every later stage. Settings and constraints
-# serve every stage, so an edit there starts the build afresh.
-TILE_PLACE_INPUTS = flow/hash_tile/config.mk constraints/hash_tile_func.sdc \
-	flow/hash_tile/post_floorplan.tcl flow/hash_tile/post_resize.tcl \
-	$(addprefix flow/scripts/,tile_outline.tcl tile_regions.tcl tile_pdn.tcl tile_pins.tcl \
-		tile_region_release.tcl scan_swap.tcl scan_stitch.tcl supply_connect.tcl)
-TILE_CTS_INPUTS = flow/hash_tile/pre_cts.tcl flow/hash_tile/post_cts.tcl
-TILE_ROUTE_INPUTS = flow/hash_tile/pre_global_route.tcl flow/hash_tile/post_global_route.tcl \
-	flow/hash_tile/pre_detail_route.tcl
-TILE_FINAL_INPUTS = flow/hash_tile/post_final_report.tcl
+# The sources are read from the config once.
+TILE_RTL = $(eval TILE_RTL := $(call config_value,$(TILE_CONFIG),VERILOG_FILES))$(TILE_RTL)
+TILE_SYNTH_INPUTS = designs/hash_tile.json constraints/hash_tile_func.sdc $(SIGNOFF_SDC_PROCS) $(TILE_RTL)
 
-$(TILE_BUILD)/place.stamp: $(TILE_PLACE_INPUTS)
-	rm -rf $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects
-	mkdir -p $(TILE_BUILD)
-	touch $@
+# stage results, each with those of the later stages
+TILE_FINAL_RESULTS = $(TILE_RESULTS)/6_*
+TILE_ROUTE_RESULTS = $(addprefix $(TILE_RESULTS)/,5_2_* 5_3_* 5_route.*) $(TILE_FINAL_RESULTS)
+TILE_GRT_RESULTS = $(addprefix $(TILE_RESULTS)/,5_1_* route.guide updated_clks.sdc) $(TILE_ROUTE_RESULTS)
+TILE_CTS_RESULTS = $(TILE_RESULTS)/4_* $(TILE_GRT_RESULTS)
+TILE_PLACE_RESULTS = $(TILE_RESULTS)/3_* $(TILE_CTS_RESULTS)
+TILE_FLOORPLAN_RESULTS = $(TILE_RESULTS)/2_* $(TILE_PLACE_RESULTS)
+TILE_SYNTH_RESULTS = $(addprefix $(TILE_BUILD)/,results logs reports objects)
 
-$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/place.stamp $(TILE_CTS_INPUTS)
-	rm -f $(TILE_RESULTS)/4_*
-	touch $@
+# the tile's route stage holds the detailed route and the fill step
+ORFS_HOOKS_ROUTE_FILL = $(ORFS_HOOKS_ROUTE) $(ORFS_HOOKS_FILL)
+TILE_STAMP = +@$(STAMP_CHECK) $@ --config $(TILE_CONFIG) --every-stage constraints/hash_tile_func.sdc \
+	--stages $(call stage_hooks,SYNTH FLOORPLAN PLACE CTS GRT ROUTE_FILL FINAL)
 
-$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/cts.stamp $(TILE_ROUTE_INPUTS)
-	rm -f $(TILE_RESULTS)/5_* $(TILE_RESULTS)/route.guide
-	touch $@
+$(TILE_BUILD)/synth.stamp: stage-force
+	$(TILE_STAMP) --stage SYNTH --file $(TILE_SYNTH_INPUTS) --value 'DONT_USE_CELLS=$(TILE_DONT_USE)' \
+		--remove $(call stamp_quote,$(TILE_SYNTH_RESULTS))
 
-$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/route.stamp $(TILE_FINAL_INPUTS)
-	rm -f $(TILE_RESULTS)/6_*
-	touch $@
+$(TILE_BUILD)/floorplan.stamp: $(TILE_BUILD)/synth.stamp stage-force
+	$(TILE_STAMP) --stage FLOORPLAN --after $< --value threads=$(TILE_THREADS) \
+		--remove $(call stamp_quote,$(TILE_FLOORPLAN_RESULTS))
+
+$(TILE_BUILD)/place.stamp: $(TILE_BUILD)/floorplan.stamp stage-force
+	$(TILE_STAMP) --stage PLACE --after $< --remove $(call stamp_quote,$(TILE_PLACE_RESULTS))
+
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/place.stamp stage-force
+	$(TILE_STAMP) --stage CTS --after $< --remove $(call stamp_quote,$(TILE_CTS_RESULTS))
+
+$(TILE_BUILD)/grt.stamp: $(TILE_BUILD)/cts.stamp stage-force
+	$(TILE_STAMP) --stage GRT --after $< --remove $(call stamp_quote,$(TILE_GRT_RESULTS))
+
+$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/grt.stamp stage-force
+	$(TILE_STAMP) --stage ROUTE_FILL --after $< --remove $(call stamp_quote,$(TILE_ROUTE_RESULTS))
+
+$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/route.stamp stage-force
+	$(TILE_STAMP) --stage FINAL --after $< --remove $(call stamp_quote,$(TILE_FINAL_RESULTS))
 
 # synthesis to placement
-tile-synth: $(TILE_BUILD)/place.stamp
+tile-synth: $(TILE_BUILD)/synth.stamp
 	$(TILE_ORFS) synth
 
-tile-floorplan: $(TILE_BUILD)/place.stamp
+tile-floorplan: $(TILE_BUILD)/floorplan.stamp
 	$(TILE_ORFS) floorplan
 
 tile-place: $(TILE_BUILD)/place.stamp
@@ -68,7 +131,7 @@ tile-early: tile-place
 tile-cts: $(TILE_BUILD)/cts.stamp
 	$(TILE_ORFS) cts
 
-tile-grt: $(TILE_BUILD)/route.stamp
+tile-grt: $(TILE_BUILD)/grt.stamp
 	$(TILE_ORFS) grt
 
 tile-route: $(TILE_BUILD)/route.stamp

@@ -19,6 +19,14 @@ CHECK_STAGE = $(if $(filter 1,$(CHECK_PLACED)),--placed,)
 OWN_CHECKS = check-floorplan check-scan check-four-state check-vt check-flat check-clocks check-wells
 OWN_CHECK ?= $(MAKE) --no-print-directory
 
+# checks side by side
+# Flat timing holds two sessions of about 7 GB for 24 minutes and starts first. The other checks
+# run one after another beside it, about 25 minutes in all, the top's scan shift the largest of
+# them at more than 3.8 GB, so two at a time keep the whole near 20 GB.
+CHECK_JOBS = 2
+CHECK_THREADS = 4
+CHECK_ORDER = check-flat $(filter-out check-flat,$(OWN_CHECKS))
+
 .PHONY: check-own $(OWN_CHECKS)
 
 PENDING ?= signoff/pending
@@ -39,11 +47,13 @@ endef
 
 define own_checks
 	@mkdir -p $(CHECK_OUT)
-	@for check in $(OWN_CHECKS); do \
-		if $(OWN_CHECK) $$check; then result=pass; else result=fail; fi; \
-		echo $$result > $(CHECK_OUT)/$$check.status; \
-	done
+	@$(MAKE) --no-print-directory -j$(CHECK_JOBS) --output-sync=target $(addprefix own-,$(CHECK_ORDER))
 endef
+
+.PHONY: $(addprefix own-,$(OWN_CHECKS))
+
+$(addprefix own-,$(OWN_CHECKS)): own-%:
+	@if $(OWN_CHECK) $*; then result=pass; else result=fail; fi; echo $$result > $(CHECK_OUT)/$*.status
 
 check-own:
 	$(own_checks)
@@ -54,7 +64,7 @@ check-floorplan:
 	@mkdir -p $(CHECK_OUT)
 	@log=$(CHECK_OUT)/floorplan.log; \
 	CHECK_ODB=$(CHECK_TILE_WORK)/results/asap7/hash_tile/base/3_place.odb CHECK_SETTINGS=flow/hash_tile/config.mk \
-		openroad -no_splash -threads $(CORES) -exit scripts/check_floorplan.tcl > $$log 2>&1; status=$$?; \
+		openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_floorplan.tcl > $$log 2>&1; status=$$?; \
 	grep -E '^(utilization|FAIL|floorplan check)' $$log; \
 	grep -q '^floorplan check: PASS' $$log || status=1; exit $$status
 
@@ -81,7 +91,7 @@ check-vt:
 check-flat:
 	@mkdir -p $(CHECK_OUT)
 	@for mode in $(CHECK_MODES); do \
-		$(CHECK_INPUTS) FLAT_MODE=$$mode OUT=$(CHECK_OUT)/flat_$$mode sta -no_splash -threads $(CORES) -exit \
+		$(CHECK_INPUTS) FLAT_MODE=$$mode OUT=$(CHECK_OUT)/flat_$$mode sta -no_splash -threads $(CHECK_THREADS) -exit \
 			scripts/flat_timing.tcl > $(CHECK_OUT)/flat_$$mode.log 2>&1 & \
 	done; wait; \
 	status=0; for mode in $(CHECK_MODES); do \
@@ -103,7 +113,7 @@ check-clocks:
 	@mkdir -p $(CHECK_OUT)
 	@status=0; for level in $(CHECK_LEVELS); do \
 		log=$(CHECK_OUT)/clocks_$$level.log; \
-		$(CHECK_INPUTS) CLOCK_LEVEL=$$level openroad -no_splash -threads $(CORES) -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+		$(CHECK_INPUTS) CLOCK_LEVEL=$$level openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 		grep -E '^(note|clock report|parasitics|FIGURE|FAIL|PASS)' $$log; \
 		grep -q '^PASS clock report' $$log || { status=1; grep -q '^FAIL' $$log || echo "FAIL clock report: openroad stopped, see $$log"; }; \
 	done; exit $$status
@@ -114,16 +124,19 @@ check-clocks:
 # hours before the top's, whose check of the levels reads it), and each step's own make runs one job
 # at a time. A stub can replace any step's command, for example
 # STEP_top-final=false.
+SIGNOFF_JOBS = 2
 SIGNOFF_STEPS = tile-views tile-image top-final top-image signoff-hash_tile signoff-giewont_mtb
 STEP_tile-views ?= $(MAKE) --no-print-directory -j1 tile-views TILE_THREADS=$(TILE_THREADS)
 STEP_tile-image ?= $(MAKE) --no-print-directory -j1 tile-image TILE_THREADS=$(TILE_THREADS)
 STEP_top-final ?= $(MAKE) --no-print-directory -j1 top-final CORES=$(CORES)
 STEP_top-image ?= $(MAKE) --no-print-directory -j1 top-image CORES=$(CORES)
-# the tile's run goes to sign-off's own folder, because the top's check of the levels reads it there
-STEP_signoff-hash_tile ?= $(SIGNOFF) run signoff/hash_tile.toml -j $(CORES)
+# The tile's run goes to sign-off's own folder, because the top's check of the levels reads it there.
+# It runs beside the top's flow, at four jobs.
+TILE_SIGNOFF_CORES = 4
+STEP_signoff-hash_tile ?= $(SIGNOFF) run signoff/hash_tile.toml -j $(TILE_SIGNOFF_CORES)
 # The top's sign-off runs alone once the tile's has ended, and its DRC (about 250 windows of four
 # minutes each, one core a window) is most of it, so it takes twelve jobs.
-TOP_SIGNOFF_CORES ?= 12
+TOP_SIGNOFF_CORES = 12
 STEP_signoff-giewont_mtb ?= $(SIGNOFF) run signoff/giewont_mtb.toml -j $(TOP_SIGNOFF_CORES)
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
@@ -149,7 +162,7 @@ step-top-image step-signoff-giewont_mtb: step-top-final
 signoff:
 	@mkdir -p $(CHECK_OUT)
 	@rm -f $(CHECK_OUT)/*.status
-	-@$(MAKE) --no-print-directory -k -j2 $(addprefix step-,$(SIGNOFF_STEPS))
+	-@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
 	$(own_checks)
 	@echo
 	$(call summary,$(SIGNOFF_STEPS) $(OWN_CHECKS))
