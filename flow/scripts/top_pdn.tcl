@@ -29,9 +29,28 @@ set m8_offset [expr {fmod($bump_y - $core_y + $bump_pitch, $m8_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 straps every 2.7 um: at 5.4 um a cluster of input and hold buffers between two straps at the top
-# of a channel dropped 11.1 mV on VSS over the M1 and M2 rails (runs/top_eco.rst)
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# M5 straps every 5.4 um, and every 2.7 um across the channels between the tiles
+# At 5.4 um throughout, a cluster of input and hold buffers at the top of a channel dropped 11.1 mV on
+# VSS over the M1 and M2 rails. At 2.7 um throughout, the via stacks down to M2 made the detailed
+# router take half as long again (runs/top_eco.rst, runs/top_route4.rst).
+set m5_pitch 5.4
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+set tile_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hash_tile"} continue
+  set box [$inst getBBox]
+  lappend tile_spans [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] \
+    [expr {double([$box xMax]) / [$block getDbUnitsPerMicron]}]]
+}
+set tile_spans [lsort -unique -real -index 0 $tile_spans]
+for {set index 1} {$index < [llength $tile_spans]} {incr index} {
+  set from [expr {[lindex $tile_spans [expr {$index - 1}] 1] - $core_x}]
+  set to [expr {[lindex $tile_spans $index 0] - $core_x}]
+  set first [expr {(floor(($from - 0.3 - $m5_pitch / 2) / $m5_pitch) + 1) * $m5_pitch + 0.3 + $m5_pitch / 2}]
+  set count [expr {int(floor(($to - $first) / $m5_pitch)) + 1}]
+  if {$count < 1} continue
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $first -number_of_straps $count
+}
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2 - $mesh_width}] -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$m9_pitch / 2 - $mesh_width}] -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
