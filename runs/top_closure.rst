@@ -37,7 +37,10 @@ ripped up and built again this way, ``signoff run --only ir`` passed:
      - 1.08 mV
      - 1.06 mV
 
-The worst points do not move, since neither lies under a strap that the probe
-removed. The probe keeps the release run's signal routes and placement, so it
+Both worst points lie inside tiles (``u_tile_7`` for VDD, ``u_tile_0`` for
+VSS), which the M8 straps above them feed. Among the top's own cells the worst
+VDD drop rises from 4.76 mV (``input65`` at the top of a channel) to 7.36 mV
+(``clkbuf_leaf_25_clock_spine`` in the spine, 1.05%), and the worst VSS drop
+from 4.61 mV to 5.24 mV, against the limit of 10.5 mV (1.5%). The probe keeps the release run's signal routes and placement, so it
 reads the grid against that run's currents. The router's time on this grid is
 measured by the build below.
