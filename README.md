@@ -103,11 +103,13 @@ reset simulation in Icarus, the SLVT share, flat timing across both levels in bo
 at SS and FF on one SPEF joined from both levels' extractions (`scripts/spef_stitch`),
 the clock report, and n-well taps in both levels' GDS. No SDC limits clock-path slew, so
 no own check measures it. The top's sign-off takes twelve jobs (`TOP_SIGNOFF_CORES`),
-since at four its DRC windows alone took hours. It runs outside CI. Run again in the same checkout, it picks up where it
-stopped: the flows redo only stages older than their inputs, and the tile's views keep
-their dates unless their content changes, so that the top is not rebuilt for nothing.
-The top's hooks and settings are not among its stages' inputs, so after an edit there the
-top's results must be removed by hand (`build/giewont_mtb`).
+since at four its DRC windows alone took hours. It runs outside CI. Run again, it picks up where it
+stopped. Each stage of both flows records the sha256 of its hooks, its settings, its other
+inputs and the stage before it (`flow/scripts/stage_stamp.py`), and a change there removes
+that stage's results and the later ones. A fresh checkout with new file dates rebuilds
+nothing. Thread counts are pinned (`TILE_THREADS`, `CORES`, `TOP_ROUTE_CORES`,
+`TOP_SIGNOFF_CORES`), since placement and routing depend on them, and the own checks run
+two at a time (`CHECK_JOBS`).
 
 The top's sign-off fails its n-well item on the wells inside the tiles. The check counts
 those wells but credits only the top's own taps, since it traces a hardened tile to its
