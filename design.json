@@ -55,6 +55,7 @@
       "+test=stream_16",
       "+test=stream_128",
       "+test=mixed_256_4",
+      "+test=mixed_128_1",
       "+test=workload"
     ]
   },

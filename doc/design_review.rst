@@ -109,11 +109,11 @@ review cases, before and after the fix, against the specification's 740.
    * - C1
      - With row reuse, the root of a 4-leaf tree B is written over B's leaf
        digest 0 while an older tree A is still emitting, so B's root must wait
-       for B's leaves to leave. Throughput falls to 1,441, and the
+       for B's leaves to leave. Throughput falls to 1,442, and the
        design hangs if the collector holds the write.
      - Serious
      - Trees of up to 16 leaves own a row for every digest
-     - Model, 699 with own rows. Run stream_4 passes bit-exact.
+     - Model, 700 with own rows. Run stream_4 passes bit-exact.
    * - C2
      - A constant packet cut short leaves a mix of old and new constants. If
        the constants-valid flag stayed set, later trees would be hashed with
@@ -127,19 +127,22 @@ review cases, before and after the fix, against the specification's 740.
    * - C3
      - One-leaf trees with eight job entries. An entry is held until its
        status beat has left, so a batch starts with the few trees admitted
-       since the last one, and throughput falls to 1,371.
+       since the last one, and throughput falls to 1,371. That figure came
+       from a model that started a part-full batch between two packets. With
+       the scheduler's scan rule, which the model now follows, the batch
+       waits while trees stream in, and eight entries give 694.
      - Serious
      - 16 job entries
-     - Model, 694 with 16 entries. Run stream_1 passes bit-exact.
+     - Model, 692 with 16 entries. Run stream_1 passes bit-exact at 692.
    * - C4
      - Alternating 256-leaf and 4-leaf trees. The large tree holds every slot
        until its status beat has left, so each small tree waits and runs in
-       nearly empty batches (764).
+       nearly empty batches (749).
      - Serious
      - A tree of 32 or more leaves releases the slots of its block that are
        not multiples of 4 once its level 5 is complete and its level 4 has
        been emitted
-     - Model, 716 with the release. Run mixed_256_4 passes at 716.
+     - Model, 717 with the release. Run mixed_256_4 passes at 716.
    * - C5
      - The top has 7,381 flops. In sixteen chains of at most 400 flops they
        do not fit, since the longest chain would need 462.
@@ -164,9 +167,10 @@ review cases, before and after the fix, against the specification's 740.
        for a release and batches start less full. The model gives 735, 5
        cycles inside the limit and the least margin of any stream.
      - Moderate
-     - None yet, because the model keeps the figure within the limit and
-       no run on the RTL has measured it
-     - Model only, open. No bench run covers the mix.
+     - None, since the RTL keeps the figure within the limit
+     - Run mixed_128_1 (1, 128 and 1 leaves) passes at 735, the model's
+       figure for the same trees. Two periods of the mix, run once outside
+       the bench, read 736.
 
 Logic that no input reaches
 ---------------------------
@@ -212,7 +216,7 @@ budgets and the IR split.
 
 The model rows were run with ``python3 model/throughput.py``. The bench was run
 on the RTL at RF_DEPTH = 48 with ``signoff run signoff/giewont_mtb.toml --only
-lock,design,bench``, and all eleven runs passed (errors, reset_transfer,
+lock,design,bench``, and all twelve runs passed (errors, reset_transfer,
 reset_random, stream_1, stream_2, stream_4, traffic, stream_16, stream_128,
-mixed_256_4 and workload). R7, R8, C5 and C6 rest on the first build of both
-levels to GDS (``runs/tile_route.rst``, ``runs/top_route.rst``).
+mixed_256_4, mixed_128_1 and workload). R7, R8, C5 and C6 rest on the first
+build of both levels to GDS (``runs/tile_route.rst``, ``runs/top_route.rst``).

@@ -432,15 +432,16 @@ first load row from its SRAM (two cycles with the output register) and the
 load passes the broadcast stages. After the last digest row the digest takes
 the tile's digest latency and the return stage, and the collector writes the
 eight digest rows into one digest buffer, one row a cycle. The batch ends when
-the last row is written, and the next batch starts after that. The throughput
-model takes 22 cycles for this overhead (loads, SRAM read, broadcast, digest
-return and collector writes), which gives
+the last row is written. The throughput model takes 22 cycles for this
+overhead (loads, SRAM read, broadcast, digest return and collector writes),
+which gives
 
-   T_batch = 5,513 + 22 = 5,535 cycles,
+   T_batch = 5,513 + 22 = 5,535 cycles.
 
-or 691.9 cycles per permutation when all batches are full. The model states
-the same batch as 5,497 cycles from the last load cycle plus an allowance of
-38 cycles that includes the 16 load cycles.
+The scheduler launches the next batch two cycles after the batch ends, so full
+batches start 5,537 cycles apart, or 692.1 cycles per permutation. The model
+states the same batch as 5,497 cycles from the last load cycle plus an
+allowance of 38 cycles that includes the 16 load cycles.
 
 
 Top
@@ -616,9 +617,14 @@ The scheduler finds the ready nodes by a scan of the job table, and a
 part-full batch never starts on a scan that began before the last leaf write
 or packet close. Between two back-to-back tree packets no tree is open for one
 cycle, after the first packet closes and before the next header is taken. The
-throughput model starts a part-full batch in that cycle. The RTL's scan is
-stale there (``scan_stale`` in ``job_scheduler``), so it scans again, finds
-the next tree open and keeps holding the batch.
+scan is stale there (``scan_stale`` in ``job_scheduler``), so the scheduler
+scans again, finds the next tree open and keeps holding the batch. A stream of
+small trees therefore fills its first batch.
+
+The early release of a large tree's rows is found by a sweep that visits one
+job entry a cycle and frees the rows three cycles after its visit. When the
+release follows the end of a batch, the next batch has launched by then, so
+the leaves of a tree that waited for those rows go into the batch after.
 
 Collector and output
 ~~~~~~~~~~~~~~~~~~~~
@@ -711,7 +717,7 @@ stream of 256-leaf trees.
 
 The bench prints ``FIGURE cycles_per_permutation N`` for each throughput run,
 with the model's figure for the same stream. A run fails when its figure is
-more than 10% above or below the model's. The limit itself is judged by
+more than 1% above or below the model's. The limit itself is judged by
 sign-off on the printed figures, so a near miss is still recorded.
 
 Model
@@ -720,7 +726,11 @@ Model
 The throughput model (``model/throughput.py``) runs the scheduler of this
 specification at batch level. It reads the latencies and RF_DEPTH from
 ``giewont_pkg``, takes the batch of 5,535 cycles derived above, and feeds one
-beat a cycle with the output always ready. The table is the output of
+beat a cycle with the output always ready. It follows the RTL's scheduler in
+three timings. A part-full batch starts no sooner than 21 cycles, one scan,
+after the last leaf write or packet close. The next batch launches two cycles
+after a batch ends. A trim frees its rows 11 cycles after its conditions are
+met, the mean wait of the sweep. The table is the output of
 ``python3 model/throughput.py`` with the package at RF_DEPTH = 48.
 
 .. list-table::
@@ -737,36 +747,36 @@ beat a cycle with the output always ready. The table is the output of
      - Whole run
    * - 1 leaf
      - 320
-     - 319
-     - 41
-     - 7.80
-     - 694
-     - 694
-     - 709
+     - 312
+     - 40
+     - 8.00
+     - 692
+     - 692
+     - 692
    * - 2 leaves
      - 160
-     - 477
-     - 62
-     - 7.74
-     - 696
-     - 696
-     - 715
+     - 468
+     - 61
+     - 7.87
+     - 698
+     - 698
+     - 704
    * - 4 leaves
      - 80
      - 546
-     - 73
-     - 7.67
-     - 699
-     - 699
-     - 722
+     - 72
+     - 7.78
+     - 700
+     - 700
+     - 712
    * - 8 leaves
      - 48
      - 705
      - 92
      - 7.83
-     - 683
-     - 683
-     - 707
+     - 691
+     - 691
+     - 708
    * - 16 leaves
      - 24
      - 713
@@ -788,8 +798,8 @@ beat a cycle with the output always ready. The table is the output of
      - 635
      - 98
      - 7.78
-     - 697
-     - 697
+     - 698
+     - 698
      - 712
    * - 128 leaves
      - 4
@@ -798,7 +808,7 @@ beat a cycle with the output always ready. The table is the output of
      - 7.85
      - 695
      - 695
-     - 705
+     - 706
    * - 256 leaves
      - 3
      - 1,022
@@ -812,8 +822,8 @@ beat a cycle with the output always ready. The table is the output of
      - 1,043
      - 201
      - 7.73
-     - 716
-     - 716
+     - 717
+     - 717
      - 716
    * - 128 and 1 alternating
      - 8
@@ -834,7 +844,7 @@ Bench figures
 ~~~~~~~~~~~~~
 
 The bench runs below were made on the RTL at RF_DEPTH = 48 with
-``signoff run signoff/giewont_mtb.toml --only lock,design,bench``. All eleven
+``signoff run signoff/giewont_mtb.toml --only lock,design,bench``. All twelve
 runs pass, and every digest is bit-exact. The trees of each run are listed by
 their leaves, in order, and all request every digest. The last column is the
 model's figure for the same trees.
@@ -878,24 +888,30 @@ model's figure for the same trees.
      - 60,865
      - 84
      - 725
-     - 714
+     - 725
    * - ``stream_1``
      - 48 of 1
      - 27,685
      - 40
      - 692
-     - 707
+     - 692
    * - ``mixed_256_4``
      - 4, 256, 4
      - 371,021
      - 518
      - 716
      - 716
+   * - ``mixed_128_1``
+     - 1, 128, 1
+     - 188,269
+     - 256
+     - 735
+     - 735
 
-The largest figure is 725 on ``stream_2``, 15 cycles inside the limit, and
-the workload's 715 leaves 25. The bench is 11 cycles slower than the model on
-``stream_2`` and 15 cycles faster on ``stream_1``. Both are within the 10%
-that the bench allows, and neither difference has been traced.
+The largest figure is 735 on ``mixed_128_1``, 5 cycles inside the limit, and
+the workload's 715 leaves 25. Every window agrees with the model's to within
+34 cycles, the same batches in the same order, and every figure to within one
+cycle.
 
 Alternating 128-leaf and one-leaf trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -905,7 +921,18 @@ The stream of alternating 128-leaf and one-leaf trees has the least margin,
 nodes). A 128-leaf tree takes an aligned block of 16 of the 32 row slots, so
 two 128-leaf blocks and a one-leaf block never fit at once. Each new tree
 waits for a release by an older one, and fewer nodes are ready when a batch
-starts. No bench run covers this mix, so the figure rests on the model alone.
+starts. Each 128-leaf tree then runs alone from its first leaf batch to its
+root, and with the one-leaf tree that shares its last leaf batch it takes 34
+batches for 256 permutations.
+
+The bench run ``mixed_128_1`` holds one period of the mix in its window, a
+128-leaf tree and a one-leaf tree started on idle tiles, and reads 735 against
+the model's 735. It leaves out the wait for the release, since a second
+128-leaf tree would double the run. A run of two periods (128, 1, 128, 1) was
+made once on the RTL outside the bench and reads 736 (188,300 cycles for 256
+permutations) against the model's 735 (188,270 cycles), 4 cycles inside the
+limit. Between the first tree's root and the second tree's first batch the
+tiles stand idle for 44 cycles.
 
 
 Floorplan

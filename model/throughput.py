@@ -31,6 +31,15 @@ RELEASE_DELAY = 2
 # a batch with fewer than eight nodes waits this long for leaves still streaming in
 HOLD_CYCLES = 32
 
+# a scan of the 16 job entries with its three read stages, and the registered launch
+SCAN_CYCLES = 21
+
+# the next batch launches two cycles after the collector writes the last digest row
+RESTART_CYCLES = 2
+
+# the trim sweep reaches a job entry within 16 cycles and frees its rows three cycles later
+TRIM_CYCLES = 11
+
 # status beats of the trees that finish in one batch leave within a few hundred cycles, and batches
 # end about 5,500 cycles apart, so a longer gap between two status beats separates two bursts
 BURST_GAP = 2048
@@ -126,9 +135,13 @@ class Tree(Packet):
 
 
 class Scheduler:
-    def __init__(self, batch, entries=JOB_ENTRIES, reuse_from=5, trim=True, hold=True):
+    def __init__(self, batch, entries=JOB_ENTRIES, reuse_from=5, trim=True, hold=True,
+                 scan=SCAN_CYCLES, restart=RESTART_CYCLES, trim_delay=TRIM_CYCLES):
         self.batch = batch
         self.hold = hold
+        self.scan = scan
+        self.restart = restart
+        self.trim_delay = trim_delay
         self.entries = entries
         self.reuse_from = reuse_from
         self.trim = trim
@@ -157,17 +170,20 @@ class Scheduler:
         return (tree.k >= self.reuse_from and tree.all_digests and level >= 2
                 and tree.emitted[level - 2] < tree.nodes(level - 2))
 
-    def try_trim(self, tree):
+    def try_trim(self, tree, t):
         if not self.trim or tree.trimmed or tree.k < 5:
             return
         if tree.complete[5] < tree.nodes(5):
             return
         if tree.all_digests and tree.emitted[4] < tree.nodes(4):
             return
-        for slot in range(tree.base, tree.base + tree.size):
-            if (slot - tree.base) % 4:
-                self.slots[slot] = None
         tree.trimmed = True
+        self.post(t + self.trim_delay, "trim", tree)
+
+    def free_trimmed(self, tree):
+        for slot in range(tree.base, tree.base + tree.size):
+            if (slot - tree.base) % 4 and self.slots[slot] is tree:
+                self.slots[slot] = None
 
     def release(self, packet):
         self.in_flight.remove(packet)
@@ -215,6 +231,8 @@ class Scheduler:
         statuses = []
         ready_since = None
         first_header = None
+        restart_at = 0
+        changed = None
 
         while True:
             moved = False
@@ -224,13 +242,16 @@ class Scheduler:
                 packet = arguments[0]
                 if action == "leaf":
                     packet.leaves += 1
+                    changed = t
                 elif action == "available":
                     packet.available[arguments[1]] += 1
                 elif action == "emitted":
                     packet.emitted[arguments[1]] += 1
-                    self.try_trim(packet)
+                    self.try_trim(packet, t)
                 elif action == "release":
                     self.release(packet)
+                elif action == "trim":
+                    self.free_trimmed(packet)
 
             # batch end
             if batch_end == t:
@@ -240,8 +261,9 @@ class Scheduler:
                     if level == tree.k:
                         tree.done = t
                 for tree in {id(tree): tree for tree, _ in batch_nodes}.values():
-                    self.try_trim(tree)
+                    self.try_trim(tree, t)
                 batch_end = None
+                restart_at = t + self.restart
 
             # output path
             if self.outputs:
@@ -277,11 +299,13 @@ class Scheduler:
                     beat += 1
                     moved = True
                 if beat > beats:
+                    if kind == "tree":
+                        changed = t
                     source += 1
                     beat = 0
 
             # batch start, held while a part-full batch can still gain leaves
-            if batch_end is None:
+            if batch_end is None and t >= restart_at:
                 ready = len(self.pick(commit=False))
                 if ready == 0:
                     ready_since = None
@@ -290,7 +314,11 @@ class Scheduler:
                         ready_since = t
                     receiving = (self.hold and source < len(packets) and beat > 0
                                  and packets[source][0] == "tree")
-                    if ready == TILES or not receiving or t - ready_since >= HOLD_CYCLES:
+
+                    # a part-full batch starts only on a scan begun after the last leaf write or packet
+                    # close, which carries the hold over the cycle between two tree packets
+                    settled = not self.hold or changed is None or t - changed >= self.scan
+                    if ready == TILES or (settled and (not receiving or t - ready_since >= HOLD_CYCLES)):
                         batch_nodes = self.pick()
                         batch_end = t + self.batch
                         self.batches.append(len(batch_nodes))
@@ -304,6 +332,8 @@ class Scheduler:
                 t += 1
                 continue
             wake = [time for time in (batch_end, self.events[0][0] if self.events else None) if time is not None]
+            if batch_end is None and restart_at > t:
+                wake.append(restart_at)
             if not wake:
                 raise RuntimeError(f"no progress at cycle {t}")
             t = max(t + 1, min(wake))
@@ -415,7 +445,8 @@ def main():
                           ("MUL_LATENCY", "GATHER_LATENCY", "ROW_LATENCY", "LOAD_LATENCY", "RF_DEPTH"))
     print(f"{latencies}")
     print(f"batch {batch} cycles: program {program} from the last load cycle, allowance {arguments.allowance}")
-    print(f"ideal {batch / TILES:.1f} cycles per permutation with eight nodes in every batch")
+    print(f"batches start {batch + RESTART_CYCLES} cycles apart, {(batch + RESTART_CYCLES) / TILES:.1f} cycles per "
+          "permutation with eight nodes in every batch")
     print()
 
     over = []

@@ -36,3 +36,5 @@ fourth-top-port-eco,giewont_mtb,frozen RTL,tail again with the ECO port-skew ste
 route-eco-trial,giewont_mtb,frozen RTL,fill stage with the routing ECO on the fourth top (edits chosen and made; router stopped at 10% of its first pass by the memory guard),5.8,,5.0,,,,,top_eco.rst
 tile-views-slew,both,frozen RTL,sign-off's timing sessions of the fourth top on tile views with slew tables and OCV (setup into u_tile_3 -23.7 against -19.9 flat),-23.7,-88.1,5.4,,,,,tile_views.rst
 release-run,both,frozen RTL,make signoff from a clean checkout to the end (tile SIGNOFF PASS; top SIGNOFF OPEN: electrical 2 slew pins and clocks port skew and lvs wells; check-flat open at -20.6),9.4,0,6.6,0,0,5995.0,,release_run.rst
+model-scan,model,frozen RTL,batch model with the scheduler's scan rule and launch and trim timings,,,,,,,,throughput_model.rst
+bench-4,giewont_mtb,frozen RTL,RTL bench (12 runs),,,,,,,,throughput_model.rst

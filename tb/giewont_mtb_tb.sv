@@ -15,9 +15,9 @@ module giewont_mtb_tb;
   localparam int RATE_PERIOD = 1024;
   localparam logic [31:0] NONE = 32'hffff_ffff;
 
-  // a throughput figure more than 10% away from the batch-level model's fails the run, and the target
+  // a throughput figure more than 1% away from the batch-level model's fails the run, and the target
   // itself is left to the sign-off goal, so that a near miss still gets its figure recorded
-  localparam int MODEL_TOLERANCE_PERCENT = 10;
+  localparam int MODEL_TOLERANCE_PERCENT = 1;
 
   localparam int IN_FULL = 0;
   localparam int IN_RANDOM = 1;
@@ -231,7 +231,8 @@ module giewont_mtb_tb;
       reset_mode = RESET_RANDOM;
       out_mode = OUT_RANDOM;
     end else if (test != "workload" && test != "stream_128" && test != "stream_16" && test != "stream_4"
-                 && test != "stream_2" && test != "stream_1" && test != "mixed_256_4" && test != "errors") begin
+                 && test != "stream_2" && test != "stream_1" && test != "mixed_256_4" && test != "mixed_128_1"
+                 && test != "errors") begin
       fail({"unknown test ", test});
     end
     if (!done)

@@ -298,6 +298,8 @@ RUNS = [
     lambda: stream_run("stream_2", [1] * 32, 0x101),
     lambda: stream_run("stream_1", [0] * 48, 0x100),
     lambda: stream_run("mixed_256_4", [2, 8, 2], 0x10F),
+    # one period of the 128 and 1 mix, since a second 128-leaf tree, waiting for the first to leave, doubles the run
+    lambda: stream_run("mixed_128_1", [0, 7, 0], 0x10E),
     error_run,
     traffic_run,
     reset_transfer_run,

@@ -28,7 +28,7 @@ an estimate.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top +9.4 ps; flat timing -20.6 ps on the load bus into `u_tile_0`, where the tile's views did not model the slew at its pins nor the tile's own OCV (`runs/tile_views.rst`) | `signoff run` at each level, `make check-flat` |
 | hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top +6.6 ps (SS +41.4 ps, TT +23.4 ps); flat timing +2.9 ps at FF, +20.6 ps at SS | `signoff run`, `make check-flat` |
-| throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 725 over all bench runs | bench on the RTL |
+| throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 725 over all bench runs; 735 on `mixed_128_1`, added since (`runs/throughput_model.rst`) | bench on the RTL |
 | modes | func and scan shift | both timed at SS and FF at both levels | `signoff run` |
 | scan chains | at most 400 flops | tile 9 chains of 392 or 393; top 92 chains of 367 to 393 shift end to end | `make check-scan` on the routed netlists |
 | clock gating in every tile | present | 71 clock gates a tile | tile synthesis |
@@ -77,10 +77,11 @@ then the top's sign-off (about an hour at twelve jobs) and the own checks (about
 minutes).
 
 Other open items stand in `signoff/pending`. The locked planned cell counts are twice
-the specification's estimates, which loosens the size check. The bench takes 30 s on
-a quiet machine and 87 s beside the flow in the release run, against an aim of 40 s.
-Alternating 128-leaf and one-leaf trees reach 735 cycles per permutation in the batch
-model, the least margin of any stream, and no bench run covers that mix. Design
+the specification's estimates, which loosens the size check. The bench took 30 s on
+a quiet machine and 87 s beside the flow in the release run, against an aim of 40 s,
+and a twelfth run has been added since. Alternating 128-leaf and one-leaf trees, the
+stream with the least margin, read 735 cycles per permutation on that run
+(`mixed_128_1`), as in the batch model (`runs/throughput_model.rst`). Design
 review lists logic in the tile that no input reaches.
 
 ## Test
