@@ -19,7 +19,7 @@ TOP_ROUTE_CORES = 12
 # stage inputs
 # The top's synthesis reads the tile's views, and its final stage merges the tile's GDS.
 TOP_RTL = $(eval TOP_RTL := $(call config_value,$(TOP_CONFIG),VERILOG_FILES))$(TOP_RTL)
-TOP_SYNTH_INPUTS = design.json designs/hash_tile.json constraints/giewont_mtb_func.sdc $(SIGNOFF_SDC_PROCS) \
+TOP_SYNTH_INPUTS = constraints/giewont_mtb_func.sdc $(SIGNOFF_SDC_PROCS) \
 	$(TOP_RTL) $(addprefix $(TILE_VIEWS)/,hash_tile.lef hash_tile_slow.lib hash_tile_fast.lib)
 TOP_FINAL_INPUTS = $(TILE_RESULTS)/6_final.gds
 

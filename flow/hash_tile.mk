@@ -71,7 +71,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # stage inputs
 # The sources are read from the config once.
 TILE_RTL = $(eval TILE_RTL := $(call config_value,$(TILE_CONFIG),VERILOG_FILES))$(TILE_RTL)
-TILE_SYNTH_INPUTS = designs/hash_tile.json constraints/hash_tile_func.sdc $(SIGNOFF_SDC_PROCS) $(TILE_RTL)
+TILE_SYNTH_INPUTS = constraints/hash_tile_func.sdc $(SIGNOFF_SDC_PROCS) $(TILE_RTL)
 
 # stage results, each with those of the later stages
 TILE_FINAL_RESULTS = $(TILE_RESULTS)/6_*
