@@ -98,10 +98,345 @@ Open
   (median +6.0 ps): the drive's own delay no longer counts into the time. Not
   done yet, since it changes the views and so the top's build.
 * OpenSTA drops coupling capacitance on the tile-side leaf pins of the joined
-  nets, about 3 fF across a tile's 369 port nets. Pin-shape capacitance at each
-  joint counts in both extractions (0.03 to 0.05 fF).
+  nets, about 3 fF across a tile's 369 port nets. The capacitance at the joints
+  is measured in the record of the release run below.
 * The stitch takes 93 s and writes a 613 MB SPEF for each mode. A mode took 24
   to 28 minutes at two threads beside the routing runs, with 6.7 GB.
 * Reading the top's SPEF first and then each tile's with ``-path`` also left no
   partly annotated net in this OpenSTA. That rests on the order of the reads, not
   on a documented option, and no timing was run that way.
+
+Capacitance at the joints, release run
+======================================
+
+The release run's ``make check-flat`` misses setup by 20.6 ps at SS on the
+load bus, from ``u_west_stage/load_data_out[199]`` into
+``u_tile_0/u_ctrl/bank_load_data[199]``. A double count of capacitance where
+the joined SPEF meets a tile pin was suspected of making flat timing
+pessimistic there. These figures come from the release run's databases and
+sign-off outputs (the flow of ``f740410``).
+
+What the joint holds
+--------------------
+
+The stage bit reaches ``u_tile_0`` and ``u_tile_4`` on ``net9545``, driven by
+``place9546`` (BUFx3). The top's SPEF gives the net 24.2539 fF, and the tile's
+SPEF gives its port net ``load_data[199]`` 2.7018 fF, so the joined net must
+hold 29.6575 fF. It holds exactly that. Neither SPEF contains pin capacitance
+(``PIN_CAP NONE``). Each extraction puts the capacitance of its own end of the
+route on the pin node, and the stitch adds both at the one joint node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at ``u_tile_0/load_data[199]``
+     - metal (top coordinates)
+     - capacitance at the pin node
+   * - top's extraction
+     - M3 from y 173.772 to the pin centre at 174.057 um
+     - 0.0114 fF
+   * - tile's extraction
+     - M3 from y 174.052 to its via at 174.148 um
+     - 0.0053 fF
+   * - pin shape
+     - M3, 18 x 37 nm
+     - none in either file
+
+The two stubs are different metal, and they overlap on the pin shape for 5 nm
+only. OpenSTA adds the leaf pins' own capacitance (two BUFx2 inputs, 1.013 fF)
+and nothing for the tile's hierarchical pin. In the flat run ``report_net``
+reads 29.573 fF of wire and 1.013 fF of pins, since it drops 0.084 fF of
+coupling at the two buffer pins (noted above). The top's sign-off sees the same
+load through the view, 24.2539 fF and 3.2083 fF at each tile pin, 30.67 fF in
+all.
+
+To bound the effect, ``net9545`` alone was timed at SS in OpenSTA with an
+85.9 ps input slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - joint capacitance
+     - net
+     - ``u_tile_0/hold6425/Y``
+   * - as joined
+     - 29.6575 fF
+     - 191.64 ps
+   * - without the tile's 0.0053 fF at both joints
+     - 29.6469 fF
+     - 191.60 ps
+   * - without any capacitance at either joint node
+     - 29.2394 fF
+     - 190.26 ps
+
+Over all 2,945 joined pins the tile's own capacitance at the joint nodes is
+91.98 fF, at most 0.292 fF at one pin, and that is the most that both
+extractions can hold twice. The joint accounts for 0.04 ps on the worst path,
+so the stitch keeps it as it is.
+
+Check
+-----
+
+``scripts/spef_stitch`` now reads the joined file back. Every net that crosses
+a tile's edge must hold exactly the capacitance of its top half and of each
+tile half, and its ``*D_NET`` total must match the capacitances listed, or the
+stitch fails and flat timing stops. It prints the sum and the tile's
+capacitance at the joints.
+
+The check was run on a small case made from the two halves of ``net9545``,
+with the coupling to other tile pins left out, and passed. A copy of the stitch
+that writes the tile's capacitance at each joint node a second time (0.0106 fF
+on this net) failed as it should::
+
+  FAIL spef stitch: joined_stitch_twice.spef: net *15329 holds 29.2644 fF (total 29.2538 fF), and its halves 29.2538 fF
+
+It failed in the same way when the copy also raised the total. Read back with
+the new check, the release run's own joined SPEF passes::
+
+  spef stitch: 1839 joined nets hold 49743.1 fF, each exactly the sum of its halves
+  spef stitch: the block's own capacitance at its 2945 joined pins is 91.98 fF, at most 0.292 fF at one
+
+Before and after
+----------------
+
+``make check-flat`` was run again on the release run's inputs with the new
+stitch, at two threads. The joined SPEF is byte for byte the one of the
+release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+     - new stitch
+   * - func SS setup
+     - -20.6 ps (-69.4 ps in all)
+     - -20.6 ps (-69.4 ps in all)
+   * - func SS hold
+     - +20.6 ps
+     - +20.6 ps
+   * - func FF setup
+     - +198.2 ps
+     - +198.2 ps
+   * - func FF hold
+     - +2.9 ps
+     - +2.9 ps
+   * - shift SS setup
+     - +5,278.5 ps
+     - +5,278.5 ps
+   * - shift FF hold
+     - +2.9 ps
+     - +2.9 ps
+
+The check still fails in the func mode, and the miss stays in
+``signoff/pending``. The paths below were read in a separate OpenSTA session
+on the same joined SPEF, with the same libraries and SDC as the check.
+
+The load bus path
+-----------------
+
+The five worst setup endpoints at SS all lie on the load bus into the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - slack, 5% OCV
+     - slack, no derate
+   * - ``u_tile_0/u_ctrl/bank_load_data[199]``
+     - -20.6 ps
+     - +81.2 ps
+   * - ``u_tile_3/u_ctrl/bank_load_data[37]``
+     - -18.1 ps
+     - +83.6 ps
+   * - ``u_tile_0/u_ctrl/bank_load_data[237]``
+     - -13.1 ps
+     - +86.7 ps
+   * - ``u_tile_0/u_ctrl/bank_load_data[189]``
+     - -13.0 ps
+     - +87.3 ps
+   * - ``u_tile_0/u_ctrl/bank_load_data[244]``
+     - -4.6 ps
+     - +94.8 ps
+
+At SS the worst path spends 106.0 ps from the clock to ``QN`` of the stage
+register, 483.7 ps from there to the first cell in ``u_tile_0``, and 206.5 ps
+in five buffers inside the tile. Three things add up to the miss. The stage
+register sits 237 um east of its farthest tile pin and reaches it through five
+stages. Four hold buffers behind the pin take 183.2 ps at SS, although the top
+leaves the same path +302.9 ps of hold at FF. The 5% OCV on about 640 ps of
+clock that launch and capture do not share costs 63.9 ps after CRPR, and the
+derate on the data path 37.9 ps more.
+
+Inside the tile
+~~~~~~~~~~~~~~~
+
+The 248 ``load_data`` pins sit on the south edge of the tile between x 82.7
+and 100.4 um, about 72 nm apart. The ``u_ctrl/bank_load_data`` registers that
+they feed fill the bottom rows (y 1.5 to 5.0 um) from x 10.2 to 108.1 um, so a
+register sits a median 15.7 um from its pin and at most 86.4 um. Bit 199 has
+its pin at (97.0, 0.0) and its register at (103.0, 1.5), 7.5 um apart, but its
+chain of five buffers runs 50.0 um of route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - placed at (um)
+     - put in by
+     - SS delay and the wire before it
+   * - ``hold6425``
+     - (98.2, 12.3)
+     - hold repair after CTS
+     - 79.6 + 42.1 ps
+   * - ``hold4857``
+     - (106.4, 5.3)
+     - hold repair after CTS
+     - 41.5 + 1.1 ps
+   * - ``hold6426``
+     - (110.7, 1.8)
+     - hold repair after CTS
+     - 30.0 + 0.7 ps
+   * - ``input119``
+     - (110.3, 2.6)
+     - port buffering in global placement
+     - 20.6 + 0.1 ps
+   * - ``hold4858``
+     - (111.5, 1.8)
+     - hold repair after CTS
+     - 32.1 + 0.1 ps
+
+The input buffer comes from the port buffering of the tile's global
+placement (``Inserted 327 BUFx2_ASAP7_75t_L input buffers``). The four hold
+buffers come from the repair in the tile's post-CTS hook (``Found 1330
+endpoints with hold violations``, ``Inserted 2228 hold buffers``), which reads
+the tile SDC against the built tree with a hold margin of 10 ps. That SDC sets
+``set_input_delay -min 0`` at the mean clock arrival, whose reference is
+``u_ctrl/row_constant[1]``. At FF in a tile session on sign-off's extraction
+that register's clock arrives at 149.8 ps, and the data reaches the pin at
+154.7 ps behind the SDC's driving cell. The clock of ``bank_load_data[199]``
+arrives at 195.7 ps, and with 8 ps of uncertainty and 3.8 ps of hold time the
+path must take 52.7 ps. The five buffers give it 71.6 ps, and the slack is
++18.9 ps. Of the 248 bits, 142 carry four hold buffers, 7 carry five, and the
+worst (``bank_load_data[119]``) has +2.8 ps.
+
+The top gives much more. At FF in flat timing the same bit reaches
+``u_tile_0/hold6425/A`` at 684.6 ps, against 471.1 ps for the capture clock,
+and the hold slack is +302.9 ps. The cell delays of the four hold buffers
+take 74.4 ps of that at FF, and 183.2 ps at SS. Part of the 79.6 ps of
+``hold6425`` at SS belongs to the 207.3 ps slew that arrives from the top,
+which any first cell behind the pin would see.
+
+In the top
+~~~~~~~~~~
+
+The ``load_data_out`` registers of ``u_west_stage`` are placed in the spine
+from x 215.6 to 357.2 um, mostly east of the die's centre at 248.1 um, while
+the four tiles they feed span x 2.1 to 243.2 um. Bit 199 starts at (336.5, 105.4) and its farthest pin
+(``u_tile_0``) is at (99.1, 174.1), 237 um west and 69 um north. The tree has
+five stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - drives
+     - routed
+     - delay at SS
+     - slew at its output
+     - slew at the next input
+   * - register ``QN`` (SDFHx1)
+     - 3.4 fF
+     - 5.4 um
+     - 106.0 + 0.7 ps
+     - 61.7 ps
+     - 61.7 ps
+   * - ``u_west_stage/_637_`` (INVx4)
+     - 28.0 fF
+     - 148.7 um to ``place9548``, 108.9 um away
+     - 52.1 + 45.8 ps
+     - 127.5 ps
+     - 178.9 ps
+   * - ``place9548`` (BUFx5)
+     - 25.9 fF
+     - 112.2 um to ``place9547`` (20.7 um), ``u_tile_5`` (31.4 um) and ``u_tile_1`` (68.6 um)
+     - 105.0 + 6.6 ps
+     - 94.2 ps
+     - 95.4 ps
+   * - ``place9547`` (BUFx5)
+     - 23.9 fF
+     - 134.5 um to ``place9546``, 122.3 um away
+     - 72.2 + 52.4 ps
+     - 85.9 ps
+     - 172.2 ps
+   * - ``place9546`` (BUFx3)
+     - 30.6 fF
+     - 102.2 um to ``u_tile_4`` (14.4 um) and ``u_tile_0`` (90.0 um)
+     - 106.8 + 42.1 ps
+     - 172.6 ps
+     - 207.3 ps
+
+The second figure of each delay is the wire to the next cell. ``u_tile_1`` and
+``u_tile_5`` hang on ``place9548`` and meet setup with +270.7 and +264.4 ps,
+while ``u_tile_4`` (+6.4 ps) and ``u_tile_0`` (-20.6 ps) sit two stages
+further on. The second worst path, from ``u_east_stage/load_data_out[37]``
+into ``u_tile_3``, is alike: the register drives 15.8 fF itself (251.3 ps of
+slew, 185.0 ps), and ``u_tile_3`` puts five hold buffers and an input buffer
+behind the pin.
+
+On-chip variation
+~~~~~~~~~~~~~~~~~
+
+The launch and capture clocks part at ``clock_root/Y``, 93.0 ps after the
+clock edge. From there the launch clock runs through 14 delay buffers and the
+spine register tree to the stage register at 728.8 ps without derates. The
+capture clock runs through the spine macro tree and five alignment buffers to
+the tile's first clock buffer at 455.0 ps, and through the tile's own tree to
+the register at 733.0 ps. The tiles' clock pins see 444.9 to 473.2 ps at SS,
+and the tile's mean insertion is 311.8 ps (``make check-clocks``). The same path was
+timed with each derate alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - derates
+     - launch clock
+     - capture clock
+     - CRPR
+     - slack at SS
+   * - none
+     - 728.8 ps
+     - 733.0 ps
+     - 1.9 ps
+     - +81.2 ps
+   * - data path only
+     - 728.8 ps
+     - 733.0 ps
+     - 1.9 ps
+     - +43.3 ps
+   * - clock paths only
+     - 765.3 ps
+     - 696.4 ps
+     - 11.1 ps
+     - +17.3 ps
+   * - both (the check)
+     - 765.3 ps
+     - 696.4 ps
+     - 11.1 ps
+     - -20.6 ps
+
+The derates cost 101.8 ps on this path. The data path takes 37.9 ps of it. The
+clock paths take 73.1 ps (36.5 ps late at launch and 36.6 ps early at
+capture), of which the common path returns 9.2 ps through CRPR, so the clocks
+cost 63.9 ps net. That is the derate on about 640 ps of clock on each side
+below ``clock_root``. The 1.9 ps of CRPR without derates is the difference
+between the late and early arrivals at ``clock_root/Y`` (93.0 and 91.1 ps).
+
+Not run
+-------
+
+The path figures, the derate splits and the one-net bound come from OpenSTA
+sessions outside ``make check-flat``, on the same inputs. The tile-level hold
+figures rest on sign-off's extraction, not on the placement estimate that the
+repair used. Timing without the hold buffers was not run, and no design change
+was made.
