@@ -19,6 +19,7 @@ help:
 	@echo "make top-place    the top through placement on the tile's views"
 	@echo "make ci           the landing checks (README, Test)"
 	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff      the integration hand-off of a signed-off build in build/handoff"
 
 # model and vectors
 model-check:
@@ -39,6 +40,7 @@ include flow/hash_tile.mk
 include flow/giewont_mtb.mk
 include flow/ci.mk
 -include flow/signoff.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -528,8 +528,127 @@ model merges a write into the old word.
 Hand-off views
 --------------
 
-The views handed to chip integration, as ``make handoff`` writes them into
-``build/handoff``, are listed in this section.
+``make handoff`` writes the files for chip integration from a signed-off
+build into ``build/handoff``, one folder for each level (``hash_tile`` and
+``giewont_mtb``). It reads the routed databases, sign-off's runs and the own
+checks of that build. By default that is this checkout's ``build`` folder, and
+``HANDOFF_TILE_WORK``, ``HANDOFF_TOP_WORK``, ``HANDOFF_SIGNOFF`` and
+``HANDOFF_CHECKS`` name the folders of another build, with ``HANDOFF_SOURCE``
+the checkout it was built from. The run takes about 20 minutes, with two
+OpenROAD or sta sessions at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - File in each level's folder
+     - Content
+     - Written by
+   * - ``LEVEL.gds``
+     - Layout as signed off. The top's holds the eight tiles.
+     - The flow's final stage
+   * - ``LEVEL.v``
+     - Netlist. The top's instantiates ``hash_tile`` as a cell, so a flat
+       netlist needs both levels' files.
+     - The flow's final stage
+   * - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``, ``LEVEL_TT.spef``
+     - The extraction that sign-off timed at SS with maximum RC, at FF with
+       minimum RC and at TT. The kit has a single set of RC rules, so the three
+       files hold the same extraction.
+     - Sign-off
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints by mode that read no other file
+     - ``make handoff``
+   * - ``LEVEL.lef``
+     - Abstract
+     - ``make tile-views`` for the tile, ``make handoff`` for the top
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - Timing views at SS, FF and TT
+     - ``make tile-views`` for the tile, ``make handoff`` for the top
+   * - ``signoff_report.json``, ``signoff.log``
+     - Sign-off's report and the summary that it printed
+     - ``make signoff``
+   * - ``checks.txt``
+     - Result of every own check and sign-off step of the build, with the
+       result lines of their logs
+     - ``make handoff``, from the build's ``build/checks``
+   * - ``handoff_checks.txt``
+     - Results of the read-back of the constraints and, for the top, of its
+       views
+     - ``make handoff``
+   * - ``manifest.tsv``
+     - Size, SHA-256, commit and origin of every file in the folder
+     - ``make handoff``
+
+The project's constraints count the port budgets from the mean clock arrival
+at the registers, which only the built tree gives. The hand-off constraints
+are therefore written by ``write_sdc`` in an OpenROAD session that holds the
+routed database, sign-off's extraction at all three corners and propagated
+clocks. Each port delay is stated as a number with ``-reference_pin``, and
+counts from the arrival at the one register clock pin nearest the mean at all
+three corners. The file's opening comment names that pin with its arrivals.
+Sign-off times each corner in a session of its own and may count from another
+register at each corner, so the worst slack with these constraints can differ
+from sign-off's by a few picoseconds (see the run record, Hand-off of the
+release build). Times are in ps and capacitances in fF. Each file is read
+back in a fresh sta session on the hand-off netlist and SS extraction, and
+must give no message and leave no endpoint or port unconstrained, except
+where a maximum delay alone bounds it (``rst_n``).
+
+The top's abstract and timing views are written the way ``make tile-views``
+writes the tile's, from the routed top with the flow's extraction, which must
+equal sign-off's. Each corner takes one OpenROAD session at the SDC's drive
+and one at each input slew of 10, 40, 80, 160 and 320 ps, and reads the tile's
+views and the SRAMs' Liberty. ``flow/scripts/view_merge.py`` turns each
+input's setup and hold into a table over the input slew, adds the shift that
+the top's own 5% derates give, and sets a 320 ps transition limit on each
+input. ``write_timing_model`` leaves the derates out of the clock-to-output
+arcs too, and lumps each port's net into the pin capacitance, which drops the
+wire's resistance ahead of the load. The session at the SDC's drive therefore
+times every output again at 4 fF (the SDC's load) and at 40 fF, and the merge
+moves each clock-to-output table onto those two arrivals, linearly in the load
+between them. No session drives ``clk``, because ``write_timing_model`` would
+add that driver's delay to every arc.
+
+The top's views leave the following out.
+
+* The SRAMs have typical timing only, derated by 10% at every corner, so
+  figures that rest on them are estimates. No stream port's path passes an
+  SRAM.
+* Each output has its latest clock-to-output only. The earliest is up to
+  139 ps earlier on ``out_data`` and 278 ps on ``out_valid`` at SS (79 and
+  141 ps at FF), so hold at the chip's receiving registers must be checked
+  against the routed top, not against the view.
+* The arcs count from an ideal edge at ``clk`` and have no table over the
+  clock's slew.
+* The views are of the functional mode, written as the flow reads its
+  constraints, with ``scan_en`` free. Scan shift timing is not in them.
+* ``clk``'s clock tree arcs are as ``write_timing_model`` writes them, without
+  the derates. They give the clock latency into the macro and take no part in
+  its checks when the clock is propagated.
+* The supply pins appear in the Liberty as inputs, and no view holds power.
+
+The tile's views are those of ``make tile-views`` for the build. They take
+the tile's derates into the input constraints, but not into the output arcs,
+whose tables also lump each port net as above.
+
+The read-back checks the top's views. A fresh OpenROAD session reads the
+technology LEF, the top's LEF and one corner's Liberty, and a one-instance
+netlist made from the ports of ``giewont_mtb.v``, and links it. LEF, Liberty
+and netlist must hold the same pins. The session then times the stream ports
+with zero external delays: setup and hold at every input at slews of 30, 80
+and 200 ps, and clock-to-output at every output into 4 and 20 fF. A second
+session times the routed top the same way with sign-off's extraction, the
+SDC's derates, ``clk`` undriven and no clock uncertainty. Every arc at every
+corner must agree within 2 ps, which is under a tenth of the setup
+uncertainty and covers the linear interpolation between the tables' points.
+The earliest clock-to-output is reported and not judged. A missing file, a
+pin missing in one view, or an arc with no timed path fails the check.
+
+The manifest gives the build's commit for files copied from the build and the
+commit that ran ``make handoff`` for files that it wrote. It fails when the
+GDS or a tile view is not the one that sign-off judged, or when
+``HANDOFF_SOURCE`` does not hold the sources that sign-off judged.
 
 
 Open items

@@ -32,6 +32,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/hash_tile_slow.lib $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/hash_tile_fast.lib $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+# typical only for the hand-off views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/hash_tile_typical.lib $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
 # floorplan
 export TOP_CHANNEL = 10

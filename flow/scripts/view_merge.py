@@ -6,6 +6,8 @@ import sys
 
 CONSTRAINT_TYPES = ("setup_rising", "hold_rising")
 CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
+OUTPUT_TYPES = ("rising_edge", "falling_edge")
+OUTPUT_TABLES = {"cell_rise": "rise", "cell_fall": "fall"}
 TEMPLATE = "input_slew_template"
 TIME_UNITS = {"1ps": 1.0, "1ns": 1000.0, "10ps": 10.0, "100ps": 100.0}
 
@@ -280,6 +282,92 @@ def read_ocv(path):
     return shifts
 
 
+# latest clock-to-output as the level's own session timed it, in ps, by pin and transition, at two
+# or more loads in fF
+def read_output_ocv(path):
+    arrivals = {}
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        raise MergeError(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if len(fields) != 5 or fields[1] not in ("rise", "fall") or fields[2] != "late":
+            raise MergeError(f"{path}:{number}: expected 'pin rise|fall late load arrival', found '{line}'")
+        try:
+            load, arrival = float(fields[3]), float(fields[4])
+        except ValueError:
+            raise MergeError(f"{path}:{number}: load '{fields[3]}' or arrival '{fields[4]}' is not a number")
+        points = arrivals.setdefault((fields[0], fields[1]), {})
+        if load in points:
+            raise MergeError(f"{path}:{number}: {fields[0]} {fields[1]} at {load} fF is given twice")
+        points[load] = arrival
+    if not arrivals:
+        raise MergeError(f"{path}: no arrivals")
+    for key, points in arrivals.items():
+        if len(points) < 2:
+            raise MergeError(f"{path}: {' '.join(key)} has an arrival at one load only")
+    return arrivals
+
+
+def numbers(text, where):
+    try:
+        return [float(value) for value in text.split(",")]
+    except ValueError:
+        raise MergeError(f"{where} holds a value that is not a number")
+
+
+def interpolate(index, values, point):
+    at = min(max(bisect.bisect_left(index, point), 1), len(index) - 1)
+    low, high = index[at - 1], index[at]
+    return values[at - 1] + (values[at] - values[at - 1]) * (point - low) / (high - low)
+
+
+# A reader looks a table up at the load plus the pin's own capacitance. Each clock-to-output table is
+# moved by the gap between it and the session's arrivals, taken as linear in the load between them.
+def output_edits(library, cell, path, arrivals):
+    if library.attribute("time_unit") != "1ps" or library.attribute("capacitive_load_unit") != ("1", "fF"):
+        raise MergeError(f"{path}: output arcs are moved only in ps and fF")
+    variables = {group.args[0]: group.attribute("variable_1") for group in library.groups("lu_table_template")}
+    edits = []
+    moved = set()
+    for pin in pins(cell):
+        capacitance = pin.attribute("capacitance")
+        for timing in pin.groups("timing"):
+            if timing.attribute("timing_type") not in OUTPUT_TYPES:
+                continue
+            for table in timing.children:
+                if not isinstance(table, Group) or table.name not in OUTPUT_TABLES:
+                    continue
+                where = f"{path}:{table.line}: {table.name} of {pin.args[0]}"
+                key = (pin.args[0], OUTPUT_TABLES[table.name])
+                if key not in arrivals:
+                    raise MergeError(f"{path}.ocv: no arrival for {' '.join(key)}")
+                if variables.get(table.args[0]) != "total_output_net_capacitance":
+                    raise MergeError(f"{where} is not a table over the output load alone")
+                index = [child for child in table.children if isinstance(child, Attribute) and child.name == "index_1"]
+                values = [child for child in table.children if isinstance(child, Attribute) and child.name == "values"]
+                if len(index) != 1 or len(values) != 1 or len(values[0].value) != 1 or capacitance is None:
+                    raise MergeError(f"{where} is not one row over one index, on a pin with a capacitance")
+                points = numbers(index[0].value[0], where)
+                delays = numbers(values[0].value[0], where)
+                if len(points) != len(delays) or len(points) < 2:
+                    raise MergeError(f"{where} has {len(points)} loads and {len(delays)} values")
+                anchors = sorted((load + float(capacitance), arrival) for load, arrival in arrivals[key].items())
+                loads = [load for load, _ in anchors]
+                gaps = [arrival - interpolate(points, delays, load) for load, arrival in anchors]
+                if max(abs(gap) for gap in gaps) > 0.25 * max(delays):
+                    raise MergeError(f"{where} is more than 25% away from the session's arrivals")
+                moved_delays = [delay + interpolate(loads, gaps, point) for point, delay in zip(points, delays)]
+                edits.append((values[0].start, values[0].end, f'values("{number_list(moved_delays)}");'))
+                moved.add(key)
+    unused = sorted(set(arrivals) - moved)
+    if unused:
+        raise MergeError(f"{path}.ocv: arrivals for outputs without a clock-to-output arc: {unused[:5]}")
+    return edits
+
+
 def ocv_key(key):
     pin, related, kind, table = key
     return (pin, "rise" if table == "rise_constraint" else "fall", "max" if kind == "setup_rising" else "min")
@@ -289,7 +377,7 @@ def number_list(values):
     return ", ".join(f"{value:.5f}" for value in values)
 
 
-def merge(base_path, views, output_path):
+def merge(base_path, views, output_path, output_arcs=False):
     base_text, base_library = read_library(base_path)
     base_cell = only_cell(base_library, base_path)
     time_unit = base_library.attribute("time_unit")
@@ -350,6 +438,9 @@ def merge(base_path, views, output_path):
         edits.append((table.start, table.end, f"{table.name}({TEMPLATE}) {{\n"
                       f"{pad}  values(\"{number_list(tables[key])}\");\n{pad}}}"))
 
+    if output_arcs:
+        edits += output_edits(base_library, base_cell, base_path, read_output_ocv(base_path + ".ocv"))
+
     pieces = []
     position = 0
     for start, end, replacement in sorted(edits, key=lambda edit: edit[0]):
@@ -369,6 +460,8 @@ def main():
     parser.add_argument("--base", required=True, help="view with the SDC's driving cell")
     parser.add_argument("--view", nargs=2, action="append", required=True, metavar=("SLEW_PS", "LIB"))
     parser.add_argument("--output", required=True)
+    parser.add_argument("--output-arcs", action="store_true",
+                        help="move the clock-to-output arcs onto the arrivals in the base view's .ocv file")
     args = parser.parse_args()
 
     views = {}
@@ -381,7 +474,7 @@ def main():
             if value <= 0 or value in views:
                 raise MergeError(f"slew {slew} is not positive or is given twice")
             views[value] = path
-        pin_count, table_count = merge(args.base, views, args.output)
+        pin_count, table_count = merge(args.base, views, args.output, args.output_arcs)
     except MergeError as error:
         print(f"view_merge: error: {error}", file=sys.stderr)
         return 1
