@@ -535,7 +535,7 @@ checks of that build. By default that is this checkout's ``build`` folder, and
 ``HANDOFF_TILE_WORK``, ``HANDOFF_TOP_WORK``, ``HANDOFF_SIGNOFF`` and
 ``HANDOFF_CHECKS`` name the folders of another build, with ``HANDOFF_SOURCE``
 the checkout it was built from. The run takes about 20 minutes, with two
-OpenROAD or sta sessions at a time.
+OpenROAD or sta sessions at a time (19 minutes on the release build).
 
 .. list-table::
    :header-rows: 1
