@@ -16,8 +16,13 @@ from ``u_east_stage/load_data_out[37]`` into ``u_tile_3``'s load bus
   late, cells and nets) out of the input constraints. In a tile session with
   an 80 ps input slew, the setup check at ``load_data[37]`` (falling) read
   -1.44 ps of slack with the derates and -27.04 ps without them, and -27.04 ps
-  is exactly the view's value. The output arcs do change with the derates, so
-  the views are written with them loaded.
+  is exactly the view's value. The output arcs leave the derates out as well:
+  a tile session at SS wrote byte-identical output arcs with and without them
+  (``runs/handoff.rst``). Since then the base session also times each output at
+  the SDC's 4 fF and at 40 fF, with the derates, and the merge fits each
+  clock-to-output table to those arrivals (``--output-arcs``). On the release
+  run's tile at SS this moves the output arcs about 5% later, for example
+  ``digest_valid`` rising into the smallest load from 389.3 to 408.9 ps.
 
 Fix
 ---
