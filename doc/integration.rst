@@ -628,9 +628,9 @@ The top's views leave the following out.
   its checks when the clock is propagated.
 * The supply pins appear in the Liberty as inputs, and no view holds power.
 
-The tile's views are those of ``make tile-views`` for the build. They take
-the tile's derates into the input constraints, but not into the output arcs,
-whose tables also lump each port net as above.
+The tile's views are those of ``make tile-views`` for the build, written in
+the same way, with the tile's derates in the input constraints and the
+clock-to-output arcs fitted to the tile's derated arrivals at 4 and 40 fF.
 
 The read-back checks the top's views. A fresh OpenROAD session reads the
 technology LEF, the top's LEF and one corner's Liberty, and a one-instance
