@@ -44,3 +44,34 @@ VDD drop rises from 4.76 mV (``input65`` at the top of a channel) to 7.36 mV
 from 4.61 mV to 5.24 mV, against the limit of 10.5 mV (1.5%). The probe keeps the release run's signal routes and placement, so it
 reads the grid against that run's currents. The router's time on this grid is
 measured by the build below.
+
+Port registers on their own clock leaves
+----------------------------------------
+
+Sign-off holds every register on a port path within 44.4 ps of the mean clock
+arrival at every corner. In the release run one register (``status_sent``) was
+2.6 ps late at SS, behind clock cells that were already LVT; before it, the
+fourth pass had 21 ``out_data`` registers early, which the threshold-voltage
+ECO then moved. Both came from the tree: the clock align step delays early
+branches toward the 90th percentile of the arrivals, the output registers'
+gates lead that by ``TOP_CLOCK_LEAD``, and nothing moved a register whose leaf
+came out late.
+
+After the align step the tree step now runs ``flow/scripts/top_port_clock.tcl``.
+Every port register outside 30 ps of the mean at SS or FF, on the placement
+estimate, moves to the leaf within 25 um, under the same clock gates, whose
+sinks sit nearest the mean at both corners; one that is early at both corners
+and that no leaf serves gets a clock buffer of its own. The lead of the output
+gates is cut from 20 to 10 ps, since at 20 ps the ``out_data`` registers sat
+33 to 38 ps ahead of the mean on the tree's estimate of the release top.
+
+Run on the release top's tree (``4_cts.odb`` of build rel7) the step found 63
+port registers outside 30 ps, ``status_sent`` among them at +56.1 ps (SS) and
++35.3 ps (FF), and moved it to a leaf at +0.9 ps. On the first build of this
+pass it moved 7 registers and left none outside 30 ps.
+
+The same step after global route, on the routed tree's estimate, stopped the
+stage three times with ``EST-0104`` (inconsistent parasitics state): once when
+it buffered a clock pin, and twice after it had only moved clock pins, with
+the parasitics estimated inside the incremental route and, in a trial on a
+copy, before it. It runs after the tree alone.

@@ -77,7 +77,15 @@ export TOP_CLOCK_ROOT = BUFx12_ASAP7_75t_L
 export TOP_GATE_SINKS = 32
 export TOP_GATE_SPAN = 50
 export TOP_CLOCK_LEAD_GATES = u_digest_collector.u_out_gate.*
-export TOP_CLOCK_LEAD = 20
+# The output registers' gates lead the other branches, which gives the stream outputs setup time. At
+# 20 ps they sat 33 to 38 ps ahead of the mean at SS on the tree's estimate, close to the port band.
+export TOP_CLOCK_LEAD = 10
+# Port registers outside TOP_PORT_CLOCK_BAND ps of the mean at either corner move to a leaf within
+# TOP_PORT_CLOCK_RADIUS um under the same gates (flow/scripts/top_port_clock.tcl), after the tree.
+# Sign-off's band is 44.4 ps, and the rest is left to the repairs, the routes and extraction.
+export TOP_PORT_CLOCK_BAND = 30
+export TOP_PORT_CLOCK_RADIUS = 25
+export TOP_PORT_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl

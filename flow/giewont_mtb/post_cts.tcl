@@ -55,6 +55,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 source $::env(TOP_SCRIPTS)/top_clock_align.tcl
+source $::env(TOP_SCRIPTS)/top_port_clock.tcl
 
 # port budgets against the built tree, then repair
 # The platform bars every *xp* cell, the HB delay cells among them. They give the hold repair about three

@@ -15,12 +15,17 @@ set nominal {}
 foreach name {M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
   foreach scene [sta::scenes] {
-    set resistance [est::layer_resistance $layer $scene]
-    set capacitance [est::layer_capacitance $layer $scene]
-    lappend nominal [list $layer $scene $resistance $capacitance]
-    est::set_layer_rc_cmd $layer $scene $resistance [expr {1.2 * $capacitance}]
+    lappend nominal [list $layer $scene [est::layer_resistance $layer $scene] [est::layer_capacitance $layer $scene]]
   }
 }
+proc scale_layer_capacitance {scale} {
+  foreach layer_rc $::nominal {
+    lassign $layer_rc layer scene resistance capacitance
+    est::set_layer_rc_cmd $layer $scene $resistance [expr {$scale * $capacitance}]
+  }
+}
+set ::nominal $nominal
+scale_layer_capacitance 1.2
 
 # repair on global-route parasitics
 # The stock repair of this stage legalizes with the default search, which does not reach past a tile for
@@ -36,9 +41,7 @@ detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-foreach layer_rc $nominal {
-  est::set_layer_rc_cmd {*}$layer_rc
-}
+scale_layer_capacitance 1.0
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -102,6 +105,21 @@ check_placement -verbose
 set congestion $::env(REPORTS_DIR)/congestion_post_hold_patch.rpt
 file delete $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+
+# slew after the timing repairs and the patch
+# The routed release top kept two pins over the slew limit at SS (326.0 and 321.6 ps). The timing
+# repairs and the hold patch change nets after the slew repair, so it runs once more on the raised
+# estimate.
+scale_layer_capacitance 1.2
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
+check_placement -verbose
+set congestion $::env(REPORTS_DIR)/congestion_post_final_repair_design.rpt
+file delete $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+scale_layer_capacitance 1.0
 
 # overflow left for the detailed router
 set overflow 0

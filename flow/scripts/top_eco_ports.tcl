@@ -1,4 +1,4 @@
-# port registers and their clock offsets, shared by the ECOs on the routed top
+# port registers and their clock offsets, shared by the clock tree step and the ECOs
 
 # registers, latches, clock gates and macros
 proc eco_is_register {inst} {
@@ -62,4 +62,26 @@ proc eco_worst_offset {offsets} {
     set worst [expr {max($worst, abs($offset))}]
   }
   return $worst
+}
+
+# the clock gates above a register clock pin, nearest first
+proc eco_clock_gates {iterm} {
+  set gates {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set iterm [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      lappend gates [$inst getName]
+      set iterm [$inst findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $gates
 }

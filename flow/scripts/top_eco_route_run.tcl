@@ -161,26 +161,6 @@ foreach pin [eco_route_slew_violators] {
 }
 
 # port skew: registers outside the band move to a nearby clock net under the same gates
-proc eco_route_gates {iterm} {
-  set gates {}
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} break
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
-      set iterm [$inst findITerm A]
-    } elseif {[string match ICG* $master]} {
-      lappend gates [$inst getName]
-      set iterm [$inst findITerm CLK]
-    } else {
-      break
-    }
-  }
-  return $gates
-}
 set radius [expr {$::env(TOP_ECO_ROUTE_RADIUS) * [$block getDbUnitsPerMicron]}]
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
 set mean [mean_clock_arrival core_clk slow]
@@ -197,7 +177,7 @@ dict for {name offset} $offsets {
   set inst [$block findInst $name]
   set clock_iterm [$inst findITerm CLK]
   set old_net [$clock_iterm getNet]
-  set gates [eco_route_gates $clock_iterm]
+  set gates [eco_clock_gates $clock_iterm]
   lassign [$inst getLocation] x y
   # nearby clock nets and the mean arrival of their sinks
   set nets {}
@@ -210,7 +190,7 @@ dict for {name offset} $offsets {
     if {$net eq "NULL" || $net eq $old_net || [dict exists $nets [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {[eco_route_gates $other_clock] ne $gates} continue
+    if {[eco_clock_gates $other_clock] ne $gates} continue
     set sum 0
     set count 0
     foreach sink [$net getITerms] {
