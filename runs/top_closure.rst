@@ -75,3 +75,23 @@ stage three times with ``EST-0104`` (inconsistent parasitics state): once when
 it buffered a clock pin, and twice after it had only moved clock pins, with
 the parasitics estimated inside the incremental route and, in a trial on a
 copy, before it. It runs after the tree alone.
+
+Slew after the timing repairs
+-----------------------------
+
+The release run's routed top kept two pins over the 320 ps limit at SS. The
+slew repair after global route had run on an estimate with the layer
+capacitance raised by a fifth, but the timing repairs and the hold patch after
+it change nets again, and no repair looked at slew after them. It now runs once
+more at the end of the global-route stage, on the same raised estimate. On
+this pass's first build it found 27 pins over the limit there, which it mended
+with 46 buffers and 5 resized cells in 67 s:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 573 slew violations.
+   [INFO RSZ-0038] Inserted 1017 buffers in 532 nets.
+   ...
+   [INFO RSZ-0034] Found 27 slew violations.
+   [INFO RSZ-0039] Resized 5 instances.
+   [INFO RSZ-0038] Inserted 46 buffers in 26 nets.
