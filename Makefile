@@ -11,10 +11,11 @@ SIGNOFF ?= signoff
 CORES = 4
 BUILD := build
 
-.PHONY: help cases model-check throughput function ci signoff clean
+.PHONY: help cases model-check throughput function formal ci signoff clean
 
 help:
 	@echo "make function     signoff lock, design and bench at both levels"
+	@echo "make formal       the proofs in formal/"
 	@echo "make tile-place   the tile through placement (tile-check, tile-early, tile-views)"
 	@echo "make top-place    the top through placement on the tile's views"
 	@echo "make ci           the landing checks (README, Test)"
@@ -30,6 +31,12 @@ throughput:
 
 cases:
 	$(PYTHON) tests/gen_cases.py
+
+# proofs
+PROOFS := final_add base_write head_view
+
+formal:
+	for proof in $(PROOFS); do (cd formal && sby -f -d $(CURDIR)/$(BUILD)/formal/$$proof $$proof.sby) || exit 1; done
 
 # function
 function:

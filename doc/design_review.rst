@@ -172,41 +172,114 @@ review cases, before and after the fix, against the specification's 740.
        figure for the same trees. Two periods of the mix, run once outside
        the bench, read 736.
 
-Logic that no input reaches
----------------------------
+Mutant survivors
+----------------
 
-The tile's mutants run leaves five survivors that no sequence at the tile's
-ports can expose. Each was traced through the RTL, and a probe bound into all
-eight tiles over the eleven bench runs saw none of the conditions they need.
-The logic stays, since the register file is built as full ports over every
-entry, but these cells serve no function at the current micro-op schedule.
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and a survivor is one that no bench run catches and no proof of the
+command shows equivalent. The release run of ``make signoff`` left nine. Each
+was traced to the one change that it makes. Where a sequence at the level's
+ports shows the change, a bench run now catches it. Where none does, a proof in
+``formal/`` shows it (``make formal``). The tile's mutants go
+into ``u_tile_0`` of the top bench, and the tile also has a bench of its own
+ports (``tb/hash_tile_ports_tb.sv``, runs ``registers`` and ``arithmetic``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 40 38
 
-   * - Logic
-     - Why no input reaches it
-   * - Port C read mux terms for entries outside 16 to 31
-       (``tile_regfile.sv`` lines 69 and 70)
-     - The sequencer reads port C only at ``ELEMENTS + gather_element``,
-       the accumulators.
-   * - Port A read mux output for entries 0 to 15
-     - Port A reads a base entry only in ``OP_SQUARE_BASE``, exactly
-       ROW_LATENCY after the row that writes it, so the write-port bypass
-       always supplies the value.
-   * - Write port W0 hits on entries 0 to 15 (lines 48 and 49)
-     - The multiplier writes only entries 16 to 47. These are also the only
-       lines of the tile that coverage does not reach.
-   * - The all-ones carry term of the final adder (``const_add.sv`` line 35)
-     - It changes the sum only for a sum of 0x7ffffff7 with a carry of
-       0x7fffffff. A Yosys ``sat`` query over three cycles of ``mds_row``
-       with every input and start value free found no such pair.
-   * - ``staged_valid`` held high in ``mul_reduce``
-     - The repeated write puts back the value the entry already holds.
-       After a reset it writes a stale product into an entry from 16 up,
-       which every batch writes before it reads, and from the all-ones start
-       that sign-off uses its destination is entry 63, which does not exist.
+   * - Survivor
+     - What it changes
+     - Answer
+   * - Tile 0 (all), ``tile_regfile.sv`` line 70
+     - Bit 15 of entry 35 inverted in the port C read of bits 8 to 15. The
+       sequencer reads port C only at the accumulators, entries 16 to 31.
+     - Caught by ``registers``, which reads every entry on every port with a
+       value and then its complement
+   * - Tile 4 (all), ``const_add.sv`` line 35
+     - Bit 3 of the row sum taken as 1 in the all-ones term of the final
+       adder. The sum then changes only for a row sum of 0x7ffffff7 with a
+       carry of 0x7fffffff, which a pass row gives from a bank element of
+       p - 8 and the constant p. The top sends only reduced constants.
+     - Caught by ``arithmetic``, which adds p as well. The final adder proof
+       (``formal/final_add.sby``) also fails on it.
+   * - Tile 8 (all), ``tile_regfile.sv`` line 70
+     - The port C term of entry 38 lost in bits 0 to 7
+     - Caught by ``registers``
+   * - Tile 9 (all), ``tile_regfile.sv`` line 70
+     - Bit 3 of the port A read of entries 0 to 14 held at 0. The sequencer
+       reads a base entry on port A only through the bypass, in the cycle
+       that its row writes it.
+     - Caught by ``registers``
+   * - Tile 94 (control), ``mul_reduce.sv`` line 100
+     - ``staged_valid`` held high, so the last product is written again in
+       every cycle. The top never writes one entry on both W0 and W1, so the
+       repeated write puts back the value that the entry holds.
+     - Caught by ``registers``, which writes the base entries on W0 and then
+       on W1
+   * - Top 13 (all), ``sram_256x128.sv`` line 16
+     - The write enable of the leaf buffer's upper macro held high, so each
+       leaf read also writes the held input row into the row that it reads.
+       Only a second read of that row before it is written again would show
+       it. The scheduler reads each leaf once, after the leaf is written.
+     - Open. It has no proof, since one needs the scheduler's whole job
+       table and tile assignment, and ``abc pdr`` on the top with one
+       watched row did not finish within 45 minutes.
+   * - Top 18 (all), ``job_scheduler.sv`` line 864
+     - Entry 0 counted in the head view whenever it is valid. Entries are
+       taken at the tail and freed at the head, so the head entry is valid
+       whenever any entry is.
+     - Equivalent, ``formal/head_view.sby``. It fails when the same term is
+       held at 0, which hides the head when the head is entry 0.
+   * - Top 98 (control), ``tile_regfile.sv`` line 38
+     - The W0 term of the clock enable of entry 10 in ``u_tile_1`` held at 0.
+       The sequencer's multiply destinations are accumulators and cubes, 16
+       to 47, so W0 never writes a base entry at the top.
+     - Equivalent, ``formal/base_write.sby``, over every input of the
+       sequencer. It fails when the sequencer's accumulator offset loses bit
+       4.
+   * - Top 103 (control), ``job_scheduler.sv`` line 279
+     - ``last_third`` takes the inverse of ``last_second``, so a scan reports
+       done early and a part-full batch starts before the scan has counted
+       the younger trees. Only the timing of the output shows it.
+     - Caught by ``stream_1`` and ``stream_2``, whose figures the bench holds
+       within 1% of the batch model since the model follows the scheduler's
+       scan rule: with the mutant they read 723 and 738 cycles per
+       permutation against 692 and 725.
+
+The mutant survivors run (Mutant survivors, in the run records) ran
+``signoff run`` with ``--only lock,design,bench,mutants`` at three jobs on
+both levels with these benches, and with a twelfth top run (``batch_hold``)
+that was later left out for ``mixed_128_1``. Counts are the mutants caught,
+with those that the command proved equivalent or set aside in parentheses.
+Survivor 103 was then caught by ``stream_1`` and ``stream_2`` as above, on
+the mutated RTL, outside sign-off's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Draw
+     - Release run of ``make signoff``
+     - Mutant survivors run
+   * - Tile, all modules
+     - 26 of 30 (1 equivalent)
+     - 30 of 30 (1 equivalent)
+   * - Tile, control
+     - 19 of 20
+     - 20 of 20
+   * - Top, all modules
+     - 28 of 30 (2 equivalent, 1 set aside)
+     - 28 of 30 (2 equivalent, 1 set aside)
+   * - Top, control
+     - 18 of 20 (1 equivalent)
+     - 19 of 20 (1 equivalent)
+
+The survivors left in that run are top 13, top 18 and top 98. The proofs above
+cover 18 and 98, which the command could not decide, so top 13 is the one
+survivor that stays without an answer. The tile's own bench counts in the
+mutants check but not at a release, where the draws are judged on the top
+bench alone, and there the tile still catches 26 of 30 and 19 of 20.
 
 The reviewers also recomputed and found sound the multiply count (5,376 slots,
 and 45 and 39-multiply chains from d = 0x66666665), the MDS row bound, the

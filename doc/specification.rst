@@ -253,6 +253,10 @@ A micro-op is ``uop_code`` (34 bits, the ``uop_t`` structure of
      - 0
      - Send the row result plus ``uop_const``, mod p, out on ``digest_data``
 
+The sum with ``uop_const`` is reduced modulo p for every 31-bit constant, so
+the all-ones value, which is p itself, adds 0. The top sends only constants
+that its input stream has reduced, but the tile's own bench also sends p.
+
 Micro-op timing
 ~~~~~~~~~~~~~~~
 

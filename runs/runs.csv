@@ -38,3 +38,4 @@ tile-views-slew,both,frozen RTL,sign-off's timing sessions of the fourth top on 
 release-run,both,frozen RTL,make signoff from a clean checkout to the end (tile SIGNOFF PASS; top SIGNOFF OPEN: electrical 2 slew pins and clocks port skew and lvs wells; check-flat open at -20.6),9.4,0,6.6,0,0,5995.0,,release_run.rst
 model-scan,model,frozen RTL,batch model with the scheduler's scan rule and launch and trim timings,,,,,,,,throughput_model.rst
 bench-4,giewont_mtb,frozen RTL,RTL bench (12 runs),,,,,,,,throughput_model.rst
+mutants-1,both,frozen RTL,lock design bench and mutants at three jobs (tile 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20; survivors top 13 18 98),,,,,,,,mutant_survivors.rst

@@ -44,3 +44,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# The sequencer sends one fixed program, so this bench drives the tile's own ports, where every
+# entry can be read on every port, W0 and W1 can write one entry, and a constant can be p.
+[[extra_bench]]
+top = "hash_tile_ports_tb"
+files = ["tb/hash_tile_ports_tb.sv"]
+plusargs = ["+test=registers", "+test=arithmetic"]

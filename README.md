@@ -81,8 +81,9 @@ the specification's estimates, which loosens the size check. The bench took 30 s
 a quiet machine and 87 s beside the flow in the release run, against an aim of 40 s,
 and a twelfth run has been added since. Alternating 128-leaf and one-leaf trees, the
 stream with the least margin, read 735 cycles per permutation on that run
-(`mixed_128_1`), as in the batch model (`runs/throughput_model.rst`). Design
-review lists logic in the tile that no input reaches.
+(`mixed_128_1`), as in the batch model (`runs/throughput_model.rst`). One mutant
+of the top survives every bench run without a proof of equivalence, the leaf buffer's
+write enable held high (design review, Mutant survivors).
 
 ## Test
 
@@ -131,10 +132,10 @@ module (`PYTHON_EXE` names that interpreter, `python3` by default).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `giewont_pkg.sv` holds the shared sizes and micro-op timing |
-| `tb/` | the self-checking top-level testbench and the SRAM simulation models |
+| `tb/` | the self-checking top-level testbench, the bench of the tile's ports and the SRAM simulation models |
 | `model/` | the bit-exact reference model and the batch-level throughput model |
 | `tests/` | the vector generator, its vectors in `tests/cases/`, unit benches |
-| `formal/` | the proof of the tile's final modular adder |
+| `formal/` | proofs of the tile's final modular adder, of the multiply destinations at the top and of the scheduler's head view |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and hooks by level, shared scripts in `flow/scripts/` |
 | `scripts/` | the project's own checks |
