@@ -95,3 +95,50 @@ with 46 buffers and 5 resized cells in 67 s:
    [INFO RSZ-0034] Found 27 slew violations.
    [INFO RSZ-0039] Resized 5 instances.
    [INFO RSZ-0038] Inserted 46 buffers in 26 nets.
+
+The tile's hold budget on its inputs
+------------------------------------
+
+Flat timing's worst setup path into a tile (``runs/flat_timing.rst``) spends
+183.2 ps at SS in four hold buffers just inside the tile pin. The tile's hold
+repair put one to five buffers behind every one of its 327 inputs (three or
+more behind 288 of them), because the tile's constraints gave every input a
+hold budget of 0 ps after the mean clock arrival. The top drives each of them
+from a register of its own, through its clock-to-output and a wire, and flat
+timing at FF had every path into a tile but four scan paths at least 39 ps
+over its hold. The functional inputs now get 25 ps in both modes, and the scan
+inputs keep 0 ps. The top's timing on the tile's views holds the rest, and
+repairs it on the top's side where a path needs it.
+
+The tile was built again at four threads with its outline kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+     - rebuilt tile
+   * - hold buffers from the repair after the tree
+     - 2,228
+     - 1,545
+   * - instances (final report)
+     - 32,215
+     - 31,515
+   * - cell area
+     - 4,565.5 um2
+     - 4,514.3 um2
+   * - setup at the final report
+     - +17.90 ps
+     - +17.86 ps
+   * - hold at the final report
+     - +2.52 ps
+     - -0.06 ps
+   * - sign-off slack, setup at SS / hold at FF
+     - +17.9 / +4.8 ps
+     - +17.9 / +2.4 ps
+
+Its first sign-off failed hold in shift mode only, at -18.3 ps at FF on
+``uop_const[3]`` into ``u_ctrl/row_constant[3]``, because the shift mode's
+constraints still gave the functional inputs 0 ps while the flow had repaired
+them against 25 ps. With the same budget in shift mode the slack check passed
+all 30 items.
