@@ -140,5 +140,10 @@ The tile was built again at four threads with its outline kept:
 Its first sign-off failed hold in shift mode only, at -18.3 ps at FF on
 ``uop_const[3]`` into ``u_ctrl/row_constant[3]``, because the shift mode's
 constraints still gave the functional inputs 0 ps while the flow had repaired
-them against 25 ps. With the same budget in shift mode the slack check passed
-all 30 items.
+them against 25 ps, and its sdc check failed on the same inputs, since the
+tile's sign-off configuration still held every input's earliest change to
+0 ps after the mean. That run was stopped after 22 checks (20 passed,
+DRC, gatesim, mutants and the drop not reached). With the shift mode's budget
+matched and the configuration's port entries at 25 ps for the functional
+inputs and 0 ps for ``scan_in``, ``signoff run --only
+slack,sdc,constrained,exceptions`` on the rebuilt tile passed all four.
