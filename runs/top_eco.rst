@@ -246,3 +246,24 @@ threads) the ECO's router took 16.5 GB at three threads, and the machine has
 to route as with all of them (see the first section), so the step is still
 untested past that point, and it stays off until a run routes it to the end
 and sign-off reads the result.
+
+A third trial ran on the release run's own routed top (build rel7, the fill
+stage at three threads, with nothing else of that size on the machine at
+first). Its choice:
+
+.. code-block:: text
+
+   extracted, before the routing ECO: setup 6.12 ps, hold 5.20 ps, 2 pins over the slew limit,
+     port skew 46.96 ps (1 of 558 port registers outside 40 ps)
+   slew: no equivalent cell of u_digest1_low.read_data\[92\]$_DFF_P_ (SDFHx1_ASAP7_75t_L)
+     brings _25151_/C2 within the limit
+   slew: _30345_ NAND2x1_ASAP7_75t_L -> NAND2x2_ASAP7_75t_L for _30346_/B
+   port skew: u_digest_collector.status_sent$_SDFF_PN0_ from clknet_leaf_34_clock_spine_regs
+     (+46.96 ps) to clknet_leaf_30_clock_spine_regs (about +0.01 ps)
+
+The router's first pass reached 10% with no violation after 9 minutes and
+14.2 GB. The trial was stopped there to give its memory to a new build of the
+top, since at that pace the first pass alone takes about 90 minutes at three
+threads. Even routed, the step would leave ``_25151_/C2``, whose driver is a
+flop with no larger twin, so the slew repair before the router is where that
+pin is mended (``runs/top_closure.rst``). The step stays off.

@@ -61,15 +61,20 @@ four-state simulation, the SLVT share, the clock report and the n-well taps pass
 timing misses setup at SS by 20.6 ps on the load bus into `u_tile_0`, an item in
 `signoff/pending`, and passes hold (+2.9 ps at FF) and the shift mode.
 
-Two changes came after the release run and are not yet in a build. The tile's views now give
-each input's setup and hold as tables over the slew at the pin, with the tile's own
-on-chip variation, which OpenSTA had left out, and each input has a 320 ps transition
-limit (`runs/tile_views.rst`). Timed on the new views, the fourth routing pass misses
-setup into the tiles by up to 23.7 ps, within 5.1 ps of flat timing, and 360 of its nets
-into the tiles are over the limit, so the top must be built again on them. A routing ECO
-step for the slew pins and the late port register (`TOP_ECO_ROUTE`, off by default)
-chooses and makes its edits on the fourth pass, but its router has not yet run to the
-end (`runs/top_eco.rst`). None of the misses needs an RTL change.
+Since the release run the flow has changed in ways that no release run has yet
+built, and `runs/top_closure.rst` records each change with the runs that judged it.
+The tile's views give each input's setup and hold as tables over the slew at the pin,
+with the tile's own on-chip variation, a 320 ps transition limit on each input, and
+clock-to-output arcs fitted to the tile's derated arrivals (`runs/tile_views.rst`).
+The tile's functional inputs have a hold budget of 25 ps, which removed about 680 of
+its hold buffers, most of the tile's share of the flat-timing miss; the rebuilt tile
+passes sign-off's timing checks. At the top, the core's M5 straps are 5.4 um apart with
+the in-between straps only across the channels, which halves the spine's via stacks and
+keeps the drop, port registers outside 30 ps of the mean move to a nearby clock leaf
+when the tree is built, and the slew repair runs again after the timing repairs. The
+routing ECO step (`TOP_ECO_ROUTE`) stays off: its router takes about 14 GB and, at
+three threads, 9 minutes for each tenth of its first pass over the whole top
+(`runs/top_eco.rst`). No RTL has changed.
 
 On this machine a whole release run takes about nine hours: the tile 1 h 50 min at four
 threads, the top 4 h 50 min (3 h 21 min of it in the detailed router at twelve threads),
