@@ -147,3 +147,42 @@ DRC, gatesim, mutants and the drop not reached). With the shift mode's budget
 matched and the configuration's port entries at 25 ps for the functional
 inputs and 0 ps for ``scan_in``, ``signoff run --only
 slack,sdc,constrained,exceptions`` on the rebuilt tile passed all four.
+
+The router on the lighter grid
+------------------------------
+
+A first build of this pass (build s9: the release run's tile with the mended
+views, this pass's top flow) reached global route with no overflow, setup
+-0.07 ps and hold -14.6 ps at FF on the global routes (release run: +10.3 ps
+and +10.4 ps). The hold miss is a scan path between two SRAM read-data
+registers (``u_digest0_low.read_data[95]`` into ``u_digest1_low.read_data[100]``
+at ``SI``), which the hold patch left because the buffer that drives the
+endpoint also feeds logic with less than its 80 ps of setup reserve. The patch
+now puts the delay cell at the endpoint in that case.
+
+Its detailed route ran at twelve threads, beside other runs that kept the
+machine over its 15 cores, so its wall times are longer than a quiet run's and
+its processor times are the figure to compare. The first pass left 11,318
+violations in 8 h 10 min of processor time (66.7 min), against the release
+run's 14,049 in 8 h 23 min (55.1 min):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   release run, grid C, first pass
+   Metal Spacing      115    193      0   1278      0    359      0    333      0    230      0     54
+   Recheck             13   2067      0   1620      0    831      0    313      0    121      0     42
+   Short                0    641     21    299     11    321     50    355      3     84     15     51
+   eolKeepOut           0   1896      0    320      0    864      0    144      0     26      0     18
+   this pass, 5.4 um with the channels at 2.7 um, first pass
+   Metal Spacing      110    167      0    752      0    306      0    283      0    203      0     47
+   Recheck             13   2077      0   1323      0    421      0    230      0     92      0     25
+   Short                0    607     23    247     14    242     38    251      3     83     19     47
+   eolKeepOut           0   1677      0    291      0    484      0    126      0     22      0     29
+
+The router saw 91,215 V2 shapes, against 161,835 on grid C. The violations
+fell most on M3 and M4 (spacing on M3 by 41%, rechecks and end-of-line
+keep-outs on M4 by half), where the M2 to M5 via stacks put their pads, while
+those on M2, at the cells' pins, stayed where they were. The first pass's
+processor time hardly moved, so the grid alone does not shorten it; the gain,
+if any, comes in the later passes, which begin from fewer violations.
