@@ -156,9 +156,9 @@ views, this pass's top flow) reached global route with no overflow, setup
 -0.07 ps and hold -14.6 ps at FF on the global routes (release run: +10.3 ps
 and +10.4 ps). The hold miss is a scan path between two SRAM read-data
 registers (``u_digest0_low.read_data[95]`` into ``u_digest1_low.read_data[100]``
-at ``SI``), which the hold patch left because the buffer that drives the
-endpoint also feeds logic with less than its 80 ps of setup reserve. The patch
-now puts the delay cell at the endpoint in that case.
+at ``SI``), which the hold patch left because the input of the buffer that
+drives the endpoint has less setup slack than the patch's reserve of 80 ps. The
+patch now puts the delay cell at the endpoint in that case.
 
 Its detailed route ran at twelve threads, beside other runs that kept the
 machine over its 15 cores, so its wall times are longer than a quiet run's and
