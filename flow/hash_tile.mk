@@ -149,8 +149,9 @@ tile-final: $(TILE_BUILD)/final.stamp
 # The three corners run side by side, one session at a time each (about 1.5 GB).
 TILE_VIEW_SLEWS ?= 10 40 80 160 320
 # The clock-to-output arcs lack the tile's own derates, which the top's timing of the tile's outputs
-# then misses, so the base session also times every output at this second load (fF) and the merge
-# fits each arc to both arrivals.
+# then misses, so the base session of the routed tile's views also times every output at this second
+# load (fF) and the merge fits each arc to both arrivals. The placed tile has no clock tree, and its
+# views keep the arcs as written.
 TILE_VIEW_LOAD = 40
 TILE_SLEW_VIEWS = $(TILE_BUILD)/slew_views
 
@@ -160,12 +161,12 @@ define tile_views_write
 	for corner in slow fast typical; do \
 		( $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner VIEW_SOURCE=$(1) VIEW_DIR=$(TILE_SLEW_VIEWS) TILE_VIEW=1 \
-			VIEW_OUTPUT_LOAD=$(TILE_VIEW_LOAD) || exit 1; \
+			$(if $(4),VIEW_OUTPUT_LOAD=$(4)) || exit 1; \
 		for slew in $(3); do \
 			$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$${corner}_$${slew}ps \
 				VIEW_CORNER=$$corner VIEW_SOURCE=$(1) VIEW_DIR=$(TILE_SLEW_VIEWS) TILE_VIEW=1 VIEW_INPUT_SLEW=$$slew || exit 1; \
 		done; \
-		$(PYTHON) flow/scripts/view_merge.py --output-arcs --base $(TILE_SLEW_VIEWS)/hash_tile_$$corner.lib \
+		$(PYTHON) flow/scripts/view_merge.py $(if $(4),--output-arcs) --base $(TILE_SLEW_VIEWS)/hash_tile_$$corner.lib \
 			$(foreach slew,$(3),--view $(slew) $(TILE_SLEW_VIEWS)/hash_tile_$${corner}_$(slew)ps.lib) \
 			--output $(2)/hash_tile_$$corner.lib ) > $(TILE_SLEW_VIEWS)/$$corner.log 2>&1 & \
 	done; \
@@ -179,7 +180,7 @@ endef
 tile-views: tile-final
 	rm -rf $(TILE_VIEWS).new
 	mkdir -p $(TILE_VIEWS)
-	$(call tile_views_write,$(TILE_VIEW_SOURCE),$(TILE_VIEWS).new,$(TILE_VIEW_SLEWS))
+	$(call tile_views_write,$(TILE_VIEW_SOURCE),$(TILE_VIEWS).new,$(TILE_VIEW_SLEWS),$(TILE_VIEW_LOAD))
 	for view in $(TILE_VIEWS).new/*; do \
 		cmp -s $$view $(TILE_VIEWS)/$$(basename $$view) || cp $$view $(TILE_VIEWS)/ || exit 1; \
 	done

@@ -96,11 +96,7 @@ if {[info exists ::env(VIEW_OUTPUT_LOAD)] && ![info exists ::env(VIEW_INPUT_SLEW
       set_load -min -pin_load [expr {[lindex $load 0] * 1e15}] $port
       set_load -max -pin_load [expr {[lindex $load 1] * 1e15}] $port
     }
-    if {[file exists $parasitics]} {
-      read_spef $parasitics
-    } else {
-      estimate_parasitics -placement
-    }
+    read_spef $parasitics
     dict for {port load} $loads {
       foreach transition {rise fall} {
         set ends [find_timing_paths -${transition}_to $port -path_delay max]
