@@ -35,18 +35,6 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set budget [expr {0.6 * [get_property [get_clocks core_clk] period]}]
 set_input_delay {*}$outside -max $budget $inputs
-
-# The top drives every input but scan_in from a register of its own, through its clock-to-output and
-# a wire. A hold budget of 0 ps put one to five hold buffers behind every input (three or more behind
-# 288 of the 327), most of the tile's share of the worst setup path into a tile in flat timing, where
-# the same inputs held at least 39 ps at FF. They get 25 ps, and the top's timing on the tile's views
-# holds the rest. The scan inputs keep 0 ps, as in shift mode.
-set scan_inputs [get_ports scan_in*]
-set data_inputs {}
-foreach port $inputs {
-  if {![string match scan_in* [get_full_name $port]]} { lappend data_inputs $port }
-}
-set_input_delay {*}$outside -min 25 $data_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -22,15 +22,6 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival shift_clk]
 set budget [expr {0.6 * [get_property [get_clocks shift_clk] period]}]
 set_input_delay {*}$outside -max $budget $inputs
-
-# The functional inputs get the func mode's hold budget of 25 ps, since the same registers of the top
-# drive them in both modes.
-set scan_inputs [get_ports scan_in*]
-set data_inputs {}
-foreach port $inputs {
-  if {![string match scan_in* [get_full_name $port]]} { lappend data_inputs $port }
-}
-set_input_delay {*}$outside -min 25 $data_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -14,20 +14,9 @@ sdc = ["constraints/hash_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/hash_tile_shift.sdc"]
 
-# Tile ports are registered at the edge, with 60% of the period outside the tile. The top drives every
-# input but scan_in from a register of its own, so those inputs may change no sooner than 25 ps after
-# the mean clock arrival; the top's sign-off holds that against the tile's views, and flat timing
-# across both levels checks the paths themselves. The scan inputs keep 0 ps.
+# tile ports are registered at the edge, with 60% of the period outside the tile
 [[timing.port]]
 name = "*"
-modes = ["func"]
-input_ns = [0.025, 0.5328]
-output_ns = [0.0, 0.5328]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.5328]
 output_ns = [0.0, 0.5328]
@@ -36,14 +25,6 @@ load_ff = 4
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
-input_ns = [0.025, 6.0]
-output_ns = [0.0, 6.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
