@@ -45,3 +45,4 @@ tile-hold25,hash_tile,frozen RTL,tile rebuilt with a 25 ps hold budget on its fu
 closure-1,giewont_mtb,frozen RTL,top on the release tile's mended views with this pass's flow to global route (no overflow) and the detailed router's first pass (11318 violations),-0.1,-0.1,-14.6,0,11318,,,top_closure.rst
 flat-readback,both,frozen RTL,check-flat on the release build with the stitch's read-back of every joined net (func SS setup -20.6; FF hold +2.9; shift pass),-20.6,-69.4,2.9,,,,,flat_timing.rst
 handoff-rel7,both,frozen RTL,make handoff on the release build (views read back within 2 ps at SS FF TT; SDCs read back clean),,,,,,,,handoff.rst
+closure-2,giewont_mtb,frozen RTL,top on the 25 ps hold-budget tile's views with this pass's flow (global route stopped after the hold repair on congestion: EST-0005),10.3,,12.5,,,,,top_closure.rst
