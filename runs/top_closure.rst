@@ -149,24 +149,29 @@ inputs and 0 ps for ``scan_in``, ``signoff run --only
 slack,sdc,constrained,exceptions`` on the rebuilt tile passed all four.
 
 The top was then built on the rebuilt tile's views with this pass's flow
-(build s9b2). After the tree it held setup +10.3 ps and hold +12.5 ps. At
+(build s9b2). After the tree it held setup +10.3 ps and hold +12.5 ps, and
+the port-register step had moved 96 registers (2 on the first build). At
 global route the setup and hold repair found 1,510 endpoints with hold
-violations against 634 on the release tile's views, nearly all of them paths
-into the tiles, since the top's 30 ps repair margin now had to make up what the
-tile no longer held. After their repair the incremental global route ended
-congested (``GRT-0115``), and the next parasitic estimate stopped the stage:
+violations against 634 on the first build, the worst on scan paths between
+SRAM read-data registers (-62.7 ps at ``u_digest0_low.read_data[57]`` ``SI``)
+and on ``u_stream_ingest.beat[179]``, where the repair stayed for 130 of its
+rows; none of the rows it printed was a path into a tile. After their repair
+the incremental global route ended congested (``GRT-0115``), and the next
+parasitic estimate stopped the stage:
 
 .. code-block:: text
 
    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-The budget moves the hold buffers from the tile to the top, where every
-input of every tile gets its own and the channels fill, so it is back at 0 ps
-in both modes and in the tile's sign-off configuration. The tile's share of
-the flat-timing miss is left to the top's repair on the mended views, which on
-the first build held setup into the tiles at +12.6 ps on the global routes
-(``u_tile_3/load_data[98]``).
+This build differs from the first in three inputs, the tile's budget, the
+fitted clock-to-output arcs of its views and a tree on which the port-register
+step moved many more registers, and the run does not tell which of them raised
+the hold count. Until a build separates them the budget is back at 0 ps in both
+modes and in the tile's sign-off configuration, the flow that reached a clean
+global route. The tile's share of the flat-timing miss is left to the top's
+repair on the mended views, which on the first build held setup into the tiles
+at +12.6 ps on the global routes (``u_tile_3/load_data[98]``).
 
 The router on the lighter grid
 ------------------------------

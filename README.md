@@ -68,8 +68,8 @@ with the tile's own on-chip variation, a 320 ps transition limit on each input, 
 clock-to-output arcs fitted to the tile's derated arrivals (`runs/tile_views.rst`).
 A hold budget of 25 ps on the tile's functional inputs removed about 680 of its hold
 buffers, most of the tile's share of the flat-timing miss, but the top built on that
-tile then had 1,510 hold endpoints to mend at global route, and its global route ended
-congested, so the budget is back at 0 ps. At the top, the core's M5 straps are 5.4 um apart with
+tile stopped at global route, congested after mending 1,510 hold endpoints, for a cause
+not yet separated from the other changes, so the budget is back at 0 ps. At the top, the core's M5 straps are 5.4 um apart with
 the in-between straps only across the channels, which halves the spine's via stacks and
 keeps the drop, port registers outside 30 ps of the mean move to a nearby clock leaf
 when the tree is built, and the slew repair runs again after the timing repairs. The
