@@ -168,8 +168,8 @@ This build differs from the first in three inputs, the tile's budget, the
 fitted clock-to-output arcs of its views and a tree on which the port-register
 step moved many more registers, and the run does not tell which of them raised
 the hold count. Until a build separates them the budget is back at 0 ps in both
-modes and in the tile's sign-off configuration, the flow that reached a clean
-global route. The tile's share of the flat-timing miss is left to the top's
+modes and in the tile's sign-off configuration, the flow whose global route
+ended with no overflow. The tile's share of the flat-timing miss is left to the top's
 repair on the mended views, which on the first build held setup into the tiles
 at +12.6 ps on the global routes (``u_tile_3/load_data[98]``).
 
