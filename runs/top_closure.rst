@@ -182,8 +182,11 @@ views, this pass's top flow) reached global route with no overflow, setup
 and +10.4 ps). The hold miss is a scan path between two SRAM read-data
 registers (``u_digest0_low.read_data[95]`` into ``u_digest1_low.read_data[100]``
 at ``SI``), which the hold patch left because the input of the buffer that
-drives the endpoint has less setup slack than the patch's reserve of 80 ps. The
-patch now puts the delay cell at the endpoint in that case.
+drives the endpoint has less setup slack than the patch's reserve of 80 ps. A
+version of the patch that then puts the delay cell at the endpoint itself was
+tried on that build's global-route database with placement parasitics: it
+added 1,114 delay cells, and some of them went ahead of register clock pins,
+so it was not taken into the flow. The miss stays open for the next build.
 
 Its detailed route ran at twelve threads, beside other runs that kept the
 machine over its 15 cores, so its wall times are longer than a quiet run's and
