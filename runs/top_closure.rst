@@ -214,3 +214,14 @@ keep-outs on M4 by half), where the M2 to M5 via stacks put their pads, while
 those on M2, at the cells' pins, stayed where they were. The first pass's
 processor time hardly moved, so the grid alone does not shorten it; the gain,
 if any, comes in the later passes, which begin from fewer violations.
+
+Not yet run
+-----------
+
+No release run of ``make signoff`` has built this pass's flow. The first
+build's detailed route was still running when this record was written, so
+its routed slew, port skew, hold, flat timing and the router's total time are
+not known, nor whether the 27 slew pins that the second slew repair mended stay
+mended once routed. The tile's 25 ps budget is not in the flow (above). The
+routing ECO is still untested past its router's first tenth. The hand-off
+(``runs/handoff.rst``) has been built from the release run only.
