@@ -119,6 +119,14 @@ nothing. Thread counts are pinned (`TILE_THREADS`, `CORES`, `TOP_ROUTE_CORES`,
 `TOP_SIGNOFF_CORES`), since placement and routing depend on them, and the own checks run
 two at a time (`CHECK_JOBS`).
 
+`make handoff`, after `make signoff`, writes the integration team's files into
+`build/handoff` (GDS, netlists, the SPEF that sign-off timed, standalone SDC for each
+mode, LEF and Liberty at SS, FF and TT for both levels, the sign-off reports and a
+manifest) and reads the top's views back in a fresh OpenROAD session, which must agree
+with the routed top within 2 ps (doc/integration.rst, Hand-off views). It has run on the
+release build only (`runs/handoff.rst`). `make formal` runs the three proofs in `formal/`
+(about 40 s).
+
 The top's sign-off fails its n-well item on the wells inside the tiles. The check counts
 those wells but credits only the top's own taps, since it traces a hardened tile to its
 pins alone, so the item stays open in `signoff/pending` as a fault of the command. The
