@@ -80,7 +80,11 @@ three threads, 9 minutes for each tenth of its first pass over the whole top
 On this machine a whole release run takes about nine hours: the tile 1 h 50 min at four
 threads, the top 4 h 50 min (3 h 21 min of it in the detailed router at twelve threads),
 then the top's sign-off (about an hour at twelve jobs) and the own checks (about 45
-minutes).
+minutes). Since then the tile's views take 7 minutes in place of 18, the tile's flow runs
+at twelve threads while nothing else runs, and the own checks run two at a time. The
+lighter grid cut the router's first-pass violations from 14,049 to 11,318 but not its
+processor time. No whole run has been timed on these changes, and the aim of six hours
+is not yet shown.
 
 Other open items stand in `signoff/pending`. The locked planned cell counts are twice
 the specification's estimates, which loosens the size check. The bench took 30 s on
