@@ -67,8 +67,12 @@ gates is cut from 20 to 10 ps, since at 20 ps the ``out_data`` registers sat
 
 Run on the release top's tree (``4_cts.odb`` of build rel7) the step found 63
 port registers outside 30 ps, ``status_sent`` among them at +56.1 ps (SS) and
-+35.3 ps (FF), and moved it to a leaf at +0.9 ps. On the first build of this
-pass it moved 7 registers and left none outside 30 ps.
++35.3 ps (FF), and moved it to a leaf at +0.9 ps. On this pass's first build
+it moved 7 registers on grid C and 2 on the lighter grid below, and left none
+outside 30 ps either time; on the build on the rebuilt tile it moved 96. At
+global route the first build's estimate had 17 of them more than 30 ps from
+the mean, the ``out_data`` registers up to 35.3 ps early at SS, all inside
+sign-off's 44.4 ps.
 
 The same step after global route, on the routed tree's estimate, stopped the
 stage three times with ``EST-0104`` (inconsistent parasitics state): once when
