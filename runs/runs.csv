@@ -42,7 +42,7 @@ mutants-1,both,frozen RTL,lock design bench and mutants at three jobs (tile 30 o
 grid-probe,giewont_mtb,frozen RTL,release top's grid rebuilt with M5 at 5.4 um and 2.7 um across the channels then signoff --only ir (VDD 1.26% VSS 1.28%),,,,,,,,top_closure.rst
 route-eco-trial-3,giewont_mtb,frozen RTL,fill stage with the routing ECO on the release top (edits chosen; router stopped at 10% of its first pass after 9 min at three threads),6.1,,5.2,,,,,top_eco.rst
 tile-hold25,hash_tile,frozen RTL,tile rebuilt with a 25 ps hold budget on its functional inputs to GDS and views; signoff slack sdc constrained exceptions pass,17.9,0,2.4,0,,4514.3,,top_closure.rst
-closure-1,giewont_mtb,frozen RTL,top on the release tile's mended views with this pass's flow to global route (no overflow) and the detailed router's first pass (11318 violations),-0.1,-0.1,-14.6,0,11318,,,top_closure.rst
+closure-1,giewont_mtb,frozen RTL,top on the release tile's mended views with this pass's flow to global route (no overflow) and the detailed router's first two passes (11318 and 1417 violations),-0.1,-0.1,-14.6,0,1417,,,top_closure.rst
 flat-readback,both,frozen RTL,check-flat on the release build with the stitch's read-back of every joined net (func SS setup -20.6; FF hold +2.9; shift pass),-20.6,-69.4,2.9,,,,,flat_timing.rst
 handoff-rel7,both,frozen RTL,make handoff on the release build (views read back within 2 ps at SS FF TT; SDCs read back clean),,,,,,,,handoff.rst
 closure-2,giewont_mtb,frozen RTL,top on the 25 ps hold-budget tile's views with this pass's flow (global route stopped after the hold repair on congestion: EST-0005),10.3,,12.5,,,,,top_closure.rst

@@ -216,8 +216,12 @@ The router saw 91,215 V2 shapes, against 161,835 on grid C. The violations
 fell most on M3 and M4 (spacing on M3 by 41%, rechecks and end-of-line
 keep-outs on M4 by half), where the M2 to M5 via stacks put their pads, while
 those on M2, at the cells' pins, stayed where they were. The first pass's
-processor time hardly moved, so the grid alone does not shorten it; the gain,
-if any, comes in the later passes, which begin from fewer violations.
+processor time hardly moved. The second pass left 1,417 violations (release
+run 1,747) in 12 h 27 min of processor time (78.7 min), against 10 h 58 min
+(61.6 min). With more threads than cores, processor time grows too, so neither
+figure of this build is clean, and the grid's effect on the router's time is
+not shown. The router was still in its third pass when this record was
+written.
 
 Not yet run
 -----------
