@@ -602,13 +602,25 @@ and one at each input slew of 10, 40, 80, 160 and 320 ps, and reads the tile's
 views and the SRAMs' Liberty. ``flow/scripts/view_merge.py`` turns each
 input's setup and hold into a table over the input slew, adds the shift that
 the top's own 5% derates give, and sets a 320 ps transition limit on each
-input. ``write_timing_model`` leaves the derates out of the clock-to-output
-arcs too, and lumps each port's net into the pin capacitance, which drops the
-wire's resistance ahead of the load. The session at the SDC's drive therefore
-times every output again at 4 fF (the SDC's load) and at 40 fF, and the merge
-moves each clock-to-output table onto those two arrivals, linearly in the load
-between them. No session drives ``clk``, because ``write_timing_model`` would
-add that driver's delay to every arc.
+input. ``write_timing_model`` lumps each port's net into the pin
+capacitance, which drops the wire's resistance ahead of the load. The session
+at the SDC's drive therefore times every output again, without the derates, at
+4 fF (the SDC's load) and at 40 fF, and the merge moves each clock-to-output
+table onto those two arrivals, linearly in the load between them. No session
+drives ``clk``, because ``write_timing_model`` would add that driver's delay
+to every arc.
+
+The clock-to-output arcs hold no derates, as a timing model's delays do not.
+The reader's cell derates apply to a macro's arcs: in OpenSTA the top SDC's
+5% moves the tile output ``u_tile_0/digest_data[0]`` from 489.07 to 513.52 ps
+at SS (late) and from 270.84 to 257.29 ps at FF (early). The chip applies its
+own OCV to each instance of the block the same way, for example
+``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay 1.05``
+on the instance, which gives the block's own 5%. The setup and hold
+constraints at the inputs are checks, which a cell-delay derate does not
+reach, so they carry the block's derates already. Arcs fitted to derated
+arrivals would count the derates twice, and at FF would give hold 5% of the
+arc too much.
 
 The top's views leave the following out.
 
@@ -630,12 +642,14 @@ The top's views leave the following out.
 
 The tile's views are those of ``make tile-views`` for the build, written in
 the same way, with the tile's derates in the input constraints and the
-clock-to-output arcs fitted to the tile's derated arrivals at 4 and 40 fF.
+clock-to-output arcs fitted to the tile's arrivals, without derates, at 4 and
+40 fF. The top's SDC derates them by its own 5%, which equals the tile's.
 
 The read-back checks the top's views. A fresh OpenROAD session reads the
 technology LEF, the top's LEF and one corner's Liberty, and a one-instance
 netlist made from the ports of ``giewont_mtb.v``, and links it. LEF, Liberty
-and netlist must hold the same pins. The session then times the stream ports
+and netlist must hold the same pins. It derates the instance's cells by 5%
+early and late, as the chip would. The session then times the stream ports
 with zero external delays: setup and hold at every input at slews of 30, 80
 and 200 ps, and clock-to-output at every output into 4 and 20 fF. A second
 session times the routed top the same way with sign-off's extraction, the

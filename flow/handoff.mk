@@ -107,6 +107,9 @@ HANDOFF_OUTPUTS = in_ready out_valid out_data[*]
 HANDOFF_PORT_SLEWS = 30 80 200
 HANDOFF_LOADS = 4 20
 HANDOFF_TOLERANCE_PS = 2
+# The views' clock-to-output arcs hold no derates, and the reader derates the block's arcs as the
+# integration notes say, here by the top SDC's own 5% on cells.
+HANDOFF_VIEW_DERATES = 0.95 1.05
 HANDOFF_READBACK_VIEWS ?= $(HANDOFF_TOP)
 HANDOFF_REFERENCES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/reference_$(corner).tsv)
 HANDOFF_READBACKS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/checks/readback_$(corner).txt)
@@ -129,7 +132,7 @@ $(HANDOFF_READBACKS): $(HANDOFF_WORK)/checks/readback_%.txt: $(HANDOFF_WORK)/ref
 		HANDOFF_NETLIST=$(HANDOFF_TOP)/giewont_mtb.v HANDOFF_WRAPPER=$(HANDOFF_WORK)/giewont_mtb_wrapper.v \
 		HANDOFF_REFERENCE=$< HANDOFF_INPUTS="$(HANDOFF_INPUTS)" HANDOFF_OUTPUTS="$(HANDOFF_OUTPUTS)" \
 		HANDOFF_PORT_SLEWS="$(HANDOFF_PORT_SLEWS)" HANDOFF_LOADS="$(HANDOFF_LOADS)" HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
-		openroad -no_splash -no_init -threads 1 -exit flow/scripts/handoff_ports.tcl)
+		HANDOFF_VIEW_DERATES="$(HANDOFF_VIEW_DERATES)" openroad -no_splash -no_init -threads 1 -exit flow/scripts/handoff_ports.tcl)
 	@grep -E '^(handoff read-back|FIGURE|FAIL|PASS)' $(HANDOFF_WORK)/logs/readback_$*.log > $@
 	@grep -q '^PASS handoff read-back' $@ || { grep -v '^FAIL handoff read-back: [a-z_]* [^ ]* [a-z]* at' $@; exit 1; }
 

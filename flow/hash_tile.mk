@@ -148,10 +148,10 @@ tile-final: $(TILE_BUILD)/final.stamp
 # else from the view with the SDC's driving cell, and the merge stops if a slew view differs there.
 # The three corners run side by side, one session at a time each (about 1.5 GB).
 TILE_VIEW_SLEWS ?= 10 40 80 160 320
-# The clock-to-output arcs lack the tile's own derates, which the top's timing of the tile's outputs
-# then misses, so the base session of the routed tile's views also times every output at this second
-# load (fF) and the merge fits each arc to both arrivals. The placed tile has no clock tree, and its
-# views keep the arcs as written.
+# write_timing_model lumps each output's net into the pin's capacitance, so the base session of the
+# routed tile's views also times every output, without the derates, at this second load (fF), and the
+# merge fits each clock-to-output arc to both arrivals. The top's derates apply to the arcs. The placed
+# tile has no clock tree, and its views keep the arcs as written.
 TILE_VIEW_LOAD = 40
 TILE_SLEW_VIEWS = $(TILE_BUILD)/slew_views
 

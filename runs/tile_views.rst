@@ -100,3 +100,32 @@ Not run: a top built on the new views. Its repair must now bring 360 nets into
 the tiles within the 320 ps limit at SS and meet the tighter setup, and no run
 has yet shown what that costs. The CI views of the placed tile use only the 10
 and 320 ps points.
+
+Derates on the output arcs
+--------------------------
+
+The fit of the clock-to-output arcs above took the tile's derated arrivals.
+At the top, though, the SDC's cell derates also reach the tile's arcs. In a
+session on the closure pass's first top (``4_cts.odb``, placement parasitics,
+plain arcs), the path through ``u_tile_0/digest_data[0]`` gave the arc
+489.07 ps at SS with the derates cleared and 513.52 ps with the SDC's 5%
+(late), and 270.84 ps against 257.29 ps at FF (early). An arc fitted to the
+derated arrival therefore counts the derate twice: about 10% late at SS, where
+setup from the tile's outputs reads 5% too pessimistic, and about 0% early at
+FF, where hold reads 5% of the arc (about 13 ps) too optimistic. This is the
+fault that the flow's closing notes warn of, where a view's clock-to-output
+hides hold misses at the top.
+
+``tile_views.tcl`` now clears the derates before it times the outputs at 4 and
+40 fF, so the fit keeps only the load and wire effect, and the top's derates
+give the tile's OCV on its arcs. On the release run's tile, rebuilt into a
+scratch folder (three corners, one session a corner and slew), the first point
+of each output's rising table now lies within -0.92% to +0.19% of the plain
+``write_timing_model`` arcs (median 0.00%) at FF and within -0.43% to +0.07%
+at SS. The views of the tile built with the 25 ps input budget, fitted to
+derated arrivals, lay 3.3% to 7.5% (median 5.5%) above the plain arcs of the
+release run's tile at the same points. ``digest_valid`` at SS now reads
+389.44 ps (plain 389.33 ps; the derated fit gave 408.9 ps above).
+
+The hand-off's read-back now derates the one instance's cells by the same 5%
+before it compares the top's views with the routed top.

@@ -120,6 +120,15 @@ if {$from eq "layout"} {
   # With an ideal clock OpenSTA takes a macro's clock tree delay off its checks, so as to keep the
   # ideal edge at the registers inside. The views count from the pin, as a propagated clock does.
   set_propagated_clock $clock
+
+  # The arcs hold no derates: the reader's cell derates give the block's own OCV on them, as a
+  # chip's SDC does for each instance.
+  set derates $::env(HANDOFF_VIEW_DERATES)
+  if {[llength $derates] != 2 || ![string is double -strict [lindex $derates 0]] || ![string is double -strict [lindex $derates 1]]} {
+    fail "HANDOFF_VIEW_DERATES must be an early and a late derate, not '$derates'"
+  }
+  set_timing_derate -early -cell_delay [lindex $derates 0] [get_cells u_block]
+  set_timing_derate -late -cell_delay [lindex $derates 1] [get_cells u_block]
 } else {
   fail "HANDOFF_PORTS_FROM must be layout or views"
 }

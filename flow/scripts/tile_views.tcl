@@ -83,12 +83,16 @@ if {[info exists ::env(VIEW_INPUT_SLEW)]} {
   close $ocv
 }
 
-# write_timing_model leaves the derates out of the output arcs as well, and it lumps the port's net
-# into the pin's capacitance, which loses the wire's resistance ahead of the load. With
-# VIEW_OUTPUT_LOAD the base view therefore records each output's latest arrival at the SDC's load and
-# at that one, each time with the parasitics read again, because OpenSTA times a new load only then.
-# The merge moves each clock-to-output table onto those arrivals.
+# write_timing_model lumps the port's net into the pin's capacitance, which loses the wire's
+# resistance ahead of the load. With VIEW_OUTPUT_LOAD the base view therefore records each output's
+# arrival at the SDC's load and at that one, each time with the parasitics read again, because
+# OpenSTA times a new load only then, and the merge moves each clock-to-output table onto those
+# arrivals. They are timed without the derates: the arcs leave them out, as a timing model's delays
+# do, and the reader's own cell derates apply to a macro's arcs. At the top, the SDC's 5% moved
+# u_tile_0/digest_data[0] from 489.07 to 513.52 ps at SS and from 270.84 to 257.29 ps at FF, so arcs
+# fitted to derated arrivals would count the derates twice, and at FF give hold 5% too much.
 if {[info exists ::env(VIEW_OUTPUT_LOAD)] && ![info exists ::env(VIEW_INPUT_SLEW)]} {
+  clear_derates
   set ocv [open $view.ocv w]
   foreach step {sdc extra} {
     dict for {port load} $loads {
