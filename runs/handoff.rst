@@ -182,3 +182,19 @@ leave out its 5% OCV. ``VIEW_OUTPUT_LOAD`` would fit them as the top's are,
 but it changes the tile's views and so the top's build, and it is left off for
 the tile. No view of the shift mode and no view with the earliest
 clock-to-output was written.
+
+Views without derates on the output arcs
+----------------------------------------
+
+Since the views' clock-to-output arcs hold no derates (``runs/tile_views.rst``,
+Derates on the output arcs), ``make handoff`` ran again on the same release
+build with the scripts of commit ``36fcb3f``, in a scratch clone, in 14
+minutes. The read-back now derates the one instance's cells by 5% early and
+late (``HANDOFF_VIEW_DERATES``), as the integration notes tell the chip to do.
+It passed with all 5,160 arcs at each corner within 2 ps. The worst
+clock-to-output differences were -1.86 ps at SS (``out_data[46]`` rising into
+20 fF), +0.96 ps at FF and +0.98 ps at TT, and the input arcs were as before.
+Run again on the same views with ``HANDOFF_VIEW_DERATES="1.0 1.0"``, the
+read-back failed at each corner with 1,032 clock-to-output arcs outside 2 ps,
+for example ``in_ready`` rising at SS at 1,027.26 ps in the view against
+1,078.63 ps on the routed top.
