@@ -88,8 +88,23 @@ check-vt:
 
 # The modes run side by side, about half an hour and 7 GB each on the top, and a mode passes
 # only on its PASS line.
+# Under make signoff the own checks run beside the top's sign-off (CHECK_WAIT_SIGNOFF=1), and those
+# that read its layout and extraction first wait for its parasitics check to report in the step's
+# log, which sign-off writes a line at a time, or for the step to end. A wait past the limit fails.
+SIGNOFF_WAIT_LIMIT = 5400
+define wait_signoff
+	$(if $(filter 1,$(CHECK_WAIT_SIGNOFF)),@log=$(CHECK_OUT)/signoff-giewont_mtb.log; waited=0; \
+	until grep -Eq '^(PASS|FAIL|OPEN|N/A) +parasitics ' $$log 2>/dev/null || [ -e $(CHECK_OUT)/signoff-giewont_mtb.status ]; do \
+		if [ $$waited -ge $(SIGNOFF_WAIT_LIMIT) ]; then \
+			echo "FAIL $(1): the top's sign-off reported no parasitics in $(SIGNOFF_WAIT_LIMIT) s"; exit 1; \
+		fi; \
+		sleep 20; waited=$$((waited + 20)); \
+	done; echo "$(1): the top's sign-off extraction is there after $$waited s")
+endef
+
 check-flat:
 	@mkdir -p $(CHECK_OUT)
+	$(call wait_signoff,check-flat)
 	@for mode in $(CHECK_MODES); do \
 		$(CHECK_INPUTS) FLAT_MODE=$$mode OUT=$(CHECK_OUT)/flat_$$mode sta -no_splash -threads $(CHECK_THREADS) -exit \
 			scripts/flat_timing.tcl > $(CHECK_OUT)/flat_$$mode.log 2>&1 & \
@@ -111,6 +126,7 @@ check-wells:
 
 check-clocks:
 	@mkdir -p $(CHECK_OUT)
+	$(call wait_signoff,check-clocks)
 	@status=0; for level in $(CHECK_LEVELS); do \
 		log=$(CHECK_OUT)/clocks_$$level.log; \
 		$(CHECK_INPUTS) CLOCK_LEVEL=$$level openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
@@ -124,7 +140,7 @@ check-clocks:
 # hours before the top's, whose check of the levels reads it), and each step's own make runs one job
 # at a time. A stub can replace any step's command, for example
 # STEP_top-final=false.
-SIGNOFF_JOBS = 2
+SIGNOFF_JOBS = 3
 SIGNOFF_STEPS = tile-views tile-image top-final top-image signoff-hash_tile signoff-giewont_mtb
 STEP_tile-views ?= $(MAKE) --no-print-directory -j1 tile-views TILE_THREADS=$(TILE_THREADS)
 STEP_tile-image ?= $(MAKE) --no-print-directory -j1 tile-image TILE_THREADS=$(TILE_THREADS)
@@ -154,15 +170,20 @@ $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 	fi; \
 	echo $$result > $(CHECK_OUT)/$*.status; \
 	echo "signoff: $* $$result"; \
-	[ $$result = pass ] || { tail -n 20 $$log; exit 1; }
+	[ $$result = pass ] || { tail -n 20 $$log; $(if $(filter signoff-%,$*),true,exit 1); }
 
 step-tile-image step-top-final step-signoff-hash_tile: step-tile-views
 step-top-image step-signoff-giewont_mtb: step-top-final
 
+# The own checks start once both levels are built and the tile is signed off, beside the top's
+# sign-off. A sign-off step that does not pass is recorded and stops nothing, since the summary
+# below judges every step; a build step that fails stops the steps after it.
+step-own-checks: step-top-final step-signoff-hash_tile
+	$(MAKE) --no-print-directory CHECK_WAIT_SIGNOFF=1 -j$(CHECK_JOBS) --output-sync=target $(addprefix own-,$(CHECK_ORDER))
+
 signoff:
 	@mkdir -p $(CHECK_OUT)
-	@rm -f $(CHECK_OUT)/*.status
-	-@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
-	$(own_checks)
+	@rm -f $(CHECK_OUT)/*.status $(addprefix $(CHECK_OUT)/,$(addsuffix .log,$(SIGNOFF_STEPS)))
+	-@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS)) step-own-checks
 	@echo
 	$(call summary,$(SIGNOFF_STEPS) $(OWN_CHECKS))

@@ -110,7 +110,8 @@ from a clean build through global placement with the floorplan check
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on
 the tile beside the top's build and then on the top, and runs the project's own checks
-(`make check-own`): placed utilization, a scan shift through every chain, a four-state
+(`make check-own`) beside the top's sign-off, those that read its extraction once its
+parasitics check has reported: placed utilization, a scan shift through every chain, a four-state
 reset simulation in Icarus, the SLVT share, flat timing across both levels in both modes
 at SS and FF on one SPEF joined from both levels' extractions (`scripts/spef_stitch`),
 the clock report, and n-well taps in both levels' GDS. No SDC limits clock-path slew, so
