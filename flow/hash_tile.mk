@@ -6,10 +6,11 @@ TILE_VIEWS = $(TILE_BUILD)/views
 TILE_VIEW_SOURCE ?= 6_final
 TILE_CONFIG = $(CURDIR)/flow/hash_tile/config.mk
 
-# The tile's flow runs alone in make signoff, so it takes twelve threads. Placement and the detailed
-# router come out differently at another thread count, so a change of TILE_THREADS changes the
-# tile's placement and routes, and its stamps redo the flow from the floorplan on.
-TILE_THREADS = 12
+# The tile's flow runs alone in make signoff, so it takes fourteen of the fifteen cores, as the top's
+# router does. Placement and the detailed router come out differently at another thread count, so a
+# change of TILE_THREADS changes the tile's placement and routes, and its stamps redo the flow from
+# the floorplan on.
+TILE_THREADS = 14
 
 # the platform sets DONT_USE_CELLS with '=', so only make's command line can add to it.
 # DFFHQx4 is barred because it has no scan twin.

@@ -150,8 +150,8 @@ STEP_top-image ?= $(MAKE) --no-print-directory -j1 top-image CORES=$(CORES)
 # It runs beside the top's flow, at four jobs.
 TILE_SIGNOFF_CORES = 4
 STEP_signoff-hash_tile ?= $(SIGNOFF) run signoff/hash_tile.toml -j $(TILE_SIGNOFF_CORES)
-# The top's sign-off runs alone once the tile's has ended, and its DRC (about 250 windows of four
-# minutes each, one core a window) is most of it, so it takes twelve jobs.
+# The top's sign-off runs once the tile's has ended, with only the own checks beside it, and its DRC
+# (about 250 windows of four minutes each, one core a window) is most of it, so it takes twelve jobs.
 TOP_SIGNOFF_CORES = 12
 STEP_signoff-giewont_mtb ?= $(SIGNOFF) run signoff/giewont_mtb.toml -j $(TOP_SIGNOFF_CORES)
 
