@@ -27,6 +27,21 @@ proc scale_layer_capacitance {scale} {
 set ::nominal $nominal
 scale_layer_capacitance 1.2
 
+# incremental routes that end congested
+# One build stopped here when an incremental route after the hold repair ended with congestion
+# (GRT-0115): the next parasitic estimate found no global routes (EST-0005). Each incremental route
+# is therefore followed by an estimate, and where that finds no routes the whole design is routed
+# again, which may clear the congestion as well.
+proc grt_end_incremental {report} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {![catch { estimate_parasitics -global_routing } message]} return
+  if {![string match *EST-0005* $message]} { error $message }
+  puts "global route: no routes after a congested incremental route, routing the whole design again"
+  file delete $report
+  global_route -allow_congestion -congestion_report_file $report
+  estimate_parasitics -global_routing
+}
+
 # repair on global-route parasitics
 # The stock repair of this stage legalizes with the default search, which does not reach past a tile for
 # the buffers that stream wires get over the north row, and it bars the HB delay cells again for hold.
@@ -39,7 +54,7 @@ global_route -start_incremental
 repair_design_helper
 detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+grt_end_incremental $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 scale_layer_capacitance 1.0
 estimate_parasitics -global_routing
@@ -48,7 +63,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+grt_end_incremental $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # output ports behind a buffer
 # Scan stitching after the port buffers were placed can leave a chain's last flop driving both its
@@ -78,7 +93,7 @@ foreach port [$block getBTerms] {
 source $::env(TOP_SCRIPTS)/supply_connect.tcl
 detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_buffers.rpt
+grt_end_incremental $::env(REPORTS_DIR)/congestion_post_port_buffers.rpt
 
 # The hold buffers are weak cells, and some of those on input paths drive the long wire from the pin.
 # Setup is repaired again on the rerouted nets, keeping every buffer, and then hold alone.
@@ -88,7 +103,7 @@ foreach check {setup hold} {
   repair_timing_helper -$check -skip_buffer_removal
   detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
   check_placement -verbose
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  grt_end_incremental $::env(REPORTS_DIR)/congestion_post_repair.rpt
 }
 
 # hold that the resizer leaves where a setup path shares the endpoint's net
@@ -104,7 +119,7 @@ detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
 check_placement -verbose
 set congestion $::env(REPORTS_DIR)/congestion_post_hold_patch.rpt
 file delete $congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+grt_end_incremental $congestion
 
 # slew after the timing repairs and the patch
 # The routed release top kept two pins over the slew limit at SS (326.0 and 321.6 ps). The timing
@@ -118,7 +133,7 @@ detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
 check_placement -verbose
 set congestion $::env(REPORTS_DIR)/congestion_post_final_repair_design.rpt
 file delete $congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+grt_end_incremental $congestion
 scale_layer_capacitance 1.0
 
 # overflow left for the detailed router
