@@ -14,6 +14,24 @@ foreach inst [$block getInsts] {
 
 source $::env(TOP_SCRIPTS)/top_gate_split.tcl
 
+# reset synchronizer
+# Placement draws the synchronizer's first flop to rst_n on the north edge, 74 um up the channel from
+# the second, and the tree then fed it from a trunk net: on the closure pass's routed top it had 141.0
+# ps of clock slew at TT, against sign-off's 60 ps. The first flop now sits beside the second, as a
+# synchronizer's stages should, and rst_n's wire carries the distance.
+set first [$block findInst {u_reset_sync.rst_meta_n$_DFF_P_}]
+set second [$block findInst {u_reset_sync.rst_sync_n$_DFF_P_}]
+if {$first eq "NULL" || $second eq "NULL"} {
+  utl::error FLW 941 "reset synchronizer: its two flops are not in the design"
+}
+lassign [$second getLocation] x y
+$first setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+$first setPlacementStatus PLACED
+detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
+lassign [$first getLocation] fx fy
+puts [format "reset synchronizer: first flop at (%.2f, %.2f) um, second at (%.2f, %.2f) um" \
+  [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
 # clock trunk
 # clk enters at the centre of the north edge. A root buffer at the spine centre, straight below at the
 # south end of the middle channel, takes every sink, so the trunk runs down the channel and the tree
