@@ -233,3 +233,189 @@ not known, nor whether the 27 slew pins that the second slew repair mended stay
 mended once routed. The tile's 25 ps budget is not in the flow (above). The
 routing ECO is still untested past its router's first tenth. The hand-off
 (``runs/handoff.rst``) has been built from the release run only.
+
+Top closure, second pass: hold on scan inputs, the views' derates, the router's time
+====================================================================================
+
+This pass routes the first build of the pass above to the end (build s10: the
+release run's tile with the mended views, the first pass's top flow up to
+global route) and takes up the items that it left open.
+
+Hold on scan paths between SRAM read-data registers
+---------------------------------------------------
+
+The hold patch reads a failing path's pins from the endpoint back. It took the
+third pin as the input of the cell that drives the endpoint, but on a path of
+one net, a register's output straight into the next register's ``SI``, the
+third pin is the launching register's clock pin, whose setup slack is that of
+all its paths. The patch therefore skipped the path at
+``u_digest1_low.read_data[100]`` (``SI``), -14.6 ps at FF on the global routes,
+where the capture clock arrived 103.4 ps after the launch clock (450.9 against
+554.3 ps). The patch now never puts a delay cell on a clock pin, and where the
+driver's input is a clock pin or lacks the 80 ps setup reserve, it puts the
+cell at the endpoint, if the endpoint keeps the reserve
+(``flow/scripts/hold_patch.tcl``). On the first build's global-route database
+with global-route parasitics, a script that runs the stage's two patch calls
+again added 10 delay cells and took hold at FF from -14.6 to +25.0 ps, with
+setup unchanged at -0.07 ps. The routed build below carries that patch; a
+build of the flow makes it inside the stage, before the last slew repair.
+
+Derates on the views' output arcs
+---------------------------------
+
+The top's cell derates reach the tile's clock-to-output arcs, so the arcs
+that the first pass fitted to the tile's derated arrivals counted the derate
+twice, and at FF gave hold at the top 5% of the arc too much. They are now
+fitted to arrivals without the derates (``runs/tile_views.rst``, Derates on
+the output arcs). The routed build below has the mended views from before that
+fit, whose arcs are ``write_timing_model``'s own, within 1% of the new ones.
+
+Global route that ends congested
+--------------------------------
+
+The build on the tile with the 25 ps input budget stopped because an
+incremental route after the hold repair ended congested and the next estimate
+found no routes (``EST-0005``). Each incremental route of the stage is now
+followed by an estimate, and on ``EST-0005`` the stage routes the whole design
+again. With the first estimate made to fail on the first build's global-route
+database, the stage routed again in under four minutes and went on (hold
++11.6 ps, setup -1.2 ps on the new routes).
+
+The router on a quiet machine
+-----------------------------
+
+The first build's detailed route was run again on the patched global-route
+database, at twelve threads, with nothing else on the machine but runs of at
+most three cores (the tile's views, a hand-off, a one-core lvs run and short
+scripts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - release run (beside other runs)
+     - this build (quiet)
+   * - pin access
+     - 3 min 52 s
+     - 3 min 0 s
+   * - first pass
+     - 55 min 6 s, 8 h 23 min of processor time, 14,049 violations
+     - 35 min 2 s, 6 h 27 min, 11,456
+   * - second pass
+     - 61 min 35 s, 10 h 59 min, 1,747
+     - 48 min 30 s, 9 h 5 min, 1,342
+   * - third pass
+     - 31 min 8 s, 5 h 6 min, 1,253
+     - 28 min 27 s, 4 h 31 min, 988
+   * - fourth pass
+     - 25 min 51 s, 4 h 2 min, 27
+     - 17 min 31 s, 2 h 34 min, 37
+   * - later passes
+     - 21 min 10 s (four, the last over stubborn tiles 15 min 15 s)
+     - 10 min 58 s (three, the last over stubborn tiles 6 min 57 s)
+   * - detailed routing in all
+     - 3 h 14 min 56 s, 31 h 35 min
+     - 2 h 20 min 33 s, 24 h 3 min
+
+The first pass kept 11.05 cores busy on the quiet machine against 9.1 beside
+other runs, and its processor time fell by a quarter too, so most of the gain
+is the machine's and not the grid's. The router and the tile's flow, which
+both run alone in ``make signoff``, now take fourteen threads
+(``TOP_ROUTE_CORES``, ``TILE_THREADS``).
+
+After the second pass 1,300 of the 1,342 violations lay in the spine and 35
+over the SRAMs. 597 of the spine's lay within 0.4 um of a core M5 strap, a
+band that covers 15% of the spine, so the straps' via stacks hold three times
+their share. By type they were chiefly spacing on M3 (266), end-of-line
+keep-outs on M2 (213) and rechecks on M2 and M3 (141 and 123).
+
+The routed build
+----------------
+
+After the router, the fill stage's threshold-voltage ECO read setup -4.79 ps
+and hold +9.37 ps on the flow's extraction, no pin over the slew limit, and a
+port-register spread of 43.95 ps at SS. It moved four cells on setup paths to
+LVT (setup +7.36 ps after). The final report read setup +7.85 ps and hold
++9.37 ps. ``signoff run`` then ran on the routed top with every check but
+DRC, the mutants, the bench, coverage and gate-level simulation, which judge
+the RTL or take most of an hour, and left out of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+     - this build
+   * - setup at SS (func)
+     - +9.4 ps
+     - +5.7 ps
+   * - hold at FF
+     - +6.6 ps
+     - +9.4 ps
+   * - pins over the 320 ps slew limit
+     - 2 at SS
+     - none at any corner
+   * - port registers outside the 44.4 ps band at SS
+     - 1 (``status_sent``, 46.96 ps)
+     - none; the widest is ``u_east_stage/load_data_out[221]`` at +43.95 ps
+   * - clock pins over sign-off's 60 ps clock slew at TT
+     - none
+     - 1, ``u_reset_sync.rst_meta_n`` at 141.0 ps
+   * - drop
+     - VDD 1.26%, VSS 1.28%
+     - 1.29%
+   * - n-wells without a tap (``lvs``)
+     - 1,040 (``tool:`` row)
+     - 1,040
+   * - cell area, power
+     - 5,995 um2, 143.7 mW
+     - 6,224 um2, 145.6 mW
+
+The run ended SIGNOFF FAIL. Besides the clock slew and the well item, the
+``record`` check failed on the cell area against the release run's recorded
+figure, as it must on any build but the one recorded, and the pending rows of
+the slew and port-skew items failed because nothing failed under them.
+
+The clock slew fault was new on this build. The synchronizer's first flop sat
+by ``rst_n`` in the channel at the north edge, 74 um above the net that fed it,
+which also drives ten BUFx12 leaf buffers in the spine. In the release run it
+was on the same net, which then had eleven pins in place of thirteen. Two
+steps now address it, neither yet routed: before the tree the first flop moves
+beside the second (on this build's placement, from (246.7, 245.4) to
+(189.4, 165.8) um, with other cells moved at most 0.3 um), and after the tree a
+register left on a net that drives further clock buffers moves to a nearby
+leaf, or gets a clock buffer of its own beside the net's driver, which on this
+build's tree took the flop's clock slew at SS on placement parasitics from
+93.2 to 65.1 ps (``flow/scripts/top_trunk_sinks.tcl``).
+
+The own checks ran on this build (``make check-own``): floorplan, scan (92
+chains of 367 to 393 flops), the four-state simulation, the SLVT share (0%),
+the clock report and the n-well taps passed. Flat timing needed the tile's
+sign-off netlist and extraction named (``FLAT_TILE_NETLIST``,
+``FLAT_TILE_SPEF``), since the tile's sign-off folder was copied from the
+release run, and it passed in both modes:
+
+.. code-block:: text
+
+   FIGURE flat_setup_slack_func_SS_ps 0.6
+   FIGURE flat_hold_slack_func_FF_ps 2.9
+   PASS flat timing: no negative slack in func at SS and FF
+   PASS flat timing: no negative slack in shift at SS and FF
+
+The worst setup path is no longer into a tile but from ``out_ready`` into
+``status_sent``. Across the tile boundary, where the release run missed by
+20.6 ps, the top's repair on the mended views now holds the paths.
+
+Port registers after routing
+----------------------------
+
+The tree step moves port registers outside 30 ps of the mean on the
+placement estimate. On this build the routed spread reached 43.95 ps, 0.45 ps
+inside sign-off's band. Taken register by register, the offsets from the mean
+at SS moved by -59.4 to +46.6 ps between the tree (after its repair, placement
+parasitics) and the routed top (flow extraction), with a median of -12.2 ps:
+the ``out_data`` registers went from +19.7 to -39.6 ps, and
+``u_east_stage/load_data_out[221]`` from +34.4 to +43.9 ps. Four registers
+were already over 30 ps after the tree's repair. The placement estimate of
+the clock wires does not hold the band through routing, so the margin on this
+item is not yet under control.
