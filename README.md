@@ -65,26 +65,37 @@ Since the release run the flow has changed in ways that no release run has yet
 built, and `runs/top_closure.rst` records each change with the runs that judged it.
 The tile's views give each input's setup and hold as tables over the slew at the pin,
 with the tile's own on-chip variation, a 320 ps transition limit on each input, and
-clock-to-output arcs fitted to the tile's derated arrivals (`runs/tile_views.rst`).
-A hold budget of 25 ps on the tile's functional inputs removed about 680 of its hold
-buffers, most of the tile's share of the flat-timing miss, but the top built on that
-tile stopped at global route, congested after mending 1,510 hold endpoints, for a cause
-not yet separated from the other changes, so the budget is back at 0 ps. At the top, the core's M5 straps are 5.4 um apart with
-the in-between straps only across the channels, which halves the spine's via stacks and
-keeps the drop, port registers outside 30 ps of the mean move to a nearby clock leaf
-when the tree is built, and the slew repair runs again after the timing repairs. The
-routing ECO step (`TOP_ECO_ROUTE`) stays off: its router takes about 14 GB and, at
-three threads, 9 minutes for each tenth of its first pass over the whole top
-(`runs/top_eco.rst`). No RTL has changed.
+clock-to-output arcs fitted to the tile's arrivals without derates, since the top's
+cell derates reach them (`runs/tile_views.rst`). At the top, the core's M5 straps are
+5.4 um apart with the in-between straps only across the channels, port registers
+outside 30 ps of the mean move to a nearby clock leaf when the tree is built, the slew
+repair runs again after the timing repairs, and the hold patch now also mends scan
+paths of one net. A hold budget of 25 ps on the tile's functional inputs was tried and
+taken back: the top built on that tile stopped at global route, congested after mending
+1,510 hold endpoints, for a cause not separated from the other changes; a congested
+incremental route now leads to a full one in place of a stop. No RTL has changed.
 
-On this machine a whole release run takes about nine hours: the tile 1 h 50 min at four
-threads, the top 4 h 50 min (3 h 21 min of it in the detailed router at twelve threads),
-then the top's sign-off (about an hour at twelve jobs) and the own checks (about 45
-minutes). Since then the tile's views take 7 minutes in place of 18, the tile's flow runs
-at twelve threads while nothing else runs, and the own checks run two at a time. The
-lighter grid cut the router's first-pass violations from 14,049 to 11,318 but not its
-processor time. No whole run has been timed on these changes, and the aim of six hours
-is not yet shown.
+A top built this way on the release run's tile (`runs/top_closure.rst`, the routed
+build) was routed and signed off in every check but DRC and the RTL-level ones: setup
++5.7 ps at SS, hold +9.4 ps at FF, no pin over the slew limit, every port register
+inside the band (the widest at 43.95 of 44.4 ps), and flat timing passing in both
+modes (+0.6 ps setup at SS, +2.9 ps hold at FF). It failed sign-off's 60 ps clock slew
+at TT on one pin, the reset synchronizer's first flop (141.0 ps), which placement had
+drawn to `rst_n` at the north edge; the flop now sits beside the second stage, and
+registers left on trunk nets move to a leaf, but no routed build has shown either. The
+port-register band is held with 0.45 ps to spare: between the tree and the routed top
+the registers' offsets moved by -59 to +47 ps, so that item is not yet under control.
+The routing ECO step (`TOP_ECO_ROUTE`) stays off (`runs/top_eco.rst`).
+
+On this machine the release run took about nine hours: the tile 1 h 50 min at four
+threads, the top 4 h 50 min (3 h 21 min of it in the detailed router at twelve threads,
+beside other runs), then the top's sign-off (about an hour at twelve jobs) and the own
+checks (about 45 minutes). On a quiet machine the same router took 2 h 21 min, its first
+pass keeping 11.05 of twelve threads busy against 9.1. The tile's flow and the top's
+router now take fourteen threads, each alone on the machine; the tile's views take 7
+minutes in place of 18; and the own checks run two at a time beside the top's sign-off.
+From the steps' own times this comes to about six hours, which no whole run has yet
+shown.
 
 Other open items stand in `signoff/pending`. The locked planned cell counts are twice
 the specification's estimates, which loosens the size check. The bench took 30 s on
