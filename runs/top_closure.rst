@@ -419,3 +419,17 @@ the ``out_data`` registers went from +19.7 to -39.6 ps, and
 were already over 30 ps after the tree's repair. The placement estimate of
 the clock wires does not hold the band through routing, so the margin on this
 item is not yet under control.
+
+From the global routes the same registers' offsets moved only by -29.4 to
++10.6 ps (median -2.2) to the routed top, and 14 of them were more than 30 ps
+from the mean there. The tree's port-register step therefore runs once more in
+the global-route stage, before its setup and hold repair, on the global routes
+(``flow/giewont_mtb/post_global_route.tcl``). It moves clock pins inside an
+incremental route, adds no buffer, and the estimate follows the route. On this
+build's global-route database it moved ``u_east_stage/load_data_out[221]`` and
+``[247]`` from +40.0 and +38.5 ps to leaves about 4 ps from the mean, and one
+``out_data`` register; the widest offset went from 40.0 to 34.5 ps, with setup
+and hold unchanged. Eleven ``out_data`` registers stay at about -34 ps at SS
+(-15 ps at FF), since no leaf under their gates within 25 um sits nearer the
+mean, and from the global routes they moved a further -5.6 ps when routed, so
+the early side keeps about 4 ps. No routed build has this step yet.
