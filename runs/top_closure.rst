@@ -433,3 +433,47 @@ and hold unchanged. Eleven ``out_data`` registers stay at about -34 ps at SS
 (-15 ps at FF), since no leaf under their gates within 25 um sits nearer the
 mean, and from the global routes they moved a further -5.6 ps when routed, so
 the early side keeps about 4 ps. No routed build has this step yet.
+
+The tile at fourteen threads
+----------------------------
+
+``make tile-views tile-image`` ran at the committed ``TILE_THREADS`` of 14 in a
+clean clone, beside the routed build's own checks for its first ten minutes
+and short scripts after, in 74 min 21 s: synthesis 2 min, floorplan 4 min,
+placement 12 min, the tree 4 min, global route 10.5 min, detailed route 28 min
+(24 min of routing, against 68.6 min at four threads), the final stages 8.5
+min and the views 8 min. Its netlist and DEF came out byte for byte those of
+the release run's tile, built at four threads, so it will sign off as that
+one did, and the final report matched it (setup +17.90 ps, hold +4.77 ps). Its
+views equal those written from the release tile with this flow.
+
+Run time from the steps
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release run
+     - measured since, or estimated
+   * - tile, synthesis to views
+     - 1 h 50 min at four threads
+     - 74 min at fourteen threads
+   * - top, synthesis to the tree
+     - 31 min
+     - not measured again
+   * - top, global route
+     - 47 min at twelve threads
+     - about 50 min (one more port step)
+   * - top, detailed route
+     - 3 h 21 min beside other runs
+     - 2 h 21 min alone at twelve threads; fourteen not measured
+   * - top, fill, final report and GDS
+     - 14 min
+     - 10 min on the routed build
+   * - top sign-off, with the own checks beside it
+     - 61 min, then 48 min of own checks
+     - about 61 min (the checks took 10 min and flat timing 19 min on the routed build)
+
+These add up to about six hours, so the aim is neither met nor missed by the
+figures at hand. Only a whole run on a quiet machine will tell.
