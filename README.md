@@ -92,10 +92,11 @@ threads, the top 4 h 50 min (3 h 21 min of it in the detailed router at twelve t
 beside other runs), then the top's sign-off (about an hour at twelve jobs) and the own
 checks (about 45 minutes). On a quiet machine the same router took 2 h 21 min, its first
 pass keeping 11.05 of twelve threads busy against 9.1. The tile's flow and the top's
-router now take fourteen threads, each alone on the machine; the tile's views take 7
-minutes in place of 18; and the own checks run two at a time beside the top's sign-off.
-From the steps' own times this comes to about six hours, which no whole run has yet
-shown.
+router now take fourteen threads, each alone on the machine, and the own checks run two
+at a time beside the top's sign-off. The tile at fourteen threads took 74 minutes to its
+views and came out byte for byte the release run's tile. From the steps' own times a
+whole run comes to about six hours, which no whole run has yet shown
+(`runs/top_closure.rst`, Run time from the steps).
 
 Other open items stand in `signoff/pending`. The locked planned cell counts are twice
 the specification's estimates, which loosens the size check. The bench took 30 s on
