@@ -95,22 +95,6 @@ detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
 check_placement -verbose
 grt_end_incremental $::env(REPORTS_DIR)/congestion_post_port_buffers.rpt
 
-# port registers on the global routes
-# On the closure pass's routed build the port registers' offsets from the mean at SS moved by -59 to
-# +47 ps between the tree's placement estimate and the routed top, but by -29 to +11 ps (median -2)
-# from the global routes, where 14 of them were more than 30 ps out and the widest routed one sat
-# 0.45 ps inside sign-off's band. The tree's step runs once more here, on the global routes: it moves
-# clock pins inside an incremental route, adds no buffer, and the estimate follows the route, since
-# an estimate inside the route after clock pins had moved stopped this stage on EST-0104 before.
-# The setup and hold repair below then meets the moved registers' paths.
-source /opt/signoff/sdc.tcl
-set ::port_clock_parasitics none
-set ::port_clock_passes 1
-set ::port_clock_buffers 0
-global_route -start_incremental
-source $::env(TOP_SCRIPTS)/top_port_clock.tcl
-grt_end_incremental $::env(REPORTS_DIR)/congestion_post_port_clock.rpt
-
 # The hold buffers are weak cells, and some of those on input paths drive the long wire from the pin.
 # Setup is repaired again on the rerouted nets, keeping every buffer, and then hold alone.
 foreach check {setup hold} {
