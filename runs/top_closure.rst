@@ -422,17 +422,32 @@ item is not yet under control.
 
 From the global routes the same registers' offsets moved only by -29.4 to
 +10.6 ps (median -2.2) to the routed top, and 14 of them were more than 30 ps
-from the mean there. The tree's port-register step therefore runs once more in
-the global-route stage, before its setup and hold repair, on the global routes
-(``flow/giewont_mtb/post_global_route.tcl``). It moves clock pins inside an
-incremental route, adds no buffer, and the estimate follows the route. On this
-build's global-route database it moved ``u_east_stage/load_data_out[221]`` and
-``[247]`` from +40.0 and +38.5 ps to leaves about 4 ps from the mean, and one
-``out_data`` register; the widest offset went from 40.0 to 34.5 ps, with setup
-and hold unchanged. Eleven ``out_data`` registers stay at about -34 ps at SS
-(-15 ps at FF), since no leaf under their gates within 25 um sits nearer the
-mean, and from the global routes they moved a further -5.6 ps when routed, so
-the early side keeps about 4 ps. No routed build has this step yet.
+from the mean there. Run on this build's global-route database, the tree's
+port-register step, moving clock pins inside an incremental route and
+estimating after it, moved ``u_east_stage/load_data_out[221]`` and ``[247]``
+from +40.0 and +38.5 ps to leaves about 4 ps from the mean, and the widest
+offset went from 40.0 to 34.5 ps. That trial ran only an estimate and a timing
+report after the move. In the flow, on the top built on the release tile's
+views (below), the step found 38 of 566 port registers more than 30 ps out on
+the global routes, up to +57.9 ps, moved 5, and the setup repair after it
+stopped the stage on ``EST-0104`` (inconsistent parasitics state), as the same
+step did after global route in the first pass. The step was taken out of the
+stage again, and the port-register band stays without margin. **Open.**
+
+The top on the release tile's views
+-----------------------------------
+
+In the clean clone of the tile at fourteen threads, the top was built from
+synthesis with this flow (commit ``91de6bb``, with the step above) to global
+route. Synthesis to the tree took 22 minutes. Before the tree the
+synchronizer's first flop moved beside the second, to (192.7, 162.0) um, and
+after it no register was left on a trunk net. After the tree's repair, setup
+was +11.2 ps and hold +17.1 ps, with the mean arrival at 780.3 ps at SS
+(754.0 ps on the first build). The three incremental routes before the
+port-register step each ended with an estimate, as the guard above now does,
+and none needed a whole new route. The stage then stopped on the port step's
+``EST-0104`` after 36 minutes, so the hold patch and the last slew repair did
+not run in the flow on this build.
 
 The tile at fourteen threads
 ----------------------------
