@@ -49,3 +49,4 @@ closure-2,giewont_mtb,frozen RTL,top on the 25 ps hold-budget tile's views with 
 closure-3,giewont_mtb,frozen RTL,closure-1's global route with the mended hold patch (10 delay cells) routed at twelve threads on a quiet machine (2 h 20 min) to GDS; signoff without drc mutants bench coverage gatesim: slew and port skew pass (43.95 ps of 44.4) and clock slew fails at TT (141.0 ps of 60); check-flat passes (func SS +0.6 ps; FF hold +2.9 ps),5.7,0,9.4,0,0,6224.3,,top_closure.rst
 views-noderate,hash_tile,frozen RTL,release tile's views with the output arcs fitted to arrivals without derates (within -0.92% to +0.19% of write_timing_model's),,,,,,,,tile_views.rst
 handoff-rel7-b,both,frozen RTL,make handoff on the release build with views without derates on the output arcs (read-back within 2 ps at SS FF TT with a 5% instance derate; fails without it),,,,,,,,handoff.rst
+closure-4,giewont_mtb,frozen RTL,top on the release tile's views (tile at fourteen threads byte-identical to the release tile) with 91de6bb's flow: tree setup +11.2 hold +17.1; global route stopped on EST-0104 in the setup repair after the port step on the global routes (38 of 566 port registers beyond 30 ps; step taken out),11.2,,17.1,,,,,top_closure.rst
