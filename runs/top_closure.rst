@@ -492,3 +492,106 @@ Run time from the steps
 
 These add up to about six hours, so the aim is neither met nor missed by the
 figures at hand. Only a whole run on a quiet machine will tell.
+
+Top closure, third pass: clock trim cells for the port band
+============================================================
+
+Where the port registers' offsets move
+--------------------------------------
+
+The second pass compared the tree's database with the routed one, so
+placement changes and the model were mixed. Here both sides are the second
+pass's routed top (``6_final.odb``): the offsets of the 558 port registers from
+the mean at SS with the flow's placement estimate of the clock wires
+(``set_wire_rc -clock -layer M5``, as the tree step uses) against sign-off's
+extraction of the same top (``parasitics/SS.spef``). Scripts were run in
+OpenROAD at one thread beside the release run; none is part of the flow.
+
+- The offsets moved by -30.8 to +43.0 ps, with a spread (standard deviation)
+  of 18.1 ps, on the same placement and the same tree.
+- Within one leaf net the registers moved together, within 6 ps. The moves go
+  by branch: the ``out_data`` registers under ``u_out_gate.u_icg_2`` moved by
+  +42 ps, those under ``u_icg_3`` by -30 ps.
+- No wire model removes it. Sixteen pairs of clock wire resistance (0.008 to
+  0.026 kohm/um) and capacitance (0.09 to 0.17 fF/um) all left a spread of
+  17.9 to 18.5 ps. The pair 0.0193 and 0.12 matched the mean (703.4 against
+  702.4 ps) but not the spread.
+- The large errors sit on a few long nets high in the tree. Of 976 clock pins
+  on the port registers' paths, 15 moved by more than 5 ps. The net from
+  ``clkbuf_5_24__f_clock_spine_regs`` read 35.4 fF and 31.9 ps of wire delay
+  on the estimate, and 42.6 fF and 59.7 ps routed, with 183 ps of slew at its
+  far end. ``delaynet_30_core_clk`` read 19.9 fF and 8.8 ps, and 31.8 fF and
+  28.8 ps routed: its route runs north to about y = 160 um and back, round the
+  blocked layers between its driver at (329, 124) um and its load at (290, 126)
+  um.
+
+The offsets are only known on the routed top. There the threshold-voltage ECO
+(``flow/scripts/top_eco_vt_run.tcl``) reads its own extraction, within 0.1 ps
+of sign-off's, and can swap a clock cell for its twin of the other flavour
+without touching a route. With only LVT clock cells it could delay an early
+register but do nothing for a late one. Both the release run's miss
+(``status_sent``, +47.0 ps) and the second pass's widest register
+(``load_data_out[221]``, +43.95 ps) were late.
+
+On the routed top, swapping one LVT clock buffer for its RVT twin delayed
+``u_east_stage/load_data_out[247]`` by 7.4 ps (``clock_align_0_18615155``,
+light load), 22.3 ps (``clkbuf_leaf_177_clock_spine_regs``, behind the slow
+edge above) or 12.8 ps (``clkbuf_5_24__f_clock_spine_regs``).
+
+Trim cells
+----------
+
+``flow/scripts/top_clock_trim.tcl`` runs in the tree step before the branches
+are aligned. Each clock buffer that drives a port register's clock pin becomes
+its RVT twin (``TOP_CLOCK_TRIM``), which has the same layout. The alignment
+then pads each branch with that delay counted. On the routed top the ECO now
+also swaps RVT clock cells above a port register more than
+``TOP_ECO_PORT_BAND`` ps late back to LVT, on the same terms as the early side:
+the register must gain, the worst offset must not grow, and hold, setup and
+slew keep their marks.
+
+The tree step was run from the placed top of the second pass's clone on the
+release tile's views (``do-4_1_cts`` at two threads), with and without the
+trims. Offsets are on the placement estimate, after the tree's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without trims
+     - with trims
+   * - clock buffers made RVT
+     - 0
+     - 80, above 558 port registers
+   * - port register offsets at SS
+     - -24.9 to +24.6 ps
+     - -20.2 to +31.6 ps
+   * - their mean and spread
+     - -6.4 and 7.9 ps
+     - -5.4 and 7.2 ps
+   * - registers more than 20 ps out
+     - 41
+     - 3
+   * - port registers outside 30 ps (the tree's own step)
+     - 0
+     - 1 (``u_digest1_high.read_data[0]``, +31.6 ps, no leaf within 25 um)
+   * - mean arrival at SS
+     - 780.3 ps
+     - 780.4 ps
+   * - setup and hold after the tree's repair
+     - +11.2 and +17.1 ps
+     - +12.5 and +18.0 ps
+
+The alignment took up the trims' delay: the port registers sit 1 ps later on
+average, not 7 to 22.
+
+The ECO's new side was run on the second pass's routed top with one trim put
+in by hand, ``clock_align_0_18615155`` as RVT above
+``u_east_stage/load_data_out[247]``. The register then read +50.02 ps. The ECO
+swapped that one cell back to LVT and the widest offset came to 43.95 ps, that
+build's figure; setup and hold after the ECO were +7.36 and +9.37 ps on its
+extraction. The two registers it listed as still over 40 ps have no RVT cell
+above them on that build, which had no trims.
+
+Not yet shown: a routed top built with the trims, and how far the ECO then
+holds the band. The trims cost no cells and no area.

@@ -80,6 +80,10 @@ export TOP_CLOCK_LEAD_GATES = u_digest_collector.u_out_gate.*
 # The output registers' gates lead the other branches, which gives the stream outputs setup time. At
 # 20 ps they sat 33 to 38 ps ahead of the mean at SS on the tree's estimate, close to the port band.
 export TOP_CLOCK_LEAD = 10
+# The clock buffers that drive port registers become this RVT twin of the tree's buffer before the
+# branches are aligned, so that the threshold-voltage ECO on the routed top can move a port register
+# either way (flow/scripts/top_clock_trim.tcl).
+export TOP_CLOCK_TRIM = BUFx12_ASAP7_75t_R
 # Port registers outside TOP_PORT_CLOCK_BAND ps of the mean at either corner move to a leaf within
 # TOP_PORT_CLOCK_RADIUS um under the same gates (flow/scripts/top_port_clock.tcl), after the tree.
 # Sign-off's band is 44.4 ps, and the rest is left to the repairs, the routes and extraction.
@@ -127,8 +131,8 @@ export TOP_ECO_VT ?= 1
 export TOP_ECO_SETUP_MARGIN = 5
 export TOP_ECO_HOLD_GUARD = 5
 # Sign-off allows port registers 44.4 ps (5% of the period) around the mean at SS. The ECO moves
-# early ones to within 40 ps, and the 4.4 ps left cover the difference between its extraction and
-# sign-off's, 0.1 ps on the third pass.
+# early ones, and late ones with an RVT trim cell above them, to within 40 ps, and the 4.4 ps left
+# cover the difference between its extraction and sign-off's, 0.1 ps on the third pass.
 export TOP_ECO_PORT_BAND = 40
 # Routing ECO on the routed top (flow/scripts/top_eco_route.tcl), after the threshold-voltage ECO:
 # drivers of pins still over the slew limit are resized, and port registers still outside the band

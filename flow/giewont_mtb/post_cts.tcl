@@ -54,6 +54,7 @@ foreach name $::sram_clocks {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
+source $::env(TOP_SCRIPTS)/top_clock_trim.tcl
 source $::env(TOP_SCRIPTS)/top_clock_align.tcl
 source $::env(TOP_SCRIPTS)/top_trunk_sinks.tcl
 source $::env(TOP_SCRIPTS)/top_port_clock.tcl

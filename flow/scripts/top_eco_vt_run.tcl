@@ -17,7 +17,8 @@
 #   4. then LVT cells on the paths that still miss hold, to RVT, while setup through each keeps
 #      TOP_ECO_SETUP_MARGIN ps;
 #   5. the clock cells above port registers that arrive more than TOP_ECO_PORT_BAND ps ahead of
-#      the mean at the slow corner, from LVT to RVT.
+#      the mean at the slow corner, from LVT to RVT, and the RVT ones above port registers that
+#      arrive that much behind it, from RVT to LVT.
 # Each swap is kept only if the slack it aims at improves, and every swapped pair must match in size
 # and pin shapes. Hold misses that these swaps leave need new cells and so new routes; this step
 # reports them.
@@ -444,7 +445,59 @@ for {set round 0} {$round < 5} {incr round} {
   }
   if {$changed == 0} break
 }
+
+# Port registers clocked behind the band take back the LVT twin of an RVT clock cell above them,
+# which makes them earlier. The tree step puts an RVT buffer above each port register for this
+# (flow/scripts/top_clock_trim.tcl). A swap is kept on the same terms as above.
+set late_swaps 0
+for {set round 0} {$round < 5} {incr round} {
+  set late {}
+  dict for {name offset} $offsets {
+    if {$offset > $band} {
+      lappend late [list $name $offset]
+    }
+  }
+  if {[llength $late] == 0} break
+  set changed 0
+  foreach item [lsort -real -decreasing -index 1 $late] {
+    set name [lindex $item 0]
+    if {[dict get $offsets $name] <= $band} continue
+    foreach inst [eco_vt_clock_buffers [get_pins "$name/CLK"] 4] {
+      set twin [eco_vt_twin $inst]
+      if {$twin eq ""} continue
+      set hold_before [eco_vt_worst min]
+      set setup_before [eco_vt_worst max]
+      set worst_before [eco_worst_offset $offsets]
+      set slew_before [llength [eco_vt_slew_violators]]
+      set old [eco_vt_swap $inst $twin]
+      set trial [eco_vt_port_offsets]
+      set hold_after [eco_vt_worst min]
+      set setup_after [eco_vt_worst max]
+      if {[dict get $trial $name] >= [dict get $offsets $name]
+          || [eco_worst_offset $trial] > max($worst_before, $band)
+          || ($hold_after < $hold_before && $hold_after < $guard)
+          || ($setup_after < $setup_before && $setup_after < $margin)
+          || [llength [eco_vt_slew_violators]] > $slew_before} {
+        eco_vt_undo $inst $old
+        continue
+      }
+      # a cell that an earlier step had swapped to RVT is back as it was
+      set key [$inst getName]
+      if {[dict exists $::eco_vt_swapped $key] && [lindex [dict get $::eco_vt_swapped $key] 0] eq [$twin getName]} {
+        dict unset ::eco_vt_swapped $key
+      } else {
+        dict set ::eco_vt_swapped $key [list [$old getName] [$twin getName] port_skew_late]
+      }
+      incr late_swaps
+      incr changed
+      set offsets $trial
+      if {[dict get $offsets $name] <= $band} break
+    }
+  }
+  if {$changed == 0} break
+}
 eco_vt_note "port skew: $skew_swaps clock cells swapped to RVT"
+eco_vt_note "port skew: $late_swaps clock cells swapped to LVT"
 eco_vt_note [format "port skew after: %.2f ps at SS" [eco_worst_offset $offsets]]
 dict for {name offset} $offsets {
   if {abs($offset) > $band} {
