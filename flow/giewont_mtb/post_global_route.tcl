@@ -90,7 +90,10 @@ foreach port [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "port buffer: [$port getName]"
 }
-source $::env(TOP_SCRIPTS)/supply_connect.tcl
+# The new buffers get their supplies before detailed route, as the repairs' buffers do
+# (pre_detail_route.tcl). A global_connect here leaves the supply nets' parasitics marked stale,
+# which no estimate clears, and the next repair stopped on EST-0104 (inconsistent parasitics state)
+# in the two builds of this flow that reached it.
 detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
 check_placement -verbose
 grt_end_incremental $::env(REPORTS_DIR)/congestion_post_port_buffers.rpt
