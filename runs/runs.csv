@@ -50,3 +50,4 @@ closure-3,giewont_mtb,frozen RTL,closure-1's global route with the mended hold p
 views-noderate,hash_tile,frozen RTL,release tile's views with the output arcs fitted to arrivals without derates (within -0.92% to +0.19% of write_timing_model's),,,,,,,,tile_views.rst
 handoff-rel7-b,both,frozen RTL,make handoff on the release build with views without derates on the output arcs (read-back within 2 ps at SS FF TT with a 5% instance derate; fails without it),,,,,,,,handoff.rst
 closure-4,giewont_mtb,frozen RTL,top on the release tile's views (tile at fourteen threads byte-identical to the release tile) with 91de6bb's flow: tree setup +11.2 hold +17.1; global route stopped on EST-0104 in the setup repair after the port step on the global routes (38 of 566 port registers beyond 30 ps; step taken out),11.2,,17.1,,,,,top_closure.rst
+closure-5,giewont_mtb,frozen RTL,restarted make signoff on ed4ecc6 (trims; no global_connect at global route): global route setup -10.65 hold +2.58; routed 0 violations in 2 h 21 min at fourteen threads; ECO setup +5.05 hold +1.73 port skew 49.08 ps (5 over 40); sign-off not finished,5.05,,1.73,0,0,,,top_closure.rst

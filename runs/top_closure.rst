@@ -595,3 +595,70 @@ above them on that build, which had no trims.
 
 Not yet shown: a routed top built with the trims, and how far the ECO then
 holds the band. The trims cost no cells and no area.
+
+The release run that stopped at global route
+--------------------------------------------
+
+``make signoff`` ran in a clean clone of ``9694c6a`` with an empty build
+folder and nothing else on the machine but the one-thread scripts above. The
+tile's flow at fourteen threads took 70 min to its views (07:36 to 08:46), and
+the tile's sign-off, beside the top's flow, passed. The top's synthesis to
+the tree took 17 min, and its tree came out as on the top built on the release
+tile's views (setup +11.18 ps, hold +17.11 ps, mean arrival 780.3 ps at SS).
+After 42 min of global-route stage, the setup repair after the port-buffer
+step stopped it on ``EST-0104``, at 2 h 16 min into the run. The stage had no
+port-register step this time and made no port buffer.
+
+The cause is the supply connection (``global_connect``) that the port-buffer
+step ran inside its incremental route. Run on the second pass's global-route
+database, the sequence estimate, incremental route, ``global_connect``,
+legalization, end of the incremental route, two estimates, incremental route
+and setup repair stopped on ``EST-0104``; the same sequence without
+``global_connect`` ran the repair. The supply nets' parasitics stay marked
+stale, and no estimate on the global routes clears them. The port-register
+step on the global routes, taken out in the second pass for this stop, was
+therefore not its cause. The first pass's three stops at the same place came
+from builds that ran the same connection; they were not tried again.
+
+The step now leaves the new buffers' supplies to the connection before
+detailed route (``pre_detail_route.tcl``), as for the repairs' buffers. The
+run was started again in the same clone on that commit and on the trim cells
+above, so it is not a clean run of ``make signoff``: the tile's views were
+checked and kept, its sign-off ran again, and the top went on from the tree.
+
+The restarted run to the routed top
+-----------------------------------
+
+The restarted run (``ed4ecc6``) built the top from the tree to the routed,
+ECO'd top; its sign-off started at 14:33 and was stopped unfinished with the
+session. Figures are the flow's own, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time and result
+   * - the tree (with the trims)
+     - 13 min at four threads; 80 trims; setup +12.46, hold +18.00 ps
+   * - global route
+     - 63 min; setup -10.65 ps (one endpoint), hold +2.58 ps, no overflow;
+       hold patch 41 delay cells; last slew repair 68 pins, 18 cells resized
+   * - detailed route at fourteen threads
+     - 2 h 21 min, 0 violations, 26.0 GB peak
+   * - ECO on its own extraction
+     - setup -13.42 to +5.05 ps, hold +1.73 ps, 1 pin over the slew limit left;
+       port skew 58.82 to 49.08 ps (2 cells to RVT, 2 trims to LVT)
+
+Port skew is still missed. On the global routes the port registers read
+-33.2 to +53.8 ps (38 beyond 30 ps); five late ones stay over 40 ps after the
+ECO, up to ``u_west_stage/load_data_out[6]`` at +49.08 ps, against sign-off's
+44.4. The trims gave each of them at most one LVT swap. **Open.**
+
+The port-register step on the global routes was tried again on this run's
+global-route database, without the supply connection. It moved the registers
+to a widest offset of 36.3 ps (from 53.8), none beyond 40 ps, but the setup
+and hold repairs after it stopped on ``EST-0104`` too. Moving clock pins inside
+the incremental route is a second cause of that stop, so the step stays out.
+Run time by step of a clean run on this flow, from the two runs: tile 70 min,
+top to the tree about 30 min, global route 63 min, detailed route 2 h 21 min,
+final stages about 12 min, sign-off about 61 min: about 6 h 15 min.
