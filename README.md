@@ -61,6 +61,14 @@ four-state simulation, the SLVT share, the clock report and the n-well taps pass
 timing misses setup at SS by 20.6 ps on the load bus into `u_tile_0`, an item in
 `signoff/pending`, and passes hold (+2.9 ps at FF) and the shift mode.
 
+A second release run of `make signoff` (on `9694c6a`) stopped at the top's global route on
+EST-0104, caused by a supply connection inside an incremental route, now removed (`ed4ecc6`).
+Restarted in the same clone, so not a clean run, it routed the top with RVT trim cells above
+the port registers. The ECO still left five late port registers over 40 ps (up to +49.08 ps),
+so port skew stays open, and that run's sign-off did not finish (`runs/top_closure.rst`, third
+pass). No build has yet passed both levels, and a clean run on this flow is estimated at about
+6 h 15 min.
+
 Since the release run the flow has changed in ways that no release run has yet
 built, and `runs/top_closure.rst` records each change with the runs that judged it.
 The tile's views give each input's setup and hold as tables over the slew at the pin,
