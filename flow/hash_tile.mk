@@ -67,7 +67,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		$(abspath $(TILE_SYNTH_INPUTS) $(wildcard flow/hash_tile/*.tcl flow/scripts/*.tcl)))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-cts tile-grt tile-route tile-final \
-	tile-views tile-image tile-clean
+	tile-views tile-view-session tile-image tile-clean
 
 # stage inputs
 # The sources are read from the config once.
@@ -147,7 +147,9 @@ tile-final: $(TILE_BUILD)/final.stamp
 # turns every input's setup and hold into a table over those slews, with the shift that the tile's
 # own derates give (flow/scripts/tile_views.tcl). A merged view takes everything
 # else from the view with the SDC's driving cell, and the merge stops if a slew view differs there.
-# The three corners run side by side, one session at a time each (about 1.5 GB).
+# The sessions, a base session and one for each input slew at each corner, run side by side, at most
+# TILE_VIEW_JOBS at a time (about 1.5 GB each); each corner's views are merged once all have ended.
+# One after another at each corner, the three corners side by side, they took 9 min of the release run.
 TILE_VIEW_SLEWS ?= 10 40 80 160 320
 # write_timing_model lumps each output's net into the pin's capacitance, so the base session of the
 # routed tile's views also times every output, without the derates, at this second load (fF), and the
@@ -156,23 +158,30 @@ TILE_VIEW_SLEWS ?= 10 40 80 160 320
 TILE_VIEW_LOAD = 40
 TILE_SLEW_VIEWS = $(TILE_BUILD)/slew_views
 
+TILE_VIEW_JOBS = 15
+
+# one session of the views: VIEW_JOB is corner:slew in ps, or corner:base for the session with the
+# SDC's driving cell, which also writes the abstract and, given VIEW_LOAD, the output arcs' second load
+VIEW_JOB_CORNER = $(word 1,$(subst :, ,$(VIEW_JOB)))
+VIEW_JOB_SLEW = $(word 2,$(subst :, ,$(VIEW_JOB)))
+tile-view-session:
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl \
+		RUN_LOG_NAME_STEM=views_$(VIEW_JOB_CORNER)$(if $(filter base,$(VIEW_JOB_SLEW)),,_$(VIEW_JOB_SLEW)ps) \
+		VIEW_CORNER=$(VIEW_JOB_CORNER) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(TILE_SLEW_VIEWS) TILE_VIEW=1 \
+		$(if $(filter base,$(VIEW_JOB_SLEW)),$(if $(VIEW_LOAD),VIEW_OUTPUT_LOAD=$(VIEW_LOAD)),VIEW_INPUT_SLEW=$(VIEW_JOB_SLEW)) \
+		> $(TILE_SLEW_VIEWS)/$(subst :,_,$(VIEW_JOB)).log 2>&1
+
 define tile_views_write
 	rm -rf $(TILE_SLEW_VIEWS)
 	mkdir -p $(TILE_SLEW_VIEWS) $(2)
+	for corner in slow fast typical; do for slew in base $(3); do echo $$corner:$$slew; done; done | \
+		xargs -P $(TILE_VIEW_JOBS) -I{} $(MAKE) --no-print-directory tile-view-session VIEW_JOB={} \
+			VIEW_SOURCE=$(1) VIEW_LOAD=$(4) || { cat $(TILE_SLEW_VIEWS)/*.log; exit 1; }
 	for corner in slow fast typical; do \
-		( $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_SOURCE=$(1) VIEW_DIR=$(TILE_SLEW_VIEWS) TILE_VIEW=1 \
-			$(if $(4),VIEW_OUTPUT_LOAD=$(4)) || exit 1; \
-		for slew in $(3); do \
-			$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_views.tcl RUN_LOG_NAME_STEM=views_$${corner}_$${slew}ps \
-				VIEW_CORNER=$$corner VIEW_SOURCE=$(1) VIEW_DIR=$(TILE_SLEW_VIEWS) TILE_VIEW=1 VIEW_INPUT_SLEW=$$slew || exit 1; \
-		done; \
 		$(PYTHON) flow/scripts/view_merge.py $(if $(4),--output-arcs) --base $(TILE_SLEW_VIEWS)/hash_tile_$$corner.lib \
 			$(foreach slew,$(3),--view $(slew) $(TILE_SLEW_VIEWS)/hash_tile_$${corner}_$(slew)ps.lib) \
-			--output $(2)/hash_tile_$$corner.lib ) > $(TILE_SLEW_VIEWS)/$$corner.log 2>&1 & \
-	done; \
-	status=0; for corner in slow fast typical; do wait -n || status=1; done; \
-	cat $(TILE_SLEW_VIEWS)/*.log; exit $$status
+			--output $(2)/hash_tile_$$corner.lib || exit 1; \
+	done
 	cp $(TILE_SLEW_VIEWS)/hash_tile.lef $(2)/
 endef
 
