@@ -90,6 +90,9 @@ export TOP_CLOCK_TRIM = BUFx12_ASAP7_75t_R
 export TOP_PORT_CLOCK_BAND = 30
 export TOP_PORT_CLOCK_RADIUS = 25
 export TOP_PORT_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
+# The same step runs again on the global routes with the band TOP_PORT_CLOCK_GRT_BAND ps, moving clock
+# pins only (flow/giewont_mtb/post_global_route.tcl).
+export TOP_PORT_CLOCK_GRT_BAND = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl

@@ -63,6 +63,27 @@ source $::env(TOP_SCRIPTS)/top_port_clock.tcl
 # The platform bars every *xp* cell, the HB delay cells among them. They give the hold repair about three
 # times the delay of a BUFx2 for the same area, so they are freed for this repair.
 source $::env(TOP_SDC)
+
+# slew and capacitance on a raised estimate
+# Global route repairs slew on layer capacitance raised by a fifth. On the restarted run's top that
+# repair found 577 pins over its target and took 705 s, since each net that it buffers is routed again
+# at once; the same repair on the placement estimate takes seconds. It runs here first, on the signal
+# wire capacitance raised by the same fifth, and global route is left with what the routes' detours add.
+proc scale_wire_capacitance {scale} {
+  foreach scene [sta::scenes] {
+    if {![info exists ::wire_rc_nominal($scene)]} {
+      set ::wire_rc_nominal($scene) [list [est::wire_signal_resistance $scene] [est::wire_signal_capacitance $scene]]
+    }
+    lassign $::wire_rc_nominal($scene) resistance capacitance
+    est::set_h_wire_signal_rc_cmd $scene $resistance [expr {$scale * $capacitance}]
+    est::set_v_wire_signal_rc_cmd $scene $resistance [expr {$scale * $capacitance}]
+  }
+}
+scale_wire_capacitance 1.2
+estimate_parasitics -placement
+repair_design_helper
+scale_wire_capacitance 1.0
+
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper

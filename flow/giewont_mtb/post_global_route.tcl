@@ -1,8 +1,47 @@
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+
+# incremental routes that end congested
+# One build stopped here when an incremental route after the hold repair ended with congestion
+# (GRT-0115): the next parasitic estimate found no global routes (EST-0005). Each incremental route
+# is therefore followed by an estimate, and where that finds no routes the whole design is routed
+# again, which may clear the congestion as well.
+proc grt_end_incremental {report} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {![catch { estimate_parasitics -global_routing } message]} return
+  if {![string match *EST-0005* $message]} { error $message }
+  puts "global route: no routes after a congested incremental route, routing the whole design again"
+  file delete $report
+  global_route -allow_congestion -congestion_report_file $report
+  estimate_parasitics -global_routing
+}
+
+# port registers on the global routes
+# The tree's step balances the port registers on the placement estimate. On the restarted run's top
+# the global routes put them at -33.2 to +53.8 ps from the mean at SS, and the routed top at up to
+# +58.8 ps, against sign-off's band of 44.4 ps (runs/top_closure.rst). The same step runs here once,
+# on the global routes, moving clock pins only, with its own band: on that top the routed offsets
+# differed from the global routes' by -17.5 to +7.4 ps (standard deviation 7.3 ps), so a register
+# within TOP_PORT_CLOCK_GRT_BAND here lands inside sign-off's band before the ECO.
+# Edits made outside a repair leave their nets marked stale for the estimator. A placement estimate
+# clears that mark and a global-route estimate does not, and the next repair stopped on EST-0104
+# (inconsistent parasitics state) whenever the mark was left. The placement estimate after the step
+# clears it, and the global-route estimate after it puts the routes' parasitics back.
+estimate_parasitics -global_routing
+set ::port_clock_parasitics none
+set ::port_clock_band $::env(TOP_PORT_CLOCK_GRT_BAND)
+set ::port_clock_passes 1
+set ::port_clock_buffers 0
+global_route -start_incremental
+source $::env(TOP_SCRIPTS)/top_port_clock.tcl
+grt_end_incremental $::env(REPORTS_DIR)/congestion_post_port_clock.rpt
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
 # port budgets against the tree on global-route parasitics
 # The mean clock arrival moved by 29 ps at the slow corner between the tree's placement estimate and
 # this stage, and the budgets set after the tree would leave the repairs aiming at stale port paths.
-estimate_parasitics -global_routing
-set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
 # The platform's layer capacitance reads low against extraction on the spine's long nets, which left
@@ -27,21 +66,6 @@ proc scale_layer_capacitance {scale} {
 set ::nominal $nominal
 scale_layer_capacitance 1.2
 
-# incremental routes that end congested
-# One build stopped here when an incremental route after the hold repair ended with congestion
-# (GRT-0115): the next parasitic estimate found no global routes (EST-0005). Each incremental route
-# is therefore followed by an estimate, and where that finds no routes the whole design is routed
-# again, which may clear the congestion as well.
-proc grt_end_incremental {report} {
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  if {![catch { estimate_parasitics -global_routing } message]} return
-  if {![string match *EST-0005* $message]} { error $message }
-  puts "global route: no routes after a congested incremental route, routing the whole design again"
-  file delete $report
-  global_route -allow_congestion -congestion_report_file $report
-  estimate_parasitics -global_routing
-}
-
 # repair on global-route parasitics
 # The stock repair of this stage legalizes with the default search, which does not reach past a tile for
 # the buffers that stream wires get over the north row, and it bars the HB delay cells again for hold.
@@ -60,7 +84,9 @@ scale_layer_capacitance 1.0
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper
+# setup, then hold, as one repair does, in two calls that the log times apart
+repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
 check_placement -verbose
 grt_end_incremental $::env(REPORTS_DIR)/congestion_post_repair.rpt

@@ -2,6 +2,9 @@ source $::env(TOP_SCRIPTS)/top_eco_ports.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band $::env(TOP_PORT_CLOCK_BAND)
+if {[info exists ::port_clock_band]} {
+  set band $::port_clock_band
+}
 set radius [expr {$::env(TOP_PORT_CLOCK_RADIUS) * $dbu}]
 set corners {slow fast}
 set registers [eco_port_registers $block]
