@@ -13,8 +13,10 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_W
 # placement's depends on CORES. A change of either changes the top's layout, and the stamps redo
 # the flow from the floorplan or the global route on. The router runs alone: on a quiet machine at
 # twelve threads its first pass kept 11.05 cores busy (6 h 27 min of processor time in 35 min),
-# against 9.1 beside other runs, so it takes fourteen of the fifteen cores.
-TOP_ROUTE_CORES = 14
+# against 9.1 beside other runs; at fourteen it kept 12.7 busy (7 h 37 min in 36 min). Nothing else
+# runs while it does (the tile's sign-off, an hour long, ends before the top's global route does), so
+# it takes all fifteen.
+TOP_ROUTE_CORES = 15
 
 .PHONY: top-synth top-floorplan top-bumps top-place top-cts top-route top-final top-image top-early
 
