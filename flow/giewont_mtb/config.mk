@@ -133,6 +133,9 @@ export TOP_ECO_HOLD_MARGIN = 5
 export TOP_ECO_VT ?= 1
 export TOP_ECO_SETUP_MARGIN = 5
 export TOP_ECO_HOLD_GUARD = 5
+# No swap may add a register clock pin over TOP_ECO_CLOCK_SLEW_SS ps at SS, which keeps it under
+# sign-off's 60 ps at TT (flow/scripts/top_eco_vt_run.tcl).
+export TOP_ECO_CLOCK_SLEW_SS = 67
 # Sign-off allows port registers 44.4 ps (5% of the period) around the mean at SS. The ECO moves
 # early ones, and late ones with an RVT trim cell above them, to within 40 ps, and the 4.4 ps left
 # cover the difference between its extraction and sign-off's, 0.1 ps on the third pass.

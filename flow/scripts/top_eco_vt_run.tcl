@@ -68,6 +68,20 @@ proc eco_vt_slew_violators {} {
   return $pins
 }
 
+# register clock pins over TOP_ECO_CLOCK_SLEW_SS ps at the slow corner
+# Sign-off holds clock-pin slew to 60 ps at TT, a corner this session does not load. On the restarted
+# run's routed top the clock pins over 30 ps read 1.12 to 1.48 times their TT slew at SS, so a pin
+# under 67 ps at SS is under 60 ps at TT. A swap to RVT slows a clock cell's edges, and no swap may
+# add a pin over the mark.
+proc eco_vt_clock_slew_over {} {
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(TOP_ECO_CLOCK_SLEW_SS)} { incr over }
+  }
+  return $over
+}
+
 # worst slacks from the paths themselves, in ps
 proc eco_vt_worst {delay} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
@@ -84,8 +98,9 @@ proc eco_vt_worst {delay} {
 proc eco_vt_summary {label} {
   set setup_count [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
   set hold_count [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-  eco_vt_note [format "%s: setup %.2f ps (%d endpoints), hold %.2f ps (%d endpoints), %d pins over the slew limit" \
-    $label [eco_vt_worst max] $setup_count [eco_vt_worst min] $hold_count [llength [eco_vt_slew_violators]]]
+  eco_vt_note [format "%s: setup %.2f ps (%d endpoints), hold %.2f ps (%d endpoints), %d pins over the slew limit, %d clock pins over %s ps at SS" \
+    $label [eco_vt_worst max] $setup_count [eco_vt_worst min] $hold_count [llength [eco_vt_slew_violators]] \
+    [eco_vt_clock_slew_over] $::env(TOP_ECO_CLOCK_SLEW_SS)]
 }
 
 # the LVT twin of an RVT master, or nothing
@@ -314,6 +329,7 @@ for {set round 0} {$round < 10} {incr round} {
       set hold_before [eco_vt_worst min]
       set setup_before [eco_vt_worst max]
       set slew_before [llength [eco_vt_slew_violators]]
+      set clock_slew_before [eco_vt_clock_slew_over]
       set old [eco_vt_swap $inst $twin]
       set slack_now [eco_vt_hold_slack $endpoint]
       set hold_after [eco_vt_worst min]
@@ -321,7 +337,8 @@ for {set round 0} {$round < 10} {incr round} {
       if {$slack_now <= $slack
           || ($hold_after < $hold_before && $hold_after < 0)
           || ($setup_after < $setup_before && $setup_after < $margin)
-          || [llength [eco_vt_slew_violators]] > $slew_before} {
+          || [llength [eco_vt_slew_violators]] > $slew_before
+          || [eco_vt_clock_slew_over] > $clock_slew_before} {
         eco_vt_undo $inst $old
         puts [format "eco vt: kept %s as %s: endpoint %.2f -> %.2f ps, worst hold %.2f -> %.2f ps, worst setup %.2f -> %.2f ps" \
           [$inst getName] [$old getName] $slack $slack_now $hold_before $hold_after $setup_before $setup_after]
@@ -375,10 +392,12 @@ for {set round 0} {$round < 10} {incr round} {
       if {$twin eq ""} continue
       set hold_before [eco_vt_worst min]
       set slew_before [llength [eco_vt_slew_violators]]
+      set clock_slew_before [eco_vt_clock_slew_over]
       set old [eco_vt_swap $inst $twin]
       set slack_now [eco_vt_hold_slack $endpoint]
       if {$slack_now <= $slack || [eco_vt_setup_through $inst] < $margin
-          || [eco_vt_worst min] < min($hold_before, 0) || [llength [eco_vt_slew_violators]] > $slew_before} {
+          || [eco_vt_worst min] < min($hold_before, 0) || [llength [eco_vt_slew_violators]] > $slew_before
+          || [eco_vt_clock_slew_over] > $clock_slew_before} {
         eco_vt_undo $inst $old
         continue
       }
@@ -424,6 +443,7 @@ for {set round 0} {$round < 5} {incr round} {
       set setup_before [eco_vt_worst max]
       set worst_before [eco_worst_offset $offsets]
       set slew_before [llength [eco_vt_slew_violators]]
+      set clock_slew_before [eco_vt_clock_slew_over]
       set old [eco_vt_swap $inst $twin]
       set trial [eco_vt_port_offsets]
       set hold_after [eco_vt_worst min]
@@ -432,7 +452,8 @@ for {set round 0} {$round < 5} {incr round} {
           || [eco_worst_offset $trial] > max($worst_before, $band)
           || ($hold_after < $hold_before && $hold_after < $guard)
           || ($setup_after < $setup_before && $setup_after < $margin)
-          || [llength [eco_vt_slew_violators]] > $slew_before} {
+          || [llength [eco_vt_slew_violators]] > $slew_before
+          || [eco_vt_clock_slew_over] > $clock_slew_before} {
         eco_vt_undo $inst $old
         continue
       }
@@ -469,6 +490,7 @@ for {set round 0} {$round < 5} {incr round} {
       set setup_before [eco_vt_worst max]
       set worst_before [eco_worst_offset $offsets]
       set slew_before [llength [eco_vt_slew_violators]]
+      set clock_slew_before [eco_vt_clock_slew_over]
       set old [eco_vt_swap $inst $twin]
       set trial [eco_vt_port_offsets]
       set hold_after [eco_vt_worst min]
@@ -477,7 +499,8 @@ for {set round 0} {$round < 5} {incr round} {
           || [eco_worst_offset $trial] > max($worst_before, $band)
           || ($hold_after < $hold_before && $hold_after < $guard)
           || ($setup_after < $setup_before && $setup_after < $margin)
-          || [llength [eco_vt_slew_violators]] > $slew_before} {
+          || [llength [eco_vt_slew_violators]] > $slew_before
+          || [eco_vt_clock_slew_over] > $clock_slew_before} {
         eco_vt_undo $inst $old
         continue
       }
