@@ -32,7 +32,16 @@ foreach buffer [$block getInsts] {
   }
 }
 
-# SRAM clock pins onto the nearest branch
+# SRAM clock pins onto the nearest branch, each behind a clock buffer of its own
+# An SRAM's clock pin loads 25 fF, some fifty register clock pins. Tied straight to a register leaf,
+# it slowed every pin past it on the leaf's route: on the restarted run's routed top the registers
+# beyond u_digest0_high's clock pin on clknet_leaf_132 read 63.3 ps of clock slew at TT, against
+# sign-off's 60 ps, while those on the leaf's other arm read 41 ps. The buffer, the tree's own cell,
+# sits at the SRAM's pin and hangs from the net that drives the leaf's buffer, beside it, so that the
+# SRAM's clock arrives about as before and the leaf no longer carries it. Hung from the leaf itself,
+# one buffer later, it left 841 hold endpoints at global route against 381, the worst at an SRAM's
+# data input (runs/top_closure.rst).
+set sram_buffer [[ord::get_db] findMaster $::env(TOP_CLOCK_ROOT)]
 foreach name $::sram_clocks {
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
@@ -46,8 +55,21 @@ foreach name $::sram_clocks {
       set nearest $net
     }
   }
-  $pin connect $nearest
-  puts "clock: $name on [$nearest getName]"
+  set buffer_name sram_clock_[string map {. _} $name]
+  set buffer [odb::dbInst_create $block $sram_buffer $buffer_name]
+  set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+  $buffer_net setSigType CLOCK
+  set parent $nearest
+  set driver [$nearest getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL" && [[[$driver getInst] findITerm A] getNet] ne "NULL"} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock: $name behind $buffer_name on [$parent getName], beside [$nearest getName]"
 }
 
 # port register skew
