@@ -93,6 +93,9 @@ export TOP_PORT_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
 # The same step runs again on the global routes with the band TOP_PORT_CLOCK_GRT_BAND ps, moving clock
 # pins only (flow/giewont_mtb/post_global_route.tcl).
 export TOP_PORT_CLOCK_GRT_BAND = 25
+# Register clock pins over TOP_GRT_CLOCK_SLEW ps at SS on the global routes get a clock buffer at the
+# end of that stage (flow/scripts/top_grt_clock_slew.tcl).
+export TOP_GRT_CLOCK_SLEW = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl

@@ -44,6 +44,10 @@ estimate_parasitics -global_routing
 # this stage, and the budgets set after the tree would leave the repairs aiming at stale port paths.
 source $::env(TOP_SDC)
 
+# clock pins over the slew mark on the global routes (flow/scripts/top_grt_clock_slew.tcl), before
+# the repairs, which then see the buffers' delay
+source $::env(TOP_SCRIPTS)/top_grt_clock_slew.tcl
+
 # The platform's layer capacitance reads low against extraction on the spine's long nets, which left
 # 86 pins over the slew limit at the slow corner once routed (425.6 ps at worst against 320). The slew
 # and capacitance repair runs on an estimate raised by a fifth, as in the tile. Timing repair runs on
@@ -164,6 +168,7 @@ set congestion $::env(REPORTS_DIR)/congestion_post_final_repair_design.rpt
 file delete $congestion
 grt_end_incremental $congestion
 scale_layer_capacitance 1.0
+
 
 # overflow left for the detailed router
 set overflow 0
