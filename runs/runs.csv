@@ -51,3 +51,6 @@ views-noderate,hash_tile,frozen RTL,release tile's views with the output arcs fi
 handoff-rel7-b,both,frozen RTL,make handoff on the release build with views without derates on the output arcs (read-back within 2 ps at SS FF TT with a 5% instance derate; fails without it),,,,,,,,handoff.rst
 closure-4,giewont_mtb,frozen RTL,top on the release tile's views (tile at fourteen threads byte-identical to the release tile) with 91de6bb's flow: tree setup +11.2 hold +17.1; global route stopped on EST-0104 in the setup repair after the port step on the global routes (38 of 566 port registers beyond 30 ps; step taken out),11.2,,17.1,,,,,top_closure.rst
 closure-5,giewont_mtb,frozen RTL,restarted make signoff on ed4ecc6 (trims; no global_connect at global route): global route setup -10.65 hold +2.58; routed 0 violations in 2 h 21 min at fourteen threads; ECO setup +5.05 hold +1.73 port skew 49.08 ps (5 over 40); sign-off not finished,5.05,,1.73,0,0,,,top_closure.rst
+closure-6a,giewont_mtb,frozen RTL,trial A: global-route stage from the restarted run's tree with the port step on the global routes (86 outside 25 ps; 19 moved; the five late ones to within 13 ps); repairs ran (2556 s),,,,,,,,top_closure.rst
+closure-6,giewont_mtb,frozen RTL,trial B (slew repair at the tree and the port step at global route) routed at fourteen threads in 2 h 17 min (0 violations) and signed off with --record: port skew and slew pass; clock-pin slew at TT fails (6 pins; 71.4 ps); all own checks pass (flat setup +1.6 ps at SS; hold +1.9 ps at FF),7.72,0,5.77,0,0,6177.8,,top_closure.rst
+closure-6d,giewont_mtb,frozen RTL,trial D: tree with SRAM clock buffers beside the leaves' buffers; global-route stage setup +2.83 hold +14.29 no overflow; clknet_leaf_132 93.8 to 33.9 ps at SS on the global routes; clknet_leaf_151 190 ps (detour),2.83,,14.29,0,,,,top_closure.rst

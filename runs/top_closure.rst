@@ -662,3 +662,319 @@ the incremental route is a second cause of that stop, so the step stays out.
 Run time by step of a clean run on this flow, from the two runs: tile 70 min,
 top to the tree about 30 min, global route 63 min, detailed route 2 h 21 min,
 final stages about 12 min, sign-off about 61 min: about 6 h 15 min.
+
+Sign-off of the restarted run's top
+-----------------------------------
+
+The restarted run's routed top (``ed4ecc6``, build rel8, not a clean run) was
+signed off in a later session with ``signoff run signoff/giewont_mtb.toml -j
+8`` on its own output folder, nothing else changed. It took 71 min, the
+design-rule check the last to end (4,253 s). Verdict: SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the restarted run's top
+   * - electrical (slew at SS)
+     - 1 pin over, ``u_tile_0/load_data[28]`` at 320.6 ps (limit 320)
+   * - clocks, port skew
+     - 5 of 558 port registers over 44.4 ps at SS, TT and FF, the widest
+       ``u_west_stage/load_data_out[6]`` at +49.1 ps (SS)
+   * - clocks, clock-pin slew at TT
+     - 3 of 7,357 pins over 60 ps, the widest 63.3 ps, all on
+       ``clknet_leaf_132_clock_spine_regs``
+   * - record
+     - cell area 6,273.9 um2 against 5,995 recorded in ``runs/signoff.csv``
+   * - lvs
+     - the wells row (``tool:``), 1,040 as before
+   * - setup and hold (sign-off's extraction)
+     - +5.05 and +1.73 ps; drc, ir, mutants, gatesim and the rest passed
+
+Port skew: drift from global route to the routed top
+----------------------------------------------------
+
+On the same top, the port registers' offsets from the mean at SS were read
+twice, on the global routes' estimate and on the extraction of the routed
+database before the ECO (the run's ``5_3_eco_vt.spef``). Against the
+placement estimate the spread was 18 ps (above); against the global routes
+it is 7.3 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - registers compared
+     - 558
+   * - routed less global route, mean and standard deviation
+     - -1.9 and 7.3 ps
+   * - routed less global route, range
+     - -17.5 to +7.4 ps
+   * - fit, routed against global route
+     - slope 1.059, residual standard deviation 7.3 ps
+   * - the five late registers
+     - +50.4 to +53.8 ps on the global routes, +55.3 to +58.8 ps routed
+
+The global routes therefore place the late registers well enough to move
+them there, and a band of 25 ps at that stage leaves 19.4 ps to sign-off's
+44.4 ps, more than the widest difference above.
+
+The second cause of EST-0104
+----------------------------
+
+The estimator keeps a set of nets whose parasitics are stale. A netlist edit
+made outside a repair (a clock pin moved, a cell connected to a supply) adds
+its nets to that set. A repair stops with ``EST-0104`` (inconsistent
+parasitics state) when it starts with the set not empty. An estimate from
+placement clears the set; an estimate from the global routes does not. This
+is why no global-route estimate after the port step or after
+``global_connect`` let the next repair run. On the restarted run's
+global-route database the port step, then a placement estimate and a
+global-route estimate, let both repairs run (the same sequence without the
+placement estimate stopped twice in the previous session).
+
+The global-route stage now runs the port step first, once, with its own band
+(``TOP_PORT_CLOCK_GRT_BAND``, 25 ps), moving clock pins only, and then both
+estimates.
+
+Repairs moved to the tree
+-------------------------
+
+The global-route stage took 63 min in the restarted run, 44 min of it in two
+repairs: the slew repair (705 s, 577 pins, 1,029 buffers) and the timing
+repair (1,694 s). Each net that a repair changes there is routed again at
+once, so a move costs about ten times what it costs at the tree. The tree's
+stage now runs the same slew repair first, on the signal wire capacitance
+raised by a fifth as at global route. Two trials ran the global-route stage at
+three threads from the restarted run's placement, on the release tile's
+views: A with the port step alone, B with the port step and the repair at
+the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - restarted run
+     - trial A
+     - trial B
+   * - slew repair at the tree
+     - none
+     - none
+     - 258 pins, 455 buffers, 24 s
+   * - port step at global route
+     - none
+     - 86 outside 25 ps, 19 moved
+     - 54 outside 25 ps, 10 moved
+   * - slew repair at global route
+     - 577 pins, 705 s
+     - 577 pins, 726 s
+     - 449 pins, 763 buffers, 552 s
+   * - setup repair at global route
+     - 296 endpoints (one call with hold, 1,694 s)
+     - 296 endpoints, 368 s
+     - 233 endpoints, 88 s
+   * - hold repair at global route
+     - 1,038 endpoints
+     - 1,035 endpoints
+     - 381 endpoints, 375 s
+   * - setup and hold at the end of the stage
+     - -10.65 and +2.58 ps
+     - (see below)
+     - +10.43 and +10.61 ps, no overflow
+   * - stage time
+     - 63 min at 14 threads
+     - (see below)
+     - 48 min at 3 threads, 12 of them in pin access (3 min at 14 threads)
+
+In trial A the port step moved the five late registers (+49.4 to +52.7 ps at
+SS on the global routes) to leaves 10.6 to 12.9 ps from the mean. The
+registers it could not move, for want of a leaf within 25 um, are the
+``out_data`` registers 25 to 34 ps early, which lead the mean by design, and
+six east-stage registers at +29.7 to +32.0 ps.
+
+Trial A ended its global-route stage in the same way as the restarted run's:
+its hold repair took 1,420 s (1,035 endpoints, worst left -11.9 ps at
+``u_digest_collector.digest_write_data[32]``), against 375 s in trial B. The
+stage's four repairs took 2,556 s in A and 1,105 s in B. Trial B's stage is
+the one routed below.
+
+Clock-pin slew at TT
+--------------------
+
+Sign-off holds clock-pin slew to 60 ps at TT. On the restarted run's routed
+top three pins were over, all on ``clknet_leaf_132_clock_spine_regs``, read
+at TT and SS on sign-off's layout and extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin on ``clknet_leaf_132``
+     - place (um)
+     - TT (ps)
+     - SS (ps)
+   * - ``u_east_stage/digest_data_out[54]``, ``[56]``, ``load_valid_out[1]``
+     - about (408, 160), 31 um west of the leaf's buffer
+     - 62.9 to 63.3
+     - 74.4 to 74.7
+   * - ``u_digest0_high.u_macro/clk`` (SRAM)
+     - (417.5, 165.7), on the way to them
+     - 46.1
+     -
+   * - ``u_east_stage/digest_data_out[48]``, ``[51]``, ``[57]``
+     - about (453, 159), 31 um east
+     - 41.1
+     -
+
+The leaf's buffer is already LVT, and the trim cells are not on it. Each
+SRAM's clock pin loads 25 fF, and the tree step tied it straight to the
+nearest register leaf after the tree was built; the pins beyond it on the
+leaf's west arm read 22 ps more slew at TT than those on the east arm. The step now gives
+each SRAM a clock buffer of its own at its pin. Hung from the leaf (trial C,
+the tree at two threads from the same placement), the SRAMs clocked one
+buffer later and the global-route stage found 841 hold endpoints against
+trial B's 381, the worst at ``u_leaf_low.u_macro/wd_in[123]`` (-43.7 ps);
+trial C was stopped there. The buffer now hangs from the net that drives the
+leaf's buffer, beside it, so the SRAM clocks about as before (trial D).
+
+Over the restarted run's clock pins above 30 ps, SS slew was 1.12 to 1.48
+times TT slew. The threshold-voltage ECO, which swaps clock cells to RVT for
+hold and port skew, now refuses any swap that adds a register clock pin over
+67 ps at SS (``TOP_ECO_CLOCK_SLEW_SS``), and its summary counts them. On the
+restarted run's routed top it counts 3, as sign-off did at TT, and its swaps
+are unchanged. On a bad input, ``clkbuf_leaf_132`` made RVT by hand, the
+count goes from 3 to 6, and the ECO would refuse that swap.
+
+Trial D, the tree with the SRAM clock buffers beside the leaves' buffers (two
+threads, same placement), reached the end of the global-route stage with 435
+hold endpoints at its hold repair (trial B 381), setup +2.83 ps, hold +14.29
+ps and no overflow. On its global routes the pins of ``clknet_leaf_132`` read
+33.9 ps at SS, against 93.8 ps on trial B's. The same estimate showed a new
+slow leaf: ``clknet_leaf_151``, with the same five sinks as on trial B, ran
+40 um north and back on M2 in the global routes, and its three far sinks read
+190 ps at SS (84 ps on trial B's routes, where the routed top read 71.4 ps at
+TT, below).
+
+Clock-pin slew on the global routes
+-----------------------------------
+
+A leaf that the global router sends round a congested patch is slow however
+the tree was balanced, and the routes follow the guides. The global-route
+stage now reads every register clock pin at SS on the global routes first,
+and each pin over ``TOP_GRT_CLOCK_SLEW`` (80 ps) gets a clock buffer, one for
+each net's such pins, at their centre, before the repairs
+(``flow/scripts/top_grt_clock_slew.tcl``). On the slowest clock pins of the
+restarted run's top the global routes read 1.26 to 1.35 times the routed
+extraction's slew at SS, and SS read 1.12 to 1.48 times TT, so 80 ps keeps a
+pin near 60 ps at TT.
+
+Run on trial D's global-route database the step buffered the three sinks of
+``clknet_leaf_151`` and left none over 80 ps, and the repair after it ran.
+Run there after the repairs, it took hold from +14.29 to -16.04 ps, so it
+runs before them.
+
+The fourth pass's routed top
+----------------------------
+
+Trial B's global-route database was routed and finished on the flow of
+``f3b5fe9`` with the ECO's clock-slew guard of ``4978ac2`` (run closure-6), on the
+release tile's views, and signed off with ``signoff run --record``; the own
+checks ran beside it. It has neither the SRAM clock buffers nor the step
+above, which came after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time and result
+   * - detailed route at fourteen threads
+     - 2 h 17 min (iterations 36, 50, 28, 14 and 4 min), 0 violations,
+       24.9 GB peak; the second iteration shared the machine with the
+       trials above
+   * - ECO on its own extraction
+     - setup -7.85 to +8.40 ps, hold +5.34 ps, no pin over the slew limit;
+       port skew 38.95 ps before it (no swap needed); 6 clock pins over
+       67 ps at SS
+   * - fill with the ECO, final report and merged GDS
+     - 10 min
+
+Run time of a clean run on this flow
+------------------------------------
+
+No clean run of ``make signoff`` has yet been made on this flow. From the
+steps as measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - before (release run rel8 and its restart)
+     - this flow, estimated from
+   * - tile flow at fourteen threads
+     - 61 min
+     - 61 min (unchanged)
+   * - tile views
+     - 9 min, one session after another at each corner
+     - about 3 min: the 18 sessions side by side (the same bytes; 15 jobs at
+       most)
+   * - top to the tree, four threads
+     - about 30 min
+     - about 30 min
+   * - global-route stage
+     - 63 min at fourteen threads
+     - about 40 min: trial B took 48 min at three threads, 12 of them in pin
+       access that takes 3 min at fourteen; the step above adds a few
+   * - detailed route
+     - 2 h 21 min at fourteen threads
+     - 2 h 17 min at fourteen threads beside other runs (closure-6); fifteen
+       threads alone now
+   * - fill, ECO, final, GDS
+     - about 12 min
+     - 10 min (closure-6)
+   * - top sign-off with the own checks beside it
+     - about 61 min at twelve jobs
+     - not yet timed on this flow (closure-6's, below)
+
+That comes to about 5 h 45 min, under six hours by a margin that a whole run
+has still to show.
+
+``signoff run --record`` at twelve jobs took 49 min (18:55 to 19:44), the
+design-rule check the last to end (2,929 s), with the own checks beside it
+for the first 26 min. Verdict: SIGNOFF FAIL, on the items below; the failures
+under the pending rows for port skew and slew were the rows themselves, which
+sign-off asks to remove since nothing failed under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - closure-6
+   * - setup and hold (sign-off's extraction)
+     - +7.72 ps at SS, +5.77 ps at FF
+   * - electrical, slew at every corner and mode
+     - pass (no pin over)
+   * - clocks, port skew at SS, TT and FF
+     - pass
+   * - clocks, clock-pin slew at TT
+     - fail: 6 of 7,357 pins over 60 ps, the widest
+       ``u_digest_collector.digest_write_data[1]`` at 71.4 ps
+       (``clknet_leaf_151``); the others on ``clknet_leaf_132``, past the
+       SRAM's clock pin
+   * - lvs
+     - the wells row (``tool:``), 1,040
+   * - drc, ir, routing, mutants, gatesim, rtl, bench, coverage and the rest
+     - pass
+   * - figures
+     - cell area 6,177.8 um2, wire 759,784 um, 143.79 mW; recorded in
+       ``runs/signoff.csv``
+
+The own checks (``make check-own``) all passed: floorplan, scan (92 chains
+of 367 to 393 flops at the top), four-state, SLVT share (0% at the top),
+clocks (top insertion 719.5 ps at SS with 83.6 ps skew, 422.4 ps at FF),
+n-well taps, and flat timing in both modes (func: setup +1.6 ps at SS, hold
++1.9 ps at FF).
+
+The check-flat and slew rows are taken out of ``signoff/pending``, and the
+port-skew row too. The clock-pin slew at TT is not listed there: the SRAM
+clock buffers and the step on the global routes above were made for it, and
+the next whole run is their test.

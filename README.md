@@ -66,8 +66,23 @@ EST-0104, caused by a supply connection inside an incremental route, now removed
 Restarted in the same clone, so not a clean run, it routed the top with RVT trim cells above
 the port registers. The ECO still left five late port registers over 40 ps (up to +49.08 ps),
 so port skew stays open, and that run's sign-off did not finish (`runs/top_closure.rst`, third
-pass). No build has yet passed both levels, and a clean run on this flow is estimated at about
-6 h 15 min.
+pass). No build has yet passed both levels.
+
+The fourth closure pass (`runs/top_closure.rst`) moved the port-register step to the
+global routes as well, where the routed offsets differ by -17.5 to +7.4 ps against 18 ps of
+spread on the placement estimate; the stop on EST-0104 that this step used to cause came
+from the estimator's set of stale nets, which only a placement estimate clears. The slew
+repair now runs at the tree first, which took the global-route stage's repairs from 2,556 s
+to 1,105 s on the same placement. A top routed on that flow (closure-6, not a release run)
+was signed off: port skew, slew, setup (+7.72 ps at SS) and hold (+5.77 ps at FF) pass at
+every corner, and so do DRC, IR drop and mutants, and every own check passes, flat timing among them (+1.6 ps setup at
+SS, +1.9 ps hold at FF). Its clock-pin slew at TT fails on 6 pins (71.4 ps at worst against
+60 ps), on two leaves: one carried an SRAM's 25 fF clock pin, and the global router sent the
+other round a congested patch. Since that build, each SRAM has a clock buffer of its own,
+clock pins over 80 ps at SS on the global routes get a buffer before the repairs, and the
+ECO refuses any swap that adds a clock pin over 67 ps at SS; no routed build has shown
+these yet. A clean run on this flow is estimated at about 5 h 45 min, which no whole run
+has yet shown.
 
 Since the release run the flow has changed in ways that no release run has yet
 built, and `runs/top_closure.rst` records each change with the runs that judged it.
