@@ -682,18 +682,27 @@ The items below remain open at the top.
    * - Slew at SS, both modes
      - 2 pins over, 326.0 and 321.6 ps
      - 320 ps
-     - Needs larger drivers and new routes. A routing ECO step for them is built,
-       and its router has not yet run to the end.
+     - Passes on the fourth closure pass's routed top (closure-6), not a
+       release run.
    * - Port register skew at SS
      - ``status_sent`` at 774.4 ps, 47.0 ps after the mean, 1 of 558 registers
      - 44.4 ps
-     - The same routing ECO step moves it to an earlier clock leaf.
+     - Passes at every corner on closure-6 (38.95 ps before the ECO), with
+       the port-register step run again on the global routes. Not yet shown
+       by a release run.
    * - Flat timing across both levels
      - Setup -20.6 ps at SS, from the west broadcast stage into
        ``u_tile_0`` ``load_data[199]``. Hold +2.9 ps at FF.
      - 0
-     - The tile views that model this path came after the release run. The top
-       must be built on them.
+     - Passes on closure-6, built on the mended tile views: setup +1.6 ps at
+       SS, hold +1.9 ps at FF. Not yet shown by a release run.
+   * - Clock-pin slew at TT
+     - Passed
+     - 60 ps
+     - Fails on closure-6: 6 pins, 71.4 ps at worst, on one leaf past an
+       SRAM's clock pin and one that the global router detoured. The flow now
+       buffers each SRAM's clock and every clock pin over 80 ps at SS on the
+       global routes; no routed build has shown it.
    * - N-well taps in sign-off
      - 1,040 wells inside the tiles counted without their taps
      - 0

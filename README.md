@@ -19,8 +19,8 @@ behaviour is [doc/interface.rst](doc/interface.rst), and the hand-off is describ
 
 Figures are from the release run of `make signoff` on a clean checkout
 (`runs/release_run.rst`), which built both levels on the flow of `f740410`. They are
-`signoff run` on the routed database with extracted parasitics, and the record is
-`runs/signoff.csv`. The tile signs off. The top does not yet, and each miss stands in
+`signoff run` on the routed database with extracted parasitics, and `runs/signoff.csv`
+now holds the record of a later routed top (closure-6, `runs/top_closure.rst`). The tile signs off. The top does not yet, and each miss stands in
 `signoff/pending`. Timing through the SRAMs rests on the kit's typical-only view and is
 an estimate.
 
