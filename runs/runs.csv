@@ -54,3 +54,4 @@ closure-5,giewont_mtb,frozen RTL,restarted make signoff on ed4ecc6 (trims; no gl
 closure-6a,giewont_mtb,frozen RTL,trial A: global-route stage from the restarted run's tree with the port step on the global routes (86 outside 25 ps; 19 moved; the five late ones to within 13 ps); repairs ran (2556 s),,,,,,,,top_closure.rst
 closure-6,giewont_mtb,frozen RTL,trial B (slew repair at the tree and the port step at global route) routed at fourteen threads in 2 h 17 min (0 violations) and signed off with --record: port skew and slew pass; clock-pin slew at TT fails (6 pins; 71.4 ps); all own checks pass (flat setup +1.6 ps at SS; hold +1.9 ps at FF),7.72,0,5.77,0,0,6177.8,,top_closure.rst
 closure-6d,giewont_mtb,frozen RTL,trial D: tree with SRAM clock buffers beside the leaves' buffers; global-route stage setup +2.83 hold +14.29 no overflow; clknet_leaf_132 93.8 to 33.9 ps at SS on the global routes; clknet_leaf_151 190 ps (detour),2.83,,14.29,0,,,,top_closure.rst
+closure-6f,giewont_mtb,frozen RTL,trial F: trial D's tree through the global-route stage with the clock-slew step (3 sinks of clknet_leaf_151 buffered; slowest clock pin 66.6 ps at SS on the global routes); no overflow,10.16,,17.37,0,,,,top_closure.rst

@@ -873,6 +873,14 @@ Run on trial D's global-route database the step buffered the three sinks of
 Run there after the repairs, it took hold from +14.29 to -16.04 ps, so it
 runs before them.
 
+Trial F ran the whole global-route stage on trial D's tree with the step in
+place, at two threads (55 min, 18 of them in pin access). The step buffered
+the same three sinks and left none over 80 ps; the repairs after it found 393
+hold endpoints and ran. The stage ended at setup +10.16 ps, hold +17.37 ps,
+no overflow. On its global routes the slowest register clock pin read 66.6 ps
+at SS (``u_west_stage/load_valid_out[2]``), against 190 ps on trial D's and
+93.8 ps on trial B's.
+
 The fourth pass's routed top
 ----------------------------
 
