@@ -110,8 +110,48 @@ foreach corner $corners {
 }
 
 # macro clock pins
-# Every SRAM hangs on the register tree, so the net at its clock pin must also clock standard cells.
+# Every SRAM hangs on the register tree. Either the net at its clock pin also clocks standard cells,
+# or the pin has a buffer of its own whose input net also drives a leaf buffer, whose net, or the net
+# of the align buffer below it, clocks standard cells (flow/giewont_mtb/post_cts.tcl hangs each SRAM
+# that way, beside the leaf nearest to it). A separate macro tree fails both.
 # A tile's pin runs early by the tile's own insertion delay, which flat timing judges.
+proc register_sinks {net} {
+  set cells 0
+  foreach other [$net getITerms] {
+    if {[$other getIoType] eq "INPUT" && [[$other getMTerm] getSigType] eq "CLOCK"
+        && ![[[$other getInst] getMaster] isBlock]} {
+      incr cells
+    }
+  }
+  return $cells
+}
+# the input net of the cell that drives net, if that cell is a buffer that drives net alone
+proc own_buffer_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} { return "" }
+  if {[llength [$net getITerms]] != 2} { return "" }
+  set cell [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]]
+  if {![llength $cell] || ![get_property [lindex $cell 0] is_buffer]} { return "" }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+# whether net reaches standard cells' clock pins through at most depth cells: the leaf buffer and the
+# align buffer below it (flow/scripts/top_clock_align.tcl)
+proc drives_leaf {net {depth 2}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] isBlock]} continue
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} continue
+      if {[register_sinks [$out getNet]]} { return 1 }
+      if {$depth > 1 && [drives_leaf [$out getNet] [expr {$depth - 1}]]} { return 1 }
+    }
+  }
+  return 0
+}
 set failures 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -133,20 +173,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts $line
     if {![string match fakeram* [$master getName]]} continue
     set net [$iterm getNet]
-    set cells 0
+    if {$net ne "NULL" && [register_sinks $net]} continue
     if {$net ne "NULL"} {
-      foreach other [$net getITerms] {
-        if {[$other getIoType] eq "INPUT" && [[$other getMTerm] getSigType] eq "CLOCK"
-            && ![[[$other getInst] getMaster] isBlock]} {
-          incr cells
-        }
+      set parent [own_buffer_input $net]
+      if {$parent ne "" && [drives_leaf $parent]} {
+        puts "clock report: [$inst getName] behind its own buffer on [$parent getName], beside a register leaf"
+        continue
       }
     }
-    if {!$cells} {
-      set name [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
-      puts "FAIL clock report: [$inst getName] is off the register tree, its $name clocks no standard cell"
-      incr failures
-    }
+    set name [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+    puts "FAIL clock report: [$inst getName] is off the register tree, its $name clocks no standard cell and its buffer hangs beside no register leaf"
+    incr failures
   }
 }
 
