@@ -9,7 +9,11 @@ east edges, the M9 supply straps, one clock and one reset.
 Figures are from the release run of ``make signoff``, built from commit
 ``f740410`` (build rel7). Where a figure was read from that run's routed
 database by a query, and no report of the run prints it, the text says so. The
-tile signs off in that run and the top does not (Open items).
+tile signs off in that run and the top does not. Open items gives the second
+release run of ``make signoff`` (commit ``2522628``), whose other figures have
+not yet been carried into these notes: the pin positions and the M8 and M9
+straps read the same from its routed database, and its clock, drop and power
+figures are in ``runs/release_run.rst``.
 
 
 Outline
@@ -668,43 +672,39 @@ GDS or a tile view is not the one that sign-off judged, or when
 Open items
 ----------
 
-The release run gives SIGNOFF PASS for the tile and SIGNOFF OPEN for the top.
-The items below remain open at the top.
+In the second release run of ``make signoff`` the tile gives SIGNOFF PASS and
+the top SIGNOFF OPEN, with one open item. The items below were open in the
+first release run or remain open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 12 32
+   :widths: 22 26 12 40
 
    * - Item
-     - Release run
+     - First release run
      - Limit
-     - State
+     - Second release run
    * - Slew at SS, both modes
      - 2 pins over, 326.0 and 321.6 ps
      - 320 ps
-     - Passes on the fourth closure pass's routed top (closure-6), not a
-       release run.
-   * - Port register skew at SS
-     - ``status_sent`` at 774.4 ps, 47.0 ps after the mean, 1 of 558 registers
+     - Passes: 258.1 ps at worst.
+   * - Port register skew
+     - ``status_sent`` 47.0 ps after the mean at SS
      - 44.4 ps
-     - Passes at every corner on closure-6 (38.95 ps before the ECO), with
-       the port-register step run again on the global routes. Not yet shown
-       by a release run.
-   * - Flat timing across both levels
-     - Setup -20.6 ps at SS, from the west broadcast stage into
-       ``u_tile_0`` ``load_data[199]``. Hold +2.9 ps at FF.
-     - 0
-     - Passes on closure-6, built on the mended tile views: setup +1.6 ps at
-       SS, hold +1.9 ps at FF. Not yet shown by a release run.
+     - Passes: 39.97 ps at SS, 33.6 ps at TT, 30.4 ps at FF.
    * - Clock-pin slew at TT
      - Passed
      - 60 ps
-     - Fails on closure-6: 6 pins, 71.4 ps at worst, on one leaf past an
-       SRAM's clock pin and one that the global router detoured. The flow now
-       buffers each SRAM's clock and every clock pin over 80 ps at SS on the
-       global routes; no routed build has shown it.
+     - Passes: 56.0 ps at worst.
+   * - Flat timing across both levels
+     - Setup -20.6 ps at SS into ``u_tile_0``; hold +2.9 ps at FF
+     - 0
+     - Setup misses by less than 0.05 ps at SS on ``in_data[208]``, an
+       input-port path that the top's sign-off passes at +6.98 ps, because
+       flat timing counts the port budgets over the tiles' registers as
+       well. Into the tiles +15.35 ps; hold +2.9 ps at FF.
    * - N-well taps in sign-off
      - 1,040 wells inside the tiles counted without their taps
      - 0
-     - A fault of the sign-off command. The project's own check finds a tap in
-       each of the 2,632 n-wells of the merged layout.
+     - The same. A fault of the sign-off command. The project's own check
+       finds a tap in each n-well of the merged layout.

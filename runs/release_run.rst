@@ -1,5 +1,151 @@
-Release run of make signoff
-===========================
+Release runs of make signoff
+============================
+
+Second release run
+------------------
+
+``make signoff`` ran in a clean clone of ``2522628`` with an empty build folder
+and an empty HOME, from start to end without a stop, with nothing else on the
+machine but a run of ``signoff run signoff/hash_tile.toml --release`` at four
+jobs beside the top's flow. It took 5 h 33 min (20:34 to 02:07), and then
+``make handoff`` ran on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - tile, synthesis to views (fourteen threads)
+     - 57 min, detailed route 23 min of it; views 2 min
+   * - tile sign-off, beside the top's flow (four jobs)
+     - 56 min
+   * - top, synthesis to the tree
+     - 20 min
+   * - top, global route with its repairs (fifteen threads)
+     - 40 min
+   * - top, detailed route (fifteen threads)
+     - 2 h 29 min, 0 violations after 11,781 in the first pass
+   * - top, fill stage with the threshold-voltage ECO, final report and GDS
+     - 13 min
+   * - top sign-off (twelve jobs; DRC 53 min of it)
+     - 53 min
+   * - own checks, beside the top's sign-off
+     - 30 min
+
+The tile came out byte for byte the tile of the restarted run (rel8), views
+included, and its sign-off figures equal ``runs/signoff.csv``.
+
+The threshold-voltage ECO read setup +3.43 ps and hold +10.42 ps on its own
+extraction, no pin over the slew limit, no clock pin over 67 ps at SS and a
+port-register spread of 39.97 ps, and swapped two cells for setup (+6.95 ps).
+
+Sign-off
+~~~~~~~~
+
+The tile: SIGNOFF PASS, 28 checks passed. ``--release`` on the same tile gave
+SIGNOFF PASS as well.
+
+The top: SIGNOFF OPEN, 29 checks passed. The only open item is the n-well item
+of lvs, the ``tool:`` row in ``signoff/pending`` (1,040 wells inside the
+tiles, as in every run before).
+
+.. code-block:: text
+
+   PASS  clocks       port_skew/func/SS 0.039974 ns (at most 0.0444); TT 0.033628; FF 0.030444
+                      slew/func/TT 56.022 ps (at most 60), 0 of 7357 pins over
+   PASS  electrical   slew/func/SS 0 pins over; worst u_tile_0/load_data[122] 0.2581 ns (at most 0.32)
+   PASS  slack        setup/func/SS 0.00698 ns, in_data[208] to u_stream_ingest.beat[208]
+                      hold/func/FF 0.010419 ns
+   PASS  ir           VDD 1.2659 %, VSS 1.285 % (at most 1.5)
+   PASS  drc          250 of the die's 1,250 windows
+   PASS  record       16 of 16 items within 2% of runs/signoff.csv
+   OPEN  lvs          fail wells: 1040 n-wells reach no tap [open: tool: ...]
+   figures: synth_cells=21485 cell_area_um2=6169.8 wire_length_um=7.6156e+05 power_mw=143.84
+            setup_slack_ns=0.00698 hold_slack_ns=0.010419
+   SIGNOFF OPEN giewont_mtb (not signed off): 29 passed; open: lvs
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first release run
+     - second release run
+   * - setup at SS
+     - +9.4 ps
+     - +6.98 ps
+   * - hold at FF
+     - +6.6 ps
+     - +10.42 ps
+   * - pins over the slew limit at SS
+     - 2 (326.0 and 321.6 ps)
+     - 0 (258.1 ps at worst)
+   * - port registers outside the 44.4 ps band
+     - 1 (46.96 ps)
+     - 0 (39.97 ps at worst, SS)
+   * - clock-pin slew at TT
+     - passed
+     - 56.0 ps at worst (limit 60 ps)
+   * - drop, VDD and VSS
+     - 1.26%, 1.28%
+     - 1.266%, 1.285%
+   * - power (workload, TT)
+     - 143.7 mW
+     - 143.8 mW
+   * - cell area (sign-off's figure)
+     - 5,995 um2
+     - 6,169.8 um2
+   * - flat timing, func setup at SS
+     - -20.6 ps
+     - -0.0 ps (a miss under 0.05 ps)
+   * - flat timing, func hold at FF
+     - +2.9 ps
+     - +2.9 ps
+   * - own checks passed
+     - 6 of 7
+     - 5 of 7
+   * - whole run
+     - about nine hours, with a stop
+     - 5 h 33 min, no stop
+
+Own checks
+~~~~~~~~~~
+
+.. code-block:: text
+
+   check-floorplan        pass
+   check-scan             pass
+   check-four-state       pass
+   check-vt               pass
+   check-flat             fail   func SS setup -0.0 ps on in_data[208] into u_stream_ingest.beat[208];
+                                 FF hold +2.9 ps; worst into a tile +15.35 ps; shift passes
+   check-clocks           fail   all seven SRAMs "off the register tree"
+   check-wells            pass
+   10 passed, 3 did not pass
+
+check-flat misses on an input-port path by less than 0.05 ps. The top's
+sign-off passes the same path at +6.98 ps. Flat timing takes the register
+nearest the mean clock arrival as the port budgets' reference over the top's
+and the tiles' registers together, the tiles' mean being 4.3 ps later at SS,
+so its budgets start later than sign-off's. The item is in
+``signoff/pending``.
+
+check-clocks failed because its rule, that the net at an SRAM's clock pin
+also clocks standard cells, no longer fits the tree: since ``0a0c72f`` each
+SRAM has a buffer of its own, hung from the net above the nearest leaf
+buffer. The SRAMs' arrivals are 25.0 ps before to 15.3 ps after the
+registers' mean at SS. The rule now also accepts a buffer of the SRAM's own
+whose input net drives a leaf buffer, and the check passes on this build.
+Moving ``u_leaf_low``'s buffer to the ``clk`` net fails it. No run of
+``make signoff`` has yet shown the new rule.
+
+Not run
+~~~~~~~
+
+``signoff run --release`` on the top, which takes about as long as its
+sign-off, did not fit in this session.
+
+First release run
+-----------------
 
 ``make signoff`` ran in a clean clone with an empty build folder, from
 ``3c4e44a``. While the tile was building, the clone was brought forward to
@@ -13,7 +159,7 @@ its sign-off, and went on with the top's router. The tile was built at four
 threads (``TILE_THREADS``) and the top at the committed thread counts.
 
 Times
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +186,7 @@ synthesis netlist at four threads up to global route, so its placement and
 routes differ from this run's. Its sign-off figures come out close to these.
 
 Sign-off
---------
+~~~~~~~~
 
 The tile: SIGNOFF PASS, 27 checks passed, as on the earlier release run
 (setup +17.9 ps, hold +4.8 ps, 10.05 mW, 0.28% drop).
@@ -88,7 +234,7 @@ the slew limit before its swaps, and +6.12 ps and 2 pins after them (11 swaps:
 4 for setup, 3 for slew, 4 for port skew).
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make check-own`` ran at the end of the same command. The run's summary:
 
