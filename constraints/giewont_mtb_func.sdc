@@ -26,7 +26,14 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+# Flat timing (scripts/flat_timing.tcl) holds the tiles' registers as well, which the mean
+# leaves out at the top, and names in ::top_port_reference a procedure that takes the
+# reference among the top's own registers.
+if {[info exists ::top_port_reference]} {
+  set outside [$::top_port_reference core_clk]
+} else {
+  set outside [at_mean_arrival core_clk]
+}
 
 # input stream
 set in_inputs [get_ports {in_valid in_data[*]}]

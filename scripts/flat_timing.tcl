@@ -143,7 +143,57 @@ unset -nocomplain ::env(SCAN_EN_FREE)
 if {[setting FLAT_IDEAL_CLOCKS 0] eq "0"} {
   set ::clock_tree_built 1
 }
-if {[catch { source $sdc } message]} { fail "cannot read $sdc: $message" }
+# The port budgets count from the mean clock arrival at the top's own registers, the figure that
+# the chip's tree balances against (doc/integration.rst, Clock). At the top, sign-off and the flow
+# see each tile as a block, whose registers that mean leaves out. In the flat netlist the tiles'
+# registers are registers too, and the mean that the SDC's at_mean_arrival takes would count them:
+# in the second release run that moved the reference later by about 3.4 ps at SS and failed an
+# input-port path that sign-off passed. So the SDC is given, in ::top_port_reference, a procedure
+# that finds its reference register among the top's registers alone, by the rule of at_mean_arrival:
+# the register nearest their mean at every corner. With FLAT_PORT_REFERENCE=all the SDC's own
+# at_mean_arrival takes every register, as before.
+set reference_group [setting FLAT_PORT_REFERENCE top]
+if {$reference_group ni {top all}} { fail "FLAT_PORT_REFERENCE must be top or all" }
+proc top_mean_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} { return [list -clock $name] }
+  set top {}
+  set sums {}
+  dict for {pin corners} $pins {
+    if {[string match u_tile_* [get_full_name $pin]]} continue
+    dict set top $pin $corners
+    dict for {corner time} $corners { dict lappend sums $corner $time }
+  }
+  if {![dict size $top]} { fail "no register outside the tiles has a clock arrival of $name" }
+  set top_means [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $top {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $top_means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} { fail "every register outside the tiles sees $name inverted" }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set shown {}
+  dict for {corner time} $top_means {
+    lappend shown [format "%s %.1f ps (all registers %.1f ps)" $corner [expr {1e12 * $time}] \
+      [expr {1e12 * [dict get $means $corner]}]]
+  }
+  puts [format "flat timing: %s port budgets count from %s, %.1f ps off the mean of the top's %d registers: %s" \
+    $name $label [expr {1e12 * $off}] [dict size $top] [join $shown {, }]]
+  return [list -clock $name -reference_pin $pin]
+}
+if {$reference_group eq "top"} {
+  set ::top_port_reference top_mean_reference
+} else {
+  puts "note: the port budgets count from the mean over every register, the tiles' included"
+}
+set caught [catch { source $sdc } message]
+if {$caught} { fail "cannot read $sdc: $message" }
 
 # The SDC sets its loads after the parasitics are read, and OpenSTA times those loads only once the
 # parasitics are read again.
