@@ -109,6 +109,69 @@ foreach corner $corners {
   puts [format "FIGURE %s_skew_%s_ps %.1f" $level $corner [expr {$latest - $earliest}]]
 }
 
+# With CLOCK_PORTS=1, not set by make check-clocks, the arrivals at the port registers follow: the
+# registers that the stream inputs reach and those that drive the stream outputs, for the integration
+# notes' clock table.
+if {[setting CLOCK_PORTS 0] eq "1" && $level eq "giewont_mtb"} {
+  set by_instance {}
+  dict for {pin latency} $sinks {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    dict set by_instance [string range $name 0 [expr {[string last / $name] - 1}]] $latency
+  }
+  # registers reached through logic from the stream ports, by a walk over the database's nets
+  proc port_registers {block names direction} {
+    set todo {}
+    foreach port [$block getBTerms] {
+      set name [$port getName]
+      foreach pattern $names {
+        if {[string match $pattern $name] && [$port getNet] ne "NULL"} { lappend todo [$port getNet] }
+      }
+    }
+    if {[llength $todo] < 3} { fail "the $direction stream ports are missing" }
+    set seen {}
+    set found {}
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {($direction eq "input") == [$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+          lappend found [$inst getName]
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next eq "NULL" || [$next getSigType] in {POWER GROUND CLOCK}} continue
+          if {($direction eq "input") == [$other isOutputSignal]} { lappend todo $next }
+        }
+      }
+    }
+    return $found
+  }
+  foreach {group ports} {input {in_valid in_data* out_ready} output {in_ready out_valid out_data*}} {
+    set registers {}
+    foreach instance [port_registers [ord::get_db_block] $ports $group] {
+      set instance [string map {\\ {}} $instance]
+      if {[dict exists $by_instance $instance]} { dict set registers $instance [dict get $by_instance $instance] }
+    }
+    if {![dict size $registers]} { fail "no register at the $group stream ports" }
+    foreach corner $corners {
+      set times {}
+      dict for {instance latency} $registers {
+        if {[dict exists $latency $corner]} { lappend times [expr {1e12 * [dict get $latency $corner]}] }
+      }
+      if {![llength $times]} { fail "no $group port register has a latency at $corner" }
+      puts [format "clock report: %s %s port registers at %s, %d, mean %.1f ps (%.1f to %.1f), register mean %.1f ps" \
+        $level $group $corner [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {1e12 * [dict get $means $corner]}]]
+    }
+  }
+}
+
 # macro clock pins
 # Every SRAM hangs on the register tree. Either the net at its clock pin also clocks standard cells,
 # or the pin has a buffer of its own whose input net also drives a leaf buffer, whose net, or the net
