@@ -1,6 +1,191 @@
 Release runs of make signoff
 ============================
 
+Third release run
+-----------------
+
+``make signoff`` ran in a clean clone of ``8cba3a5`` with an empty build folder
+and an empty HOME, from start to end without a stop. It took 5 h 33 min (03:25
+to 08:58). Beside the top's router, ``signoff run signoff/hash_tile.toml
+--release`` ran at four jobs once the tile's sign-off had ended. ``make
+handoff`` then ran on the same build (17 min, ``runs/handoff.rst``), and
+``signoff run signoff/giewont_mtb.toml --release`` ran on the same build later,
+with nothing else on the machine (Release bars, below).
+
+This run is the one that the README, the integration notes and
+``runs/signoff.csv`` take their figures from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - tile, synthesis to views (fourteen threads)
+     - 69 min, detailed route 26 min of it; views 2 min
+   * - tile sign-off, beside the top's flow (four jobs)
+     - 52 min
+   * - top, synthesis to the tree
+     - 17 min
+   * - top, global route with its repairs (fifteen threads)
+     - 36 min
+   * - top, detailed route (fifteen threads)
+     - 2 h 29 min, 0 violations after 11,591, 1,468, 849, 22, 3 and 3 in
+       its passes
+   * - top, fill stage with the threshold-voltage ECO, final report and GDS
+     - 10 min
+   * - top sign-off (twelve jobs; DRC ends last, at 52 min)
+     - 52 min
+   * - own checks, beside the top's sign-off
+     - 30 min
+
+The times are read from the make log and from the dates of the flow's logs and
+the checks' status files in the build folder.
+
+The threshold-voltage ECO read setup +2.98 ps and hold +9.89 ps on its own
+extraction, no pin over the slew limit, no clock pin over 67 ps at SS and a
+port-register spread of 39.95 ps over 558 port registers. It swapped three
+buffers to LVT for setup and read +7.24 ps after them.
+
+Sign-off
+~~~~~~~~
+
+The tile: SIGNOFF PASS, 28 checks passed, with the figures of
+``runs/signoff.csv`` (setup +17.9 ps, hold +4.77 ps, 10.05 mW, drop 0.28% on
+VDD and 0.24% on VSS). ``--release`` on the same tile: SIGNOFF PASS, 28 checks
+passed.
+
+The top: SIGNOFF OPEN, 29 checks passed. The only open item is the n-well item
+of lvs, the ``tool:`` row in ``signoff/pending``, which counts 1,040 wells
+inside the tiles, as in every run before.
+
+.. code-block:: text
+
+   PASS  clocks       port_skew/func/SS 0.039954 ns (at most 0.0444); TT 0.033603; FF 0.030488
+                      slew/func/TT 55.674 ps (at most 60), 0 of 7357 pins over
+   PASS  electrical   slew/func/SS 0 pins over; worst u_tile_0/load_data[122] 0.2581 ns (at most 0.32)
+   PASS  slack        setup/func/SS 0.004832 ns, in_data[208] to u_stream_ingest.beat[208]
+                      hold/func/FF 0.009893 ns, u_digest0_high.read_data[93] to u_sequencer.load_data[215]
+   PASS  ir           VDD 1.2659 %, VSS 1.285 % (at most 1.5)
+   PASS  drc          3 of 3 items; the deck ran on 250 of the die's 1,250 windows
+   PASS  record       16 of 16 items
+   OPEN  lvs          fail wells: 1040 n-wells reach no tap [open: tool: ...]
+   figures: synth_cells=21485 cell_area_um2=6169.8 wire_length_um=7.615e+05 power_mw=143.84
+            setup_slack_ns=0.004832 hold_slack_ns=0.009893
+   SIGNOFF OPEN giewont_mtb (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults
+
+``runs/signoff.csv`` now holds the top's figures from this run; the tile's
+figures were already equal to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first release run
+     - second release run
+     - third release run
+   * - setup at SS
+     - +9.4 ps
+     - +6.98 ps
+     - +4.83 ps
+   * - hold at FF
+     - +6.6 ps
+     - +10.42 ps
+     - +9.89 ps
+   * - pins over the slew limit at SS
+     - 2 (326.0 and 321.6 ps)
+     - 0 (258.1 ps at worst)
+     - 0 (258.1 ps at worst)
+   * - port registers outside the 44.4 ps band
+     - 1 (46.96 ps)
+     - 0 (39.97 ps at worst, SS)
+     - 0 (39.95 ps at worst, SS)
+   * - clock-pin slew at TT
+     - passed
+     - 56.0 ps at worst (limit 60 ps)
+     - 55.7 ps at worst
+   * - drop, VDD and VSS
+     - 1.26%, 1.28%
+     - 1.266%, 1.285%
+     - 1.266%, 1.285%
+   * - power (workload, TT)
+     - 143.7 mW
+     - 143.8 mW
+     - 143.8 mW
+   * - cell area (sign-off's figure)
+     - 5,995 um2
+     - 6,169.8 um2
+     - 6,169.8 um2
+   * - flat timing, func setup at SS
+     - -20.6 ps
+     - -0.0 ps (a miss under 0.05 ps)
+     - +7.2 ps
+   * - flat timing, func hold at FF
+     - +2.9 ps
+     - +2.9 ps
+     - +2.9 ps
+   * - own checks passed
+     - 6 of 7
+     - 5 of 7
+     - 7 of 7
+   * - top detailed route
+     - 3 h 21 min at twelve threads
+     - 2 h 29 min
+     - 2 h 29 min
+   * - whole run
+     - about nine hours, with a stop
+     - 5 h 33 min, no stop
+     - 5 h 33 min, no stop
+
+Own checks
+~~~~~~~~~~
+
+.. code-block:: text
+
+   check-floorplan        pass   51.70% (4097.7 um2 of cells in 7926.3 um2 of core)
+   check-scan             pass   tile 9 chains of 392 to 393 flops, top 92 chains of 367 to 393
+   check-four-state       pass   no unknown control output in 11384 cycles
+   check-vt               pass   SLVT 0.41% of the tile's cells, 0.00% of the top's
+   check-flat             pass   func SS setup +7.2 ps (into a tile +12.3 ps, out of a tile
+                                 +48.7 ps), FF hold +2.9 ps; shift passes
+   check-clocks           pass   tile 311.8 ps (SS), 75.4 ps skew; top 723.3 ps (SS), 80.4 ps
+                                 skew, 425.4 ps (FF), 62.1 ps skew; each SRAM behind its own
+                                 buffer beside a register leaf
+   check-wells            pass   2632 n-wells in giewont_mtb, each with a tap
+   12 passed, 1 did not pass
+
+The one step that did not pass is the top's sign-off, OPEN on the ``tool:``
+row. check-flat now counts the port budgets from the register nearest the
+mean over the top's own registers, as sign-off does (``runs/flat_timing.rst``),
+and passes. check-clocks ran with its rule for an SRAM behind a buffer of its
+own for the first time in a run of ``make signoff``, and passes.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` ran at both levels on this build, each with its own
+``--out`` under ``build/signoff-release``.
+
+* The tile: SIGNOFF PASS, 28 checks passed (65 min at four jobs, beside the
+  top's router; DRC on 36 of the tile's 96 windows).
+* The top: SIGNOFF FAIL, 29 checks passed and one failed, the n-well item of
+  lvs (48 min at twelve jobs, after ``make handoff``, with nothing else on the
+  machine). The release bars allow no open item, so the ``tool:`` row that
+  holds the n-well item open at sign-off fails there. Every other check passes
+  with the same figures as the run's sign-off.
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 1102 s
+           fail wells: 1040 n-wells reach no tap (fill every row): 436.401,184.57 um, ... [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 2891 s
+           note: the deck ran on 250 of the die's 1250 windows; --seed draws others
+   SIGNOFF FAIL giewont_mtb (not signed off): 29 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults
+
+So the top is not signed off by the sign-off command at either bar. The one
+item that holds it is the command's count of the wells inside the tiles, and
+the project's own check of the merged layout (``make check-wells``) stands in
+for it: 2,632 n-wells, each with a tap.
+
 Second release run
 ------------------
 

@@ -56,3 +56,4 @@ closure-6,giewont_mtb,frozen RTL,trial B (slew repair at the tree and the port s
 closure-6d,giewont_mtb,frozen RTL,trial D: tree with SRAM clock buffers beside the leaves' buffers; global-route stage setup +2.83 hold +14.29 no overflow; clknet_leaf_132 93.8 to 33.9 ps at SS on the global routes; clknet_leaf_151 190 ps (detour),2.83,,14.29,0,,,,top_closure.rst
 closure-6f,giewont_mtb,frozen RTL,trial F: trial D's tree through the global-route stage with the clock-slew step (3 sinks of clknet_leaf_151 buffered; slowest clock pin 66.6 ps at SS on the global routes); no overflow,10.16,,17.37,0,,,,top_closure.rst
 release-run-2,both,frozen RTL,make signoff on a clean checkout of 2522628 without a stop in 5 h 33 min (tile SIGNOFF PASS and PASS with --release; top SIGNOFF OPEN on the lvs wells tool row only; own checks: check-flat -0.0 ps on an input-port path and check-clocks on its SRAM rule did not pass),6.98,0,10.42,0,0,6169.8,,release_run.rst
+release-run-3,both,frozen RTL,make signoff on a clean checkout of 8cba3a5 without a stop in 5 h 33 min (tile SIGNOFF PASS and PASS with --release; top SIGNOFF OPEN on the lvs wells tool row only; all seven own checks pass: flat timing +7.2 ps setup at SS and +2.9 ps hold at FF),4.83,0,9.89,0,0,6169.8,,release_run.rst
