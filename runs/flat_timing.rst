@@ -440,3 +440,65 @@ sessions outside ``make check-flat``, on the same inputs. The tile-level hold
 figures rest on sign-off's extraction, not on the placement estimate that the
 repair used. Timing without the hold buffers was not run, and no design change
 was made.
+
+The port budgets' reference in flat timing
+==========================================
+
+In the second release run of ``make signoff`` check-flat missed func setup at
+SS by less than 0.05 ps on ``in_data[208]`` into ``u_stream_ingest.beat[208]``,
+an input-port path that the top's sign-off passed at +6.98 ps. The two timed
+the same path from different references. The top's SDC counts the port
+budgets from the register nearest the mean clock arrival (``at_mean_arrival``).
+Sign-off reads the SDC on the top, where every register is the top's own.
+Flat timing read the same SDC on the flat design, where the mean took in the
+tiles' 28,240 registers as well, whose mean arrival at SS is 4.3 ps later than
+the top's 7,364. The reference moved later by about 3.4 ps, and every input
+budget with it.
+
+The port budgets are the block's: the integration notes give them from the
+mean at the top's registers, and the chip's tree is balanced against that
+mean. Flat timing must count them the same way. Since ``8cba3a5`` the top's
+SDC takes its reference from a procedure named in ``::top_port_reference``
+when one is set, and from ``at_mean_arrival`` otherwise, so sign-off and the
+flow read it as before. ``scripts/flat_timing.tcl`` sets that procedure to one
+that ranks only the registers outside the tiles, by the rule of
+``at_mean_arrival``: the register nearest the mean at every corner. It prints
+the register and both means. ``FLAT_PORT_REFERENCE=all`` keeps the old rule.
+
+Both rules were run on the third release build (``8cba3a5``), func mode; the
+new rule inside ``make signoff``, the old one afterwards on the same inputs at
+three threads.
+
+.. code-block:: text
+
+   flat timing: core_clk port budgets count from u_west_stage/load_data_out[162]$_DFF_P_/CLK, 0.1 ps off
+                the mean of the top's 7364 registers: SS 723.3 ps (all registers 726.7 ps),
+                FF 417.4 ps (all registers 423.3 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - every register (``FLAT_PORT_REFERENCE=all``)
+     - the top's registers (the check)
+   * - func SS setup, worst
+     - +0.6 ps, ``in_data[208]`` to ``u_stream_ingest.beat[208]``
+     - +7.2 ps, ``u_digest_collector.deliver_buffer`` to ``out_data[124]``'s register
+   * - func SS hold
+     - +20.6 ps
+     - +20.6 ps
+   * - func FF hold
+     - +2.9 ps
+     - +2.9 ps
+   * - top sign-off, func SS setup
+     - +4.83 ps on ``in_data[208]``
+     - +4.83 ps on ``in_data[208]``
+
+With the new rule the worst flat path is inside the top, and the input paths
+read as they do at sign-off. The worst path into a tile is +12.3 ps. The shift
+mode passes under both rules (+5,308.5 ps setup at SS, +2.9 ps hold at FF with
+the new rule).
+
+The old rule's run was not repeated for the shift mode. The new procedure's
+own failures (no register outside the tiles, every such register clocked
+inverted) have not been seen to fire on a bad input in this build.
