@@ -1,3 +1,120 @@
+Hand-off of the third release build
+===================================
+
+``make handoff`` ran on the build of the third release run of ``make
+signoff`` (``runs/release_run.rst``), in the same clone at ``8cba3a5``, right
+after ``make signoff`` ended and with the default folders. It took 17 min
+(08:58 to 09:16) with two sessions at a time, and no session needed more than
+2.0 GB. ``build/handoff/hash_tile`` holds 15 files (239 MB) and
+``build/handoff/giewont_mtb`` 15 files (311 MB). Both manifests give
+``8cba3a5`` as the commit of the build and of the hand-off, and the top's
+gives its sign-off verdict as OPEN (the n-well ``tool:`` row). The hand-off of
+the second release build (``2522628``) had passed in the same way in 19 min.
+
+This hand-off is the one that release 1.0 names. The tile's views in it are
+those with slew tables and the tile's derates (``runs/tile_views.rst``).
+
+Read-back of the top's views, third release build
+-------------------------------------------------
+
+The worst difference over the stream ports, view less routed top, of each arc
+that the read-back compares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - FF
+     - TT
+   * - setup, 30 ps
+     - -0.66 ps
+     - -0.63 ps
+     - -0.76 ps
+   * - setup, 80 ps
+     - +0.00 ps
+     - +0.00 ps
+     - -0.00 ps
+   * - setup, 200 ps
+     - +0.41 ps
+     - +0.14 ps
+     - +0.39 ps
+   * - hold, 30 ps
+     - +0.58 ps
+     - +0.61 ps
+     - +0.71 ps
+   * - hold, 80 ps
+     - -0.00 ps
+     - +0.00 ps
+     - +0.00 ps
+   * - hold, 200 ps
+     - -0.37 ps
+     - +0.13 ps
+     - -0.35 ps
+   * - clock to output, 4 fF
+     - +0.00 ps
+     - +0.00 ps
+     - +0.00 ps
+   * - clock to output, 20 fF
+     - +0.91 ps
+     - +0.89 ps
+     - +0.91 ps
+   * - earliest clock to output, 4 fF (reported, not judged)
+     - +74.44 ps
+     - +38.07 ps
+     - +51.15 ps
+
+.. code-block:: text
+
+   PASS handoff read-back: 5160 arcs at SS within 2 ps
+   PASS handoff read-back: 5160 arcs at FF within 2 ps
+   PASS handoff read-back: 5160 arcs at TT within 2 ps
+
+Constraints, third release build
+--------------------------------
+
+Each written SDC read back alone, with no message, and left no endpoint or port
+unconstrained except ``rst_n``, which a maximum delay alone bounds. The top's
+port delays count from ``u_west_stage/load_data_out[159]$_DFF_P_/CLK``, the
+register clock pin nearest the mean at every corner: SS 723.6 ps (mean
+723.3 ps), FF 425.1 ps (mean 425.4 ps), TT 533.2 ps (mean 533.0 ps). The
+worst slack at SS against sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - setup, written SDC
+     - setup, sign-off
+     - hold, written SDC
+     - hold, sign-off
+   * - ``giewont_mtb`` func
+     - +7.24 ps
+     - +4.83 ps
+     - +50.16 ps
+     - +46.94 ps
+   * - ``giewont_mtb`` shift
+     - +5,304.09 ps
+     - +5,301.32 ps
+     - +50.16 ps
+     - +46.94 ps
+   * - ``hash_tile`` func
+     - +17.90 ps
+     - +17.90 ps
+     - +15.34 ps
+     - +15.34 ps
+   * - ``hash_tile`` shift
+     - +3,672.19 ps
+     - +3,673.21 ps
+     - +15.34 ps
+     - +15.34 ps
+
+The written SDC counts every corner from one register, while sign-off counts
+each corner from the register nearest that corner's mean, in a session of its
+own. The references differ, and with them the worst slack: a chip team that
+times the block with the written SDC sees the top's worst func setup 2.4 ps
+better than sign-off did, and its worst hold 3.2 ps better.
+
 Hand-off of the release build
 =============================
 
