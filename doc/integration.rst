@@ -6,14 +6,16 @@ Giewont-MTB is delivered as one hard macro, ``giewont_mtb``. The hardened
 its outline, the stream pins on the north edge, the scan pins on the west and
 east edges, the M9 supply straps, one clock and one reset.
 
-Figures are from the release run of ``make signoff``, built from commit
-``f740410`` (build rel7). Where a figure was read from that run's routed
-database by a query, and no report of the run prints it, the text says so. The
-tile signs off in that run and the top does not. Open items gives the second
-release run of ``make signoff`` (commit ``2522628``), whose other figures have
-not yet been carried into these notes: the pin positions and the M8 and M9
-straps read the same from its routed database, and its clock, drop and power
-figures are in ``runs/release_run.rst``.
+Figures are from the third release run of ``make signoff``, built from commit
+``8cba3a5`` (release 1.0), and the hand-off is ``make handoff`` on that build.
+Where a figure was read from that run's routed database by a query, and no
+report of the run prints it, the text says so. The pin positions of both edges
+and the M8 and M9 straps were read from that database and equal those of the
+first release run (``f740410``). Two sets of figures come from the first
+release run's routed database and were not measured again: the clearances at
+the edges (Outline) and the ``scan_en`` timing (Scan). The tile signs off in
+the third release run, and the top is open on one item of the sign-off
+command (Open items).
 
 
 Outline
@@ -57,7 +59,7 @@ and signal routes on M2 to M6 come within 0.2 um of it. The M8 and M9 straps
 stop at least 0.765 um short of every edge. An abutting block keeps the kit's
 spacing between its own shapes and this boundary. The south edge has no pins
 and no signal route within 39 um of it, and the south tile row sits 2.000 um
-from it. These clearances were read from the release run's routed
+from it. These clearances were read from the first release run's routed
 database.
 
 
@@ -134,7 +136,7 @@ Each half of the edge holds 258 pins at a nominal pitch of (W / 2 - 5 um) /
 251.130 + (n + 0.5) x 0.94236 um. Neighbouring pins are therefore 14 or 15
 tracks apart, and the mean is 0.942 um. ``in_valid`` enters above the middle of
 its bus because it must reach all 256 beat registers within its budget. The
-positions were read from the release run's routed database.
+positions were read from the third release run's routed database.
 
 
 Power
@@ -183,7 +185,7 @@ top's drop analysis feeds each site at nine points on those straps, 450 a
 rail.
 
 At each site the chip must hold the nominal supply, 0.7 V in the drop
-analysis. In the workload at the typical corner the block takes 143.7 mW,
+analysis. In the workload at the typical corner the block takes 143.8 mW,
 about 205 mA on each rail, or 4.1 mA a site on average. Of this the tiles take
 10.05 mW each. Each SRAM is counted at the statement of work's 3 mW, which
 makes the figure an estimate.
@@ -199,7 +201,7 @@ chip's own grid up to the bump sites has no share.
    * - Level
      - From, to
      - Share
-     - Release run (VDD, VSS)
+     - Third release run (VDD, VSS)
    * - Chip
      - Supply to the bump sites
      - 0
@@ -241,47 +243,49 @@ Delays are counted from the edge at ``clk``.
      - FF (ps)
      - Source
    * - Top registers, mean (range)
-     - 727.4 (688.3 to 775.6)
-     - 431.9 (404.6 to 465.1)
+     - 723.3 (683.4 to 763.8)
+     - 425.4 (394.9 to 457.0)
      - Clock report
    * - Input port registers, mean (range)
-     - 724.8 (707.9 to 774.4)
-     - 435.9 (424.2 to 463.9)
-     - Database query
+     - 717.0 (704.4 to 730.6)
+     - 424.2 (414.9 to 433.9)
+     - Clock report, ``CLOCK_PORTS=1``
    * - Output port registers, mean (range)
-     - 701.7 (688.3 to 739.2)
-     - 413.5 (404.6 to 436.9)
-     - Database query
+     - 708.4 (683.4 to 734.7)
+     - 413.3 (394.9 to 432.8)
+     - Clock report, ``CLOCK_PORTS=1``
    * - Tile clock pins
-     - 444.9 to 473.2
-     - 267.3 to 280.1
+     - 430.6 to 468.9
+     - 253.5 to 282.0
      - Clock report
    * - Tile registers, mean (range)
-     - 733.6 (678.0 to 781.5)
-     - 427.6 (395.3 to 453.1)
+     - 727.6 (663.5 to 777.4)
+     - 424.8 (381.6 to 454.7)
      - Flat timing
    * - SRAM clock pins
-     - 724.9 to 749.4
-     - 434.4 to 459.9
+     - 698.4 to 739.5
+     - 410.5 to 441.4
      - Clock report
 
-The port registers are the 261 registers that the stream inputs reach and the
-259 that drive the stream outputs. Their arrivals were read from the release
-run's routed database and sign-off's extraction. The output port registers run
-about 20 ps ahead of the others by design, which gives the outputs that much
-more of their budget.
+The clock report is ``make check-clocks`` of the third release run. The port
+registers are the 261 registers that the stream inputs reach and the 259 that
+drive the stream outputs. Their rows come from the same clock report run again
+on that build with ``CLOCK_PORTS=1``, outside ``make signoff``, on the routed
+database and sign-off's extraction. The output port registers see the edge
+about 15 ps (SS) and 12 ps (FF) before the mean, which gives the outputs that
+much more of their budget.
 
 The stream budgets count from the mean clock arrival at the top's registers,
-727.4 ps at SS, 538.3 ps at TT and 431.9 ps at FF. The constraints reference
+723.3 ps at SS, 533.0 ps at TT and 425.4 ps at FF. The constraints reference
 the register nearest that mean at every corner. The router's stream registers
 must therefore see the edge when the block's mean register does. The chip's
-tree must treat the ``clk`` pin as a sink with an insertion delay of 727.4 ps
-at SS and 431.9 ps at FF, and deliver the edge there that much earlier than to
+tree must treat the ``clk`` pin as a sink with an insertion delay of 723.3 ps
+at SS and 425.4 ps at FF, and deliver the edge there that much earlier than to
 the router's registers. Any difference in that balance, at any corner, comes
 out of the 400 ps outside the block, for setup in one direction and hold in
 the other. The block's delay grows by a factor of 1.68 from FF to SS, and a
-chip tree of the same buffer tracks it best. Every port register but one lies
-within 44.4 ps of the mean (Open items).
+chip tree of the same buffer tracks it best. Every port register lies within
+44.4 ps of the mean at every corner: 39.95 ps at worst, at SS.
 
 
 Reset
@@ -383,11 +387,12 @@ leaves ``scan_out`` inverted after a chain of odd length.
 
 In the shift mode ``scan_en`` is held high, which also opens every clock gate,
 and ``clk`` carries ``shift_clk`` at 10 ns. Capture cycles run in the
-functional mode with ``scan_en`` low. The scan shift simulation of the release
-run shifts every chain end to end on the routed netlists.
+functional mode with ``scan_en`` low. The scan shift simulation of the third
+release run shifts every chain end to end on the routed netlists.
 
 Sign-off holds ``scan_en`` at one value in each mode and times none of its
-changes. With ``scan_en`` freed on the release run's routed database, it
+changes. With ``scan_en`` freed on the first release run's routed database
+(not measured again on the third), it
 reaches the farthest tile pin (``u_tile_7``) 5,038 ps after it changes at the
 pin at SS, and the tile needs it 983 ps ahead of its own clock pin. The chip
 must therefore change ``scan_en`` at least 5.61 ns before the next rising edge
@@ -475,7 +480,7 @@ Results
 ~~~~~~~
 
 The table gives the worst path of each kind in the top's sign-off of the
-release run. Each of them ends or starts at a port.
+third release run. All but the worst hold path end or start at a port.
 
 .. list-table::
    :header-rows: 1
@@ -487,28 +492,28 @@ release run. Each of them ends or starts at a port.
      - Path
    * - Setup, ``func``
      - SS
-     - +9.4 ps
-     - ``in_data[187]`` to the beat register
+     - +4.83 ps
+     - ``in_data[208]`` to the beat register
    * - Output setup, ``func``
      - SS
-     - +31.8 ps
-     - Output register to ``out_data[95]``
+     - +27.2 ps
+     - Output register to ``out_data[77]``
    * - Hold, ``func``
      - FF
-     - +6.6 ps
-     - ``out_ready`` to ``status_sent``
+     - +9.89 ps
+     - ``u_digest0_high`` read register to ``u_sequencer.load_data[215]``
    * - Output hold, ``func``
      - FF
-     - +48.2 ps
-     - Output register to ``out_data[177]``
+     - +42.4 ps
+     - Output register to ``out_data[121]``
    * - Setup, ``shift``
      - SS
-     - +5,364.9 ps
-     - ``scan_in[67]`` to ``u_tile_7`` chain 4
+     - +5,301.3 ps
+     - ``scan_in[71]`` to ``u_tile_7`` chain 8
    * - Output setup, ``shift``
      - SS
-     - +5,352.0 ps
-     - ``u_tile_0`` chain 4 to ``scan_out[4]``
+     - +5,352.7 ps
+     - ``u_tile_0`` chain 3 to ``scan_out[3]``
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -518,12 +523,10 @@ by 10% at every corner in place of real slow and fast views. Every figure that
 rests on them (the SRAM paths, the top's slack, power and the drop) is an
 estimate.
 
-The release run's top was built and timed on tile views that gave each tile
-input one setup and one hold time, worked out for a ``BUFx2_ASAP7_75t_R`` at the
-pin and without the tile's own on-chip variation. The flow now writes each
-input's setup and hold as tables over the slew at the pin (10, 40, 80, 160 and
-320 ps), adds the tile's own 5% derates, and gives each input a 320 ps
-transition limit. No build of the top has used these views yet.
+The tile's views give each input's setup and hold as tables over the slew at
+the pin (10, 40, 80, 160 and 320 ps), with the tile's own 5% derates, and give
+each input a 320 ps transition limit. The third release run's top was built
+and signed off on them.
 
 The simulation models of the SRAMs are the project's own, because the kit's
 model merges a write into the old word.
@@ -539,7 +542,7 @@ checks of that build. By default that is this checkout's ``build`` folder, and
 ``HANDOFF_TILE_WORK``, ``HANDOFF_TOP_WORK``, ``HANDOFF_SIGNOFF`` and
 ``HANDOFF_CHECKS`` name the folders of another build, with ``HANDOFF_SOURCE``
 the checkout it was built from. The run takes about 20 minutes, with two
-OpenROAD or sta sessions at a time (19 minutes on the release build).
+OpenROAD or sta sessions at a time (17 minutes on the third release build).
 
 .. list-table::
    :header-rows: 1
@@ -593,8 +596,9 @@ counts from the arrival at the one register clock pin nearest the mean at all
 three corners. The file's opening comment names that pin with its arrivals.
 Sign-off times each corner in a session of its own and may count from another
 register at each corner, so the worst slack with these constraints can differ
-from sign-off's by a few picoseconds (see the run record, Hand-off of the
-release build). Times are in ps and capacitances in fF. Each file is read
+from sign-off's by a few picoseconds: in the third release build the top's
+worst func setup reads +7.24 ps with them against sign-off's +4.83 ps (the run
+record, Hand-off of the third release build). Times are in ps and capacitances in fF. Each file is read
 back in a fresh sta session on the hand-off netlist and SS extraction, and
 must give no message and leave no endpoint or port unconstrained, except
 where a maximum delay alone bounds it (``rst_n``).
@@ -672,9 +676,10 @@ GDS or a tile view is not the one that sign-off judged, or when
 Open items
 ----------
 
-In the second release run of ``make signoff`` the tile gives SIGNOFF PASS and
-the top SIGNOFF OPEN, with one open item. The items below were open in the
-first release run or remain open.
+In the third release run of ``make signoff`` the tile gives SIGNOFF PASS, and
+SIGNOFF PASS with ``--release``. The top gives SIGNOFF OPEN, with one open
+item, and every own check passes. The table gives the items that were open in
+the first release run and where they stand.
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +688,7 @@ first release run or remain open.
    * - Item
      - First release run
      - Limit
-     - Second release run
+     - Third release run
    * - Slew at SS, both modes
      - 2 pins over, 326.0 and 321.6 ps
      - 320 ps
@@ -691,20 +696,35 @@ first release run or remain open.
    * - Port register skew
      - ``status_sent`` 47.0 ps after the mean at SS
      - 44.4 ps
-     - Passes: 39.97 ps at SS, 33.6 ps at TT, 30.4 ps at FF.
+     - Passes: 39.95 ps at SS, 33.6 ps at TT, 30.5 ps at FF.
    * - Clock-pin slew at TT
      - Passed
      - 60 ps
-     - Passes: 56.0 ps at worst.
+     - Passes: 55.7 ps at worst.
    * - Flat timing across both levels
      - Setup -20.6 ps at SS into ``u_tile_0``; hold +2.9 ps at FF
      - 0
-     - Setup misses by less than 0.05 ps at SS on ``in_data[208]``, an
-       input-port path that the top's sign-off passes at +6.98 ps, because
-       flat timing counts the port budgets over the tiles' registers as
-       well. Into the tiles +15.35 ps; hold +2.9 ps at FF.
+     - Passes: setup +7.2 ps at SS (+12.3 ps into the tiles), hold +2.9 ps
+       at FF.
    * - N-well taps in sign-off
      - 1,040 wells inside the tiles counted without their taps
      - 0
-     - The same. A fault of the sign-off command. The project's own check
-       finds a tap in each n-well of the merged layout.
+     - Open, the same 1,040. A fault of the sign-off command, which counts
+       the wells inside each tile but credits only the top's own taps. The
+       project's own check finds a tap in each of the 2,632 n-wells of the
+       merged layout.
+
+``signoff run --release`` on the same build gives SIGNOFF PASS for the tile
+and SIGNOFF FAIL for the top, on the n-well item alone, since the release bars
+allow no open item. Every other check of the top passes at both bars.
+
+Also open, and outside the sign-off verdict:
+
+* The routing ECO (``TOP_ECO_ROUTE``) is off, and the release build did not
+  need it: no pin over the slew limit and no port register outside the band
+  were left after the threshold-voltage ECO.
+* One mutant of the top survives every bench run without a proof of
+  equivalence, the leaf buffer's write enable held high (Giewont-MTB Design
+  Review, Mutant survivors).
+* The locked planned cell counts are twice the specification's estimates, and
+  the bench takes longer than its 40 s aim (``signoff/pending``).

@@ -1117,9 +1117,12 @@ and the scan shift simulation checks each chain against its stitched length.
 Sizes and margins
 -----------------
 
-The sizes below follow from the causes given with them. Measured figures are
+The sizes below follow from the causes given with them. Measured sizes are
 from the release run of ``make signoff``, built from commit ``f740410``
-(build rel7), unless the text names another run.
+(build rel7), unless the text names another run. The third release run
+(``8cba3a5``, release 1.0) synthesizes the same 21,485 top cells and builds the
+same tile, die and floorplan. The timing, clock and drop figures under Port
+budgets, Clock insertion and Static drop are from that third run.
 
 Top size
 ~~~~~~~~
@@ -1349,9 +1352,11 @@ notes.
      - One period
      - Asynchronous, into the first synchronizer flop only.
 
-The release run meets the stream budgets with +9.4 ps of setup on the inputs
-and +31.8 ps on the outputs at SS, and +6.6 ps of hold at FF. The output
-registers' clock gates lead the other registers by 20 ps (Clocking), which the
+The third release run meets the stream budgets with +4.83 ps of setup on the
+inputs and +27.2 ps on the outputs at SS. Its worst hold at FF, +9.89 ps, lies
+on a path inside the top, and the outputs hold with +42.4 ps. The output
+registers' clock gates lead the other registers by design (Clocking), and the
+output port registers see the edge 14.9 ps before the mean at SS, which the
 outputs' margin includes.
 
 Clock insertion
@@ -1374,20 +1379,23 @@ pins, so that both levels' registers see the edge together.
      - FF (ps)
      - Source
    * - Tile clock pins
-     - 444.9 to 473.2
-     - 267.3 to 280.1
+     - 430.6 to 468.9
+     - 253.5 to 282.0
      - Clock report
    * - Top registers, mean (range)
-     - 727.4 (688.3 to 775.6)
-     - 431.9 (404.6 to 465.1)
+     - 723.3 (683.4 to 763.8)
+     - 425.4 (394.9 to 457.0)
      - Clock report
    * - Tile registers, mean (range)
-     - 733.6 (678.0 to 781.5)
-     - 427.6 (395.3 to 453.1)
+     - 727.6 (663.5 to 777.4)
+     - 424.8 (381.6 to 454.7)
      - Flat timing
 
-Flat timing reads the tiles' registers 6.2 ps after the top's at SS and 3.6 ps
-at FF, and a skew of 103.5 ps over all 35,604 registers at SS. The top's mean
+Flat timing reads the tiles' registers 4.3 ps after the top's at SS and 7.4 ps
+at FF, and a skew of 113.9 ps over all 35,604 registers at SS. It reads the
+top's own registers at 723.3 ps at SS, as the clock report does, but at
+417.4 ps at FF, 8.0 ps before the clock report's figure; the cause of that
+difference at FF was not traced. The top's mean
 arrival is the reference of the stream budgets, and the chip's tree balances
 the block's clock pin against it (Giewont-MTB Integration Notes, Clock).
 
@@ -1396,7 +1404,7 @@ Static drop
 
 The specification allows 2% of static drop per rail. A cell in a tile sees the
 top's drop at the tile's pins plus the drop inside the tile, and the two levels
-share the limit. The tile takes 10.05 mW of the block's 143.7 mW (workload, TT)
+share the limit. The tile takes 10.05 mW of the block's 143.8 mW (workload, TT)
 and is fed from the top's mesh along each of its M5 straps, 5.4 um apart. Its
 path from pin to cell is short and gets the small share. The top's mesh carries
 the whole block from bump sites 50 um apart. The top's analysis takes the bump
@@ -1408,11 +1416,11 @@ sites as ideal supplies, and the chip's grid up to them has no share.
 
    * - Level
      - Share
-     - Release run, VDD
-     - Release run, VSS
+     - Third release run, VDD
+     - Third release run, VSS
    * - ``giewont_mtb``
      - 1.5%
-     - 1.26%, 8.85 mV at ``u_tile_7``
+     - 1.27%, 8.86 mV at ``u_tile_7``
      - 1.28%, 8.99 mV at ``u_tile_0``
    * - ``hash_tile``
      - 0.5%
