@@ -11,7 +11,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![giewont_mtb after routing](doc/images/giewont_mtb_routed.png)
 
-The routed top of the second release run (`2522628`), drawn by `make top-image`.
+The routed top of the third release run (`8cba3a5`), drawn by `make top-image` in that run.
 
 The specification is [doc/specification.rst](doc/specification.rst), the port-level
 behaviour is [doc/interface.rst](doc/interface.rst), and the hand-off is described in
@@ -19,55 +19,60 @@ behaviour is [doc/interface.rst](doc/interface.rst), and the hand-off is describ
 
 ## Targets and results
 
-Figures are from the second release run of `make signoff` (`runs/release_run.rst`): one
-uninterrupted run of 5 h 33 min on a clean checkout of `2522628`, with an empty build
-folder. They are `signoff run` on the routed databases with extracted parasitics, or the
+Figures are from the third release run of `make signoff` (`runs/release_run.rst`): one
+uninterrupted run of 5 h 33 min on a clean checkout of `8cba3a5`, with an empty build
+folder and an empty HOME. They are `signoff run` on the routed databases with extracted parasitics, or the
 own check named. Timing through the SRAMs rests on the kit's typical-only view and is an
 estimate.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top +6.98 ps; flat timing -0.0 ps (a miss under 0.05 ps) on `in_data[208]`, +15.35 ps into the tiles | `signoff run` at each level, `make check-flat` |
-| hold, FF, 8 ps uncertainty | 0 ps | tile +4.8 ps; top +10.42 ps; flat timing +2.9 ps | `signoff run`, `make check-flat` |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 888 ps | tile +17.9 ps; top +4.83 ps; flat timing +7.2 ps, +12.3 ps into the tiles | `signoff run` at each level, `make check-flat` |
+| hold, FF, 8 ps uncertainty | 0 ps | tile +4.77 ps; top +9.89 ps; flat timing +2.9 ps | `signoff run`, `make check-flat` |
 | throughput, sustained on a leaf stream | 740 cycles per permutation | 715 (workload), at most 725 over the first eleven bench runs; 735 on `mixed_128_1` (`runs/throughput_model.rst`) | bench on the RTL |
 | modes | func and scan shift | both timed at SS and FF at both levels | `signoff run` |
 | scan chains | at most 400 flops | tile 9 chains of 392 or 393; top 92 chains of 367 to 393 shift end to end | `make check-scan` on the routed netlists |
 | clock gating in every tile | present | 71 clock gates a tile | tile synthesis |
-| stream I/O budget | 400 ps in and out | in the SDC from the mean clock arrival; met at every corner; port registers within 39.97 ps of the mean (band 44.4 ps) | `signoff run` |
+| stream I/O budget | 400 ps in and out | in the SDC from the mean clock arrival; met at every corner; port registers within 39.95 ps of the mean (band 44.4 ps) | `signoff run` |
 | tile utilization | 52% | 51.70% placed and scan-swapped (4,097.7 um2 in a 113.346 x 69.930 um core) | `make check-floorplan` |
 | top outline | 2:1, long edge north, channels at most 12 um | die 496.260 x 248.130 um, channels 10 um | `make top-final` |
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as set; routing check passes at both levels | `signoff run` |
 | SLVT share at each level | at most 25% | tile 0.41%, top 0% | `make check-vt` |
 | static IR drop | 2% (0.5% tile, 1.5% top) | tile 0.28%; top VDD 1.266%, VSS 1.285% | `signoff run` |
-| clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew; top 723.4 ps (SS) with 79.6 ps skew, 425.4 ps (FF) with 61.4 ps; clock-pin slew 56.0 ps at TT (sign-off's bar 60 ps) | `make check-clocks`, `signoff run` |
+| clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew; top 723.3 ps (SS) with 80.4 ps skew, 425.4 ps (FF) with 62.1 ps; clock-pin slew 55.7 ps at TT (sign-off's bar 60 ps) | `make check-clocks`, `signoff run` |
 | tile size | about 28,000 cells | 28,046 cells after synthesis (RF_DEPTH 48) | `signoff run` |
 | top size | about 14,000 cells | 21,485 cells after synthesis by sign-off's count | `signoff run` |
 | power | none given | tile 10.05 mW, top 143.8 mW with eight tiles and seven SRAMs at 3 mW (workload, TT) | `signoff run` |
 
 ## Status
 
-No release has been made. In the second release run the tile passes sign-off in full
-(SIGNOFF PASS, and SIGNOFF PASS with `--release`). The top ends SIGNOFF OPEN with 29
-checks passed and one open: the n-well item of lvs, a fault of the command (below).
-Slack, slew, port skew, clock-pin slew, DRC, IR drop, mutants and the record all pass
-there. `make signoff` still ends with 3 of 13 steps not passing:
+Release 1.0 is the build of commit `8cba3a5`: the third release run of `make signoff`,
+and `make handoff` on the same build. The hand-off tree and every figure above come
+from it, except the bench figures that name `runs/throughput_model.rst`, which come
+from bench runs on the same frozen RTL.
 
-- the top's sign-off, OPEN on the n-well item;
-- `check-flat`, which misses func setup at SS by less than 0.05 ps on an input-port
-  path that the top's sign-off passes at +6.98 ps, because flat timing counts the port
-  budgets over the tiles' registers as well (`signoff/pending`);
-- `check-clocks`, whose rule took an SRAM behind a clock buffer of its own as off the
-  register tree. The rule now accepts that structure and the check passes on the same
-  build, but no run of `make signoff` has shown it yet.
+- The tile passes sign-off in full: SIGNOFF PASS, and SIGNOFF PASS with `--release`.
+- The top ends SIGNOFF OPEN with 29 checks passed and one open, the n-well item of lvs,
+  a fault of the command (below). With `--release`, which allows no open item, that
+  item fails and the top gives SIGNOFF FAIL; every other check passes there too. So
+  the top is not signed off by the sign-off command, and the own check
+  `scripts/well_taps` stands in for that one item.
+- All seven own checks pass (`make check-own`): placed utilization, scan shift, the
+  four-state reset run, the SLVT share, flat timing (+7.2 ps setup at SS, +2.9 ps hold
+  at FF), the clock report and the n-well taps. `make signoff` ends with 12 of 13
+  steps passing, the thirteenth being the top's OPEN sign-off.
+- `make handoff` passes: the standalone SDC read back, and the top's LEF and Liberty
+  read back in a fresh OpenROAD session agree with the routed top within 2 ps on
+  5,160 arcs at each of SS, FF and TT (`runs/handoff.rst`).
 
-So the run did not meet the bar of every own check passing, and release 1.0 is not yet
-made. `make handoff` ran on the same build (`runs/handoff.rst`). Other open items stand
-in `signoff/pending`: the locked planned cell counts, which are twice the
-specification's estimates, and the bench's run time. One mutant of the top survives every
-bench run without a proof of equivalence, the leaf buffer's write enable held high
-(design review, Mutant survivors). The RTL is frozen; the tile's outline is 115.506 x
-72.090 um (die_area_um2 8,326.83). The closure work behind this build is recorded in
-`runs/top_closure.rst`.
+Still open, in `signoff/pending`: the n-well `tool:` row, the locked planned cell
+counts, which are twice the specification's estimates, and the bench's run time. One
+mutant of the top survives every bench run without a proof of equivalence, the leaf
+buffer's write enable held high (design review, Mutant survivors). The routing ECO
+(`TOP_ECO_ROUTE`) stays off by default (`runs/top_eco.rst`). The RTL is frozen; the
+tile's outline is 115.506 x 72.090 um (die_area_um2 8,326.83). The closure work behind
+this build is recorded in `runs/top_closure.rst`, and the run itself in
+`runs/release_run.rst`.
 
 ## Test
 
@@ -103,7 +108,7 @@ two at a time (`CHECK_JOBS`).
 mode, LEF and Liberty at SS, FF and TT for both levels, the sign-off reports and a
 manifest) and reads the top's views back in a fresh OpenROAD session, which must agree
 with the routed top within 2 ps (doc/integration.rst, Hand-off views). It has run on the
-release build only (`runs/handoff.rst`). `make formal` runs the three proofs in `formal/`
+second and third release builds (`runs/handoff.rst`). `make formal` runs the three proofs in `formal/`
 (about 40 s).
 
 The top's sign-off fails its n-well item on the wells inside the tiles. The check counts
