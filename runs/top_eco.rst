@@ -267,3 +267,68 @@ top, since at that pace the first pass alone takes about 90 minutes at three
 threads. Even routed, the step would leave ``_25151_/C2``, whose driver is a
 flop with no larger twin, so the slew repair before the router is where that
 pin is mended (``runs/top_closure.rst``). The step stays off.
+
+The routing ECO on the third release build
+------------------------------------------
+
+The third release run's routed top needed no edit from the routing ECO: after
+the threshold-voltage swaps no pin was over the slew limit and no port
+register was outside the 40 ps band. To make the routing ECO act, the fill
+stage was run again on a copy of that build (``8cba3a5``, nothing else of
+size on the machine), with ``TOP_ECO_ROUTE=1`` and narrower port bands than
+the flow's. ``TOP_ECO_PORT_BAND`` also sets the threshold-voltage step's band,
+so that step went first each time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, radius
+     - threshold-voltage step
+     - routing ECO
+   * - 35 ps, 20 um
+     - 2 clock cells to RVT; port skew 39.95 to 34.59 ps
+     - nothing to change
+   * - 30 ps, 20 um
+     - 7 clock cells swapped; 27.19 ps
+     - nothing to change
+   * - 20 ps, 20 um
+     - 12 clock cells swapped; 27.08 ps, 3 registers left outside
+     - no clock net within 20 um serves any of the 3
+   * - 20 ps, 60 um
+     - the same
+     - 1 edit: ``u_digest1_high.read_data[0]`` from +20.24 ps to a net at
+       about +11.31 ps; no net within 60 um serves the other two
+
+So the threshold-voltage step alone can bring the port registers to within
+27.1 ps of the mean on this top, well inside the 44.4 ps band. The flow keeps
+its 40 ps band.
+
+With the one edit the stage's session placed 137,876 filler cells back with no
+displacement, stripped the 2 nets whose pins changed and ran the router. Its
+passes over the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time at fifteen threads
+     - violations
+   * - first
+     - 33 min 35 s
+     - 1,158: metal spacing 462 on M1 and 675 on M2, and 21 others
+   * - second
+     - 34 min 40 s
+     - 1,138: the same metal spacing on M1 and M2
+
+The router left the metal spacing on M1 and M2 unchanged in its second pass,
+so the run was stopped there as not converging, after 1 h 12 min, at 21.9 GB
+(peak 25.9 GB). M1 holds no routed wire in this top, so those spacing
+violations lie between shapes that the router does not move, such as cell and
+filler shapes, or pins and the vias on them. Where they lie was not read: the
+router writes its report of markers only at its end. The routed top of the
+same build, routed from global route, ended with no violation, and its DRC at
+sign-off passes. A router pass on the reloaded top with no edit at all also
+found violations there (218 at 20%, the first section).
+
+The routing ECO therefore stays off by default. It has now run past its
+router's first pass, but not to its end, and sign-off has not read its result.
