@@ -297,7 +297,8 @@ module job_scheduler
       end
 
       launch <= launch_ready && !launch;
-      rescan <= scan_done && !batch_running && !launch_ready && !rescan;
+      // no rescan at the launch edge: its scan would clear the batch's tile assignment before the loads
+      rescan <= scan_done && !batch_running && !launch && !launch_ready && !rescan;
       read_stage <= scan_active;
       limit_stage <= read_stage;
       avail_stage <= limit_stage;
@@ -907,6 +908,8 @@ module job_scheduler
   assert property (@(posedge clk) disable iff (!rst_n) !(alloc && !entry_free));
   assert property (@(posedge clk) disable iff (!rst_n) !(taking && (taking_slots & ~free_slots) != '0));
   assert property (@(posedge clk) disable iff (!rst_n) !(launch && batch_done));
+  // a launched batch keeps its tile assignment until its last load read
+  assert property (@(posedge clk) disable iff (!rst_n) !(scan_go && (launch || leaf_hold)));
   assert property (@(posedge clk) disable iff (!rst_n) !(alloc && taking));
 
 endmodule
