@@ -305,7 +305,8 @@ is in reset. An input beat taken at the first two edges after ``rst_n`` falls
 is lost to the reset. The reset clears every packet in flight, any output not
 yet taken and the constants-valid flag. The first packet after a reset must
 therefore be a constant packet, since a tree header before it gets the status
-NO_CONSTANTS. ``in_ready`` can rise in the first cycle after release. The edge
+NO_CONSTANTS. ``in_ready`` is first high in the cycle that ends at edge 5
+after ``rst_n`` rises (edge 6 with a late release). The edge
 at which each port closes and opens is given in the Giewont-MTB Interface
 (Reset at the ports).
 

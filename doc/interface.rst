@@ -237,7 +237,8 @@ Status codes
      - Taken normally
    * - 1
      - BAD_HEADER
-     - Type 2 to 7, or a tree with k above 8
+     - Type 2 to 7, or a tree with k above 8, whatever the constants-valid
+       flag
      - Discarded up to the next header
    * - 2
      - TRUNCATED
@@ -290,11 +291,17 @@ Requests that meet
      - After reset, or after a cut-short constant packet, a tree header gets
        NO_CONSTANTS with count 0, and its leaf beats are discarded.
    * - Job table or row blocks full
-     - A header of any type waits (``in_ready`` low) until one of the 16 job
-       entries is free, and a tree header also until an aligned block of its
-       size is free. Both are freed when the oldest packets' status beats
-       leave. Leaf beats of an accepted tree always have rows, but may wait a
-       few cycles for the leaf buffer's port.
+     - A header of any type enters the job table only when one of the 16
+       entries is free, and a tree header only when an aligned block of its
+       size is free as well. Both are freed when the oldest packets' status
+       beats leave. A header taken while no entry or block is free is held in
+       the beat register, with ``in_ready`` low, until they are. While all 16
+       entries are taken, ``in_ready`` rises only in a cycle after one in
+       which a data beat was offered with ``in_ready`` low, so a source that
+       drops ``in_valid`` while ``in_ready`` is low sees no ready until a
+       status beat leaves. Leaf beats of a tree in the job table always have
+       rows, but can wait behind a held header until an older packet's status
+       beat leaves.
    * - Output stalled with trees in flight
      - Nothing is lost and nothing is overwritten. Hashing stops when the next
        level would overwrite rows not yet emitted, the input stops when job
@@ -340,10 +347,12 @@ below are the rising edges of ``clk``, counted from the first edge after
      - Can complete only if ``rst_n`` fell inside the setup window of edge 1
    * - Edge 4 after the fall to edge 2 after the rise
      - None. ``in_ready`` and ``out_valid`` are low.
-   * - Edge 3 after the rise and later
-     - Can complete once ``in_ready`` is high. ``in_ready`` can rise in the
-       first cycle after the synchronized reset is released, which ends at
-       edge 3 or edge 4 after the rise.
+   * - Edges 3 and 4 after the rise (to edge 5 with a late release)
+     - None. ``in_ready`` is low, because the top's logic leaves reset one
+       edge after the synchronizer.
+   * - Edge 5 (edge 6 with a late release) and later
+     - Can complete once ``in_ready`` is high. ``in_ready`` is first high in
+       the cycle that ends at edge 5 (edge 6).
 
 The reset clears all packets in flight. An open packet gives no status, and
 output that had not left is dropped. The output beats before the reset are
@@ -351,8 +360,8 @@ therefore a prefix of the outputs that the stream sent before the reset would
 have given. After the reset the block starts afresh, and its outputs follow
 from the beats sent after the reset alone.
 
-A beat accepted in the first cycle after release is the first beat of the new
-stream and is decoded normally. A header there is taken, a data beat there is
+The first beat taken after the reset is the first beat of the new stream and
+is decoded normally. A header there is taken, a data beat there is
 discarded as outside a packet, and a tree header there gets NO_CONSTANTS
 because reset cleared the constants-valid flag.
 

@@ -291,8 +291,13 @@ derives all offsets of its program from them.
      - A row issued at t with ``row_digest`` gives ``digest_valid`` at t + 3,
        and the eight digest rows give eight consecutive elements.
 
-The tile may be faster than a latency in the table, and the program follows
-the parameters of ``giewont_pkg``. The figures derived from them below use
+The digest latency is exact. The others are bounds, so the tile may be
+faster than the table, and the program follows the parameters of
+``giewont_pkg``.
+
+``rst_n`` is registered at the tile's edge, so ``digest_valid`` is low from
+the second rising edge at which ``rst_n`` is low. A micro-op or load that is
+not complete by that edge is dropped. The figures derived from them below use
 the values in the table.
 
 The program must meet three rules, and the tile relies on them. One entry is
@@ -590,8 +595,9 @@ Job table
 
 Each packet in flight, whether a tree, a constant packet or an errored
 header, holds one of 16 job entries in arrival order from its header until its
-status beat has left. A header is accepted only when an entry is free, and a
-tree header only when an aligned block of the tree's size is free as well. An
+status beat has left. A header is accepted, that is, entered in the job
+table, only when an entry is free, and a tree header only when an aligned
+block of the tree's size is free as well. An
 entry holds the header fields, the status code, the reduced-lane count, the
 block base and the progress of each level.
 
@@ -613,9 +619,12 @@ Tile n takes the n-th node chosen. Leaves and internal nodes may share a batch,
 since a batch always loads in 16 cycles.
 
 A batch with fewer than eight ready nodes is held while a tree packet is still
-receiving leaf beats. It starts when eight nodes are ready, when the packet
-closes or 32 cycles after its nodes became ready, whichever comes first. The
-hold keeps a leaf stream from starting a batch with its first few leaves.
+receiving leaf beats. It starts when eight nodes are ready or the packet
+closes, or else on the first scan that completes once 32 cycles have passed
+since the end of the scan that first found its nodes, whichever comes first.
+A held one-leaf batch therefore launches about 46 to 66 cycles after its leaf
+beat is taken. The hold keeps a leaf stream from starting a batch with its
+first few leaves.
 
 The scheduler finds the ready nodes by a scan of the job table, and a
 part-full batch never starts on a scan that began before the last leaf write
@@ -672,19 +681,22 @@ cleared before the top leaves reset:
 
 1. The synchronizer asserts two or three edges after ``rst_n`` falls (three if
    ``rst_n`` falls inside the first flop's setup window) and releases two or
-   three edges after it rises. With ``rst_n`` low for N edges, the top's logic
-   therefore sees the synchronized reset at N - 1 edges or more.
-2. The tile's logic is first reset three edges after the top's, because its
-   reset passes the three broadcast stages. A digest element already in the
-   tile's output flop at that edge is captured by the return stage and reaches
-   the collector at the next edge. The top's logic must still be in reset at
-   that edge and must therefore see at least 3 + 2 = 5 edges of reset.
+   three edges after it rises. The top's logic takes the synchronized reset
+   one edge later. With ``rst_n`` low for N edges, the top's logic therefore
+   sees N - 1 edges of reset or more.
+2. The tile's logic is first reset two edges after the top's logic. Its reset
+   leaves the synchronizer through the centre register, the regional register
+   and the tile's edge register, three edges in all against the top's one. A
+   digest element already in the tile's output flop at that edge is captured
+   by the return stage and reaches the collector at the next edge. The top's
+   logic must still be in reset at that edge and must therefore see at least
+   2 + 2 = 4 edges of reset.
 3. The longest pipelines are the multiplier and the MDS row path. Their valid
    bits are all cleared at the first edge of the tile's reset, and they add
    nothing to the length.
 
-Hence N - 1 >= 5, N >= 6. The specification's 8 edges leave two edges of
-margin. After release the top is out of reset three cycles before the tiles,
+Hence N - 1 >= 4, N >= 5. The specification's 8 edges leave three edges of
+margin. After release the top leaves reset two cycles before the tiles,
 which is harmless because the first micro-op of a batch needs a constant
 packet of 29 beats and a tree header first.
 
@@ -731,8 +743,9 @@ The throughput model (``model/throughput.py``) runs the scheduler of this
 specification at batch level. It reads the latencies and RF_DEPTH from
 ``giewont_pkg``, takes the batch of 5,535 cycles derived above, and feeds one
 beat a cycle with the output always ready. It follows the RTL's scheduler in
-three timings. A part-full batch starts no sooner than 21 cycles, one scan,
-after the last leaf write or packet close. The next batch launches two cycles
+three timings. It approximates the hold of a part-full batch (Scheduler) by
+32 cycles from the first ready node and by one scan of 21 cycles after the
+last leaf write or packet close. The next batch launches two cycles
 after a batch ends. A trim frees its rows 11 cycles after its conditions are
 met, the mean wait of the sweep. The table is the output of
 ``python3 model/throughput.py`` with the package at RF_DEPTH = 48.
@@ -1000,7 +1013,7 @@ macro tree, which clocks the SRAMs with the registers that launch and capture
 their data. A top clock gate is copied where it drives more than 32 registers,
 registers both in the spine and in a channel between tiles, or registers more
 than 50 um apart along the spine. Each copy drives one run of at most 32. The
-output registers' gates are aligned 20 ps ahead of the other registers, which
+output registers' gates are aligned 10 ps ahead of the other registers, which
 gives the stream outputs that much more of their budget and stays inside the
 port skew limit.
 
@@ -1098,12 +1111,12 @@ the configured chains. The chain counts follow from the flop counts.
      - 393
      - 9t to 9t + 8 for tile t
    * - ``giewont_mtb``
-     - 7,381
+     - 7,355
      - 20
-     - 370
+     - 368
      - 72 to 91
 
-The top's flops would need chains of 462 with sixteen chains, and the tile's
+The top's flops would need chains of 460 with sixteen chains, and the tile's
 would need 442 with eight. Tile chains go straight to top ports, so the top
 has SCAN_CHAINS = 9 x 8 + 20 = 92 chains, and chain c of tile t is bit
 9t + c. The clock gates are ICGs with SE on ``scan_en``, which opens them all
