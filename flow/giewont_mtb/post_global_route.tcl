@@ -122,11 +122,12 @@ foreach port [$block getBTerms] {
 }
 # The new buffers get their supplies before detailed route, as the repairs' buffers do
 # (pre_detail_route.tcl). A global_connect here leaves the supply nets' parasitics marked stale,
-# which no estimate clears, and the next repair stopped on EST-0104 (inconsistent parasitics state)
-# in the two builds of this flow that reached it.
+# which no estimate clears, and the next repair stopped on EST-0104 (inconsistent parasitics state).
+# The buffers' own nets are edits outside a repair too, so a placement estimate follows their route.
 detailed_placement -max_displacement $::env(TOP_LEGAL_DISPLACEMENT)
 check_placement -verbose
 grt_end_incremental $::env(REPORTS_DIR)/congestion_post_port_buffers.rpt
+estimate_parasitics -placement
 
 # The hold buffers are weak cells, and some of those on input paths drive the long wire from the pin.
 # Setup is repaired again on the rerouted nets, keeping every buffer, and then hold alone.
@@ -153,6 +154,7 @@ check_placement -verbose
 set congestion $::env(REPORTS_DIR)/congestion_post_hold_patch.rpt
 file delete $congestion
 grt_end_incremental $congestion
+estimate_parasitics -placement
 
 # slew after the timing repairs and the patch
 # The routed release top kept two pins over the slew limit at SS (326.0 and 321.6 ps). The timing
