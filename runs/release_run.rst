@@ -1,6 +1,59 @@
 Release runs of make signoff
 ============================
 
+Fourth release run (stopped at the top's global route)
+-------------------------------------------------------
+
+``make signoff`` ran in a clean clone of ``1ca6e21``, the first commit with the
+scheduler's mend (no rescan at the launch edge) and the planned cell counts of
+28,000 and 14,000, with an empty build folder and an empty HOME, from 08:51.
+The tile's RTL is unchanged from ``8cba3a5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tile, synthesis to views
+     - 66 min (08:51 to 09:57)
+   * - tile sign-off
+     - SIGNOFF PASS, 28 checks passed, 50 min; size passes on the new planned
+       count (28,046 cells); setup +17.9 ps, hold +4.77 ps, 10.048 mW, equal
+       to the third release run
+   * - top, synthesis to the tree
+     - 20 min (09:57 to 10:17)
+   * - top, global route
+     - stopped after 35 min 40 s on EST-0104
+   * - top detailed route, fill, sign-off, own checks
+     - not run
+
+The new netlist left two chains (``scan_out[84]`` and ``scan_out[90]``) with
+a last flop that drives both its port and logic, so the global route hook gave
+those ports a buffer of their own, made by direct database edits. No earlier
+release run had needed one. The setup repair that follows stopped:
+
+.. code-block:: text
+
+   port buffer: scan_out[84]
+   port buffer: scan_out[90]
+   repair_timing -setup_margin 10 -hold_margin 30 -repair_tns 100 -setup -skip_buffer_removal -verbose
+   [INFO RSZ-0094] Found 22 endpoints with setup violations.
+   [ERROR EST-0104] inconsistent parasitics state
+
+Edits made outside a repair leave their nets marked stale for the
+estimator, and only a placement estimate clears the mark, as the hook
+already does after the port clock step. ``afa2b31`` adds a placement
+estimate after the port buffers' route and after the hold patch. The global
+route stage then ran again on the same build from the tree's database (below).
+
+Before it stopped, the stage read -92.4 ps of setup slack on the global routes
+and repaired 246 setup endpoints and 962 hold endpoints (896 s), as in earlier
+builds.
+
+Nothing of the top was signed off in this run. Release 1.0 (``8cba3a5``,
+third release run below) is still the last signed-off build, and it holds the
+scheduler fault that ``1ca6e21`` mends.
+
 Third release run
 -----------------
 

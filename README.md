@@ -49,7 +49,7 @@ estimate.
 Release 1.0 is the build of commit `8cba3a5`: the third release run of `make signoff`,
 and `make handoff` on the same build. The hand-off tree and every figure above come
 from it, except the bench figures that name `runs/throughput_model.rst`, which come
-from bench runs on the same frozen RTL.
+from bench runs on the RTL of that build.
 
 - The tile passes sign-off in full: SIGNOFF PASS, and SIGNOFF PASS with `--release`.
 - The top ends SIGNOFF OPEN with 29 checks passed and one open, the n-well item of lvs,
@@ -65,14 +65,23 @@ from bench runs on the same frozen RTL.
   read back in a fresh OpenROAD session agree with the routed top within 2 ps on
   5,160 arcs at each of SS, FF and TT (`runs/handoff.rst`).
 
-Still open, in `signoff/pending`: the n-well `tool:` row, the locked planned cell
-counts, which are twice the specification's estimates, and the bench's run time. One
+Main is ahead of release 1.0 by two mends that have not been laid out. Release 1.0
+holds a scheduler fault: a beat taken in the cycle in which a part-full batch launches
+could restart the scan and clear the batch's tile assignment before its loads were
+read, so its nodes' digest rows were later read unwritten, with status OK. `1ca6e21`
+mends it in `job_scheduler`, where an assertion now holds the scan still from the
+launch to the last load read. The fourth release run of `make signoff` on that commit
+passed the tile's sign-off with the release figures and stopped in the top's global
+route, which `afa2b31` mends (`runs/release_run.rst`). No top with the mend has been
+routed or signed off.
+
+Still open, in `signoff/pending`: the n-well `tool:` row and the bench's run time. One
 mutant of the top survives every bench run without a proof of equivalence, the leaf
 buffer's write enable held high (design review, Mutant survivors). The routing ECO
-(`TOP_ECO_ROUTE`) stays off by default (`runs/top_eco.rst`). The RTL is frozen; the
-tile's outline is 115.506 x 72.090 um (die_area_um2 8,326.83). The closure work behind
-this build is recorded in `runs/top_closure.rst`, and the run itself in
-`runs/release_run.rst`.
+(`TOP_ECO_ROUTE`) stays off by default; it ran on a copy of the build of `8cba3a5`
+(`runs/top_eco.rst`). The tile's outline is 115.506 x 72.090 um (die_area_um2
+8,326.83). The closure work behind release 1.0 is recorded in `runs/top_closure.rst`,
+and the release runs in `runs/release_run.rst`.
 
 ## Test
 
