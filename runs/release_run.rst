@@ -46,6 +46,17 @@ already does after the port clock step. ``afa2b31`` adds a placement
 estimate after the port buffers' route and after the hold patch. The global
 route stage then ran again on the same build from the tree's database (below).
 
+The top's synthesized netlist passes the size check on the new planned count,
+run alone on this build (``signoff run signoff/giewont_mtb.toml --only size``):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 16 s
+           cells: 20042 cells (at most 21000), buffers and ties aside; 14000 planned
+
+The tile's sign-off in this run gives 25,916 cells (at most 42,000; 28,000
+planned).
+
 Before it stopped, the stage read -92.4 ps of setup slack on the global routes
 and repaired 246 setup endpoints and 962 hold endpoints (896 s), as in earlier
 builds.

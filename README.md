@@ -40,8 +40,8 @@ estimate.
 | SLVT share at each level | at most 25% | tile 0.41%, top 0% | `make check-vt` |
 | static IR drop | 2% (0.5% tile, 1.5% top) | tile 0.28%; top VDD 1.266%, VSS 1.285% | `signoff run` |
 | clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew; top 723.3 ps (SS) with 80.4 ps skew, 425.4 ps (FF) with 62.1 ps; clock-pin slew 55.7 ps at TT (sign-off's bar 60 ps) | `make check-clocks`, `signoff run` |
-| tile size | about 28,000 cells | 28,046 cells after synthesis (RF_DEPTH 48) | `signoff run` |
-| top size | about 14,000 cells | 21,485 cells after synthesis by sign-off's count | `signoff run` |
+| tile size | about 28,000 cells | 28,046 cells after synthesis (RF_DEPTH 48), 25,916 counted by the size check (at most 42,000; fourth release run) | `signoff run` |
+| top size | about 14,000 cells | 21,485 cells after synthesis by sign-off's count; with the scheduler mend 21,575, of which the size check counts 20,042 (at most 21,000; `signoff run --only size` on the fourth release run's netlist) | `signoff run` |
 | power | none given | tile 10.05 mW, top 143.8 mW with eight tiles and seven SRAMs at 3 mW (workload, TT) | `signoff run` |
 
 ## Status
