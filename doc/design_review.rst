@@ -74,9 +74,9 @@ review cases, before and after the fix, against the specification's 740.
      - ``reset_sync`` is two plain flops, so reset asserts and releases at an
        edge. ``in_ready`` and ``out_valid`` are gated by the synchronized
        reset of the logic behind them.
-     - Runs reset_transfer (reset in each cycle of a transfer, with an access
-       in the first cycle after release) and reset_random (minimum length from
-       a random state), pass
+     - Runs reset_transfer (reset in each cycle of a transfer, with the first
+       beat after each reset taken at edge 5 after the rise) and reset_random
+       (minimum length from a random state), pass
    * - R6
      - After reset a tree arrives before any constant packet. Its leaves are
        buffered to wait for constants, the constant packet waits for the trees
@@ -144,8 +144,8 @@ review cases, before and after the fix, against the specification's 740.
        been emitted
      - Model, 717 with the release. Run mixed_256_4 passes at 716.
    * - C5
-     - The top has 7,381 flops. In sixteen chains of at most 400 flops they
-       do not fit, since the longest chain would need 462.
+     - The top has 7,355 scanned flops. In sixteen chains of at most 400
+       flops they do not fit, since the longest chain would need 460.
      - Serious
      - Twenty top chains. With the tiles' nine, the scan ports are 92 bits
        wide.

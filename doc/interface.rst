@@ -296,12 +296,12 @@ Requests that meet
        size is free as well. Both are freed when the oldest packets' status
        beats leave. A header taken while no entry or block is free is held in
        the beat register, with ``in_ready`` low, until they are. While all 16
-       entries are taken, ``in_ready`` rises only in a cycle after one in
-       which a data beat was offered with ``in_ready`` low, so a source that
-       drops ``in_valid`` while ``in_ready`` is low sees no ready until a
-       status beat leaves. Leaf beats of a tree in the job table always have
-       rows, but can wait behind a held header until an older packet's status
-       beat leaves.
+       entries are taken, ``in_ready`` rises only in the cycle after one in
+       which a data beat was offered with ``in_ready`` low. Data beats are then
+       taken at most every other cycle, and a source that drops ``in_valid``
+       while ``in_ready`` is low sees no ready until a status beat leaves,
+       even in the middle of a tree. Leaf beats of a tree in the job table
+       always have rows.
    * - Output stalled with trees in flight
      - Nothing is lost and nothing is overwritten. Hashing stops when the next
        level would overwrite rows not yet emitted, the input stops when job

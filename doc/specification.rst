@@ -293,12 +293,8 @@ derives all offsets of its program from them.
 
 The digest latency is exact. The others are bounds, so the tile may be
 faster than the table, and the program follows the parameters of
-``giewont_pkg``.
-
-``rst_n`` is registered at the tile's edge, so ``digest_valid`` is low from
-the second rising edge at which ``rst_n`` is low. A micro-op or load that is
-not complete by that edge is dropped. The figures derived from them below use
-the values in the table.
+``giewont_pkg``. The figures derived from them below use the values in the
+table.
 
 The program must meet three rules, and the tile relies on them. One entry is
 never written from W0 and W1 in the same cycle. No entry is read before its
@@ -310,7 +306,10 @@ RF_DEPTH-to-1 multiplexer and the bypass into the operand register, takes one
 cycle and carries no timing exception.
 
 Tile reset clears all pipeline valid bits and ``digest_valid``. The register
-file and the data pipelines have no reset.
+file and the data pipelines have no reset. ``rst_n`` is registered at the
+tile's edge, so ``digest_valid`` is low from the second rising edge at which
+``rst_n`` is low, and a micro-op or load that is not complete by that edge is
+dropped.
 
 Element loop
 ~~~~~~~~~~~~
@@ -622,9 +621,7 @@ A batch with fewer than eight ready nodes is held while a tree packet is still
 receiving leaf beats. It starts when eight nodes are ready or the packet
 closes, or else on the first scan that completes once 32 cycles have passed
 since the end of the scan that first found its nodes, whichever comes first.
-A held one-leaf batch therefore launches about 46 to 66 cycles after its leaf
-beat is taken. The hold keeps a leaf stream from starting a batch with its
-first few leaves.
+The hold keeps a leaf stream from starting a batch with its first few leaves.
 
 The scheduler finds the ready nodes by a scan of the job table, and a
 part-full batch never starts on a scan that began before the last leaf write
@@ -633,6 +630,14 @@ cycle, after the first packet closes and before the next header is taken. The
 scan is stale there (``scan_stale`` in ``job_scheduler``), so the scheduler
 scans again, finds the next tree open and keeps holding the batch. A stream of
 small trees therefore fills its first batch.
+
+The scan reads one job entry a cycle in age order, and while no batch runs a
+new scan starts every 21 cycles. A held batch whose only node is a leaf of an
+open tree is therefore launched (``launch`` in ``job_scheduler``) 62 - n to
+82 - n edges after the edge that takes the leaf beat, where n is the number of
+older packets in the job table (0 to 15). The leaf beat that closes a one-leaf
+tree adds 4 edges, because the tree takes no nodes until its close has reached
+the job table.
 
 The early release of a large tree's rows is found by a sweep that visits one
 job entry a cycle and frees the rows three cycles after its visit. When the
@@ -684,18 +689,18 @@ cleared before the top leaves reset:
    three edges after it rises. The top's logic takes the synchronized reset
    one edge later. With ``rst_n`` low for N edges, the top's logic therefore
    sees N - 1 edges of reset or more.
-2. The tile's logic is first reset two edges after the top's logic. Its reset
-   leaves the synchronizer through the centre register, the regional register
-   and the tile's edge register, three edges in all against the top's one. A
-   digest element already in the tile's output flop at that edge is captured
-   by the return stage and reaches the collector at the next edge. The top's
-   logic must still be in reset at that edge and must therefore see at least
-   2 + 2 = 4 edges of reset.
+2. The tile's logic is first reset two edges after the top's logic, because
+   its reset passes the centre register, the regional register and the tile's
+   edge register against the top's one stage. Until that edge a tile's
+   ``digest_valid`` can still be high. The return stage, which is reset with
+   the top's logic, must be in reset at that edge to keep the element from
+   the collector, so the top's logic must see at least 2 + 1 = 3 edges of
+   reset.
 3. The longest pipelines are the multiplier and the MDS row path. Their valid
    bits are all cleared at the first edge of the tile's reset, and they add
    nothing to the length.
 
-Hence N - 1 >= 4, N >= 5. The specification's 8 edges leave three edges of
+Hence N - 1 >= 3, N >= 4. The specification's 8 edges leave four edges of
 margin. After release the top leaves reset two cycles before the tiles,
 which is harmless because the first micro-op of a batch needs a constant
 packet of 29 beats and a tree header first.
