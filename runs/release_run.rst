@@ -44,7 +44,21 @@ Edits made outside a repair leave their nets marked stale for the
 estimator, and only a placement estimate clears the mark, as the hook
 already does after the port clock step. ``afa2b31`` adds a placement
 estimate after the port buffers' route and after the hold patch. The global
-route stage then ran again on the same build from the tree's database (below).
+route stage then ran again on the same build from the tree's database, at
+fifteen threads, with the same port buffers, and ended in 42 min:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 22 endpoints with setup violations.
+   [INFO RSZ-0046] Found 103 endpoints with hold violations.
+   overflowing cells: 0
+   worst slack max -30.32
+   worst slack min 2.58
+   tns max -40.04
+
+Those are global-route estimates, ahead of detailed route. Detailed route
+was stopped as it began, since it could not end in the time left, so the
+mended top has no routed database yet.
 
 The top's synthesized netlist passes the size check on the new planned count,
 run alone on this build (``signoff run signoff/giewont_mtb.toml --only size``):

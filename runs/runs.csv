@@ -58,3 +58,4 @@ closure-6f,giewont_mtb,frozen RTL,trial F: trial D's tree through the global-rou
 release-run-2,both,frozen RTL,make signoff on a clean checkout of 2522628 without a stop in 5 h 33 min (tile SIGNOFF PASS and PASS with --release; top SIGNOFF OPEN on the lvs wells tool row only; own checks: check-flat -0.0 ps on an input-port path and check-clocks on its SRAM rule did not pass),6.98,0,10.42,0,0,6169.8,,release_run.rst
 release-run-3,both,frozen RTL,make signoff on a clean checkout of 8cba3a5 without a stop in 5 h 33 min (tile SIGNOFF PASS and PASS with --release; top SIGNOFF OPEN on the lvs wells tool row only; all seven own checks pass: flat timing +7.2 ps setup at SS and +2.9 ps hold at FF),4.83,0,9.89,0,0,6169.8,,release_run.rst
 release-run-4,both,scheduler mend (1ca6e21),make signoff on a clean checkout of 1ca6e21: tile SIGNOFF PASS with the release figures; top global route stopped after 35 min on EST-0104 in the setup repair after two scan outputs got port buffers (mend afa2b31); no top layout or sign-off,,,,,,,,release_run.rst
+grt-afa2b31,giewont_mtb,scheduler mend (1ca6e21),global route alone again on the fourth release run's tree with afa2b31: passed the port buffers' repair; 42 min at fifteen threads; no overflow; detailed route not run,-30.32,-40.04,2.58,0,,,,release_run.rst
