@@ -1,6 +1,6 @@
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION = lock,design,bench,coverage,mutants
-CI_JOBS = model function-top function-tile tile-flow top-early
+CI_JOBS = model function-top function-tile tile-flow top-early top-floorplan
 
 .PHONY: ci tile-placed-views $(addprefix ci-,$(CI_JOBS))
 
@@ -38,6 +38,13 @@ tile-placed-views: tile-place
 ci-top-early: ci-tile-flow
 	$(call ci_record,top-early,$(MAKE) -j1 --no-print-directory top-synth && \
 		$(SIGNOFF) run signoff/giewont_mtb.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top-early)
+
+# the top's floorplan stage, after the synthesis above, held to the outline, tile rows, channels, pins
+# and routing layers
+ci-top-floorplan: ci-top-early
+	$(call ci_record,top-floorplan,$(MAKE) -j1 --no-print-directory top-floorplan && \
+		$(MAKE) --no-print-directory check-top-floorplan CHECK_TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb \
+			CHECK_TOP_ROUTED=0 CHECK_OUT=$(CI_OUT)/top-floorplan)
 
 ci:
 	rm -rf $(CI_OUT)

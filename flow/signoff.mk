@@ -16,7 +16,7 @@ CHECK_STAGE = $(if $(filter 1,$(CHECK_PLACED)),--placed,)
 
 # Sign-off measures neither the placed utilization, nor flat timing, nor scan shift. No SDC sets
 # set_max_transition, so clock slew needs no check of its own.
-OWN_CHECKS = check-floorplan check-scan check-four-state check-vt check-flat check-clocks check-wells
+OWN_CHECKS = check-floorplan check-top-floorplan check-scan check-four-state check-vt check-flat check-clocks check-wells
 OWN_CHECK ?= $(MAKE) --no-print-directory
 
 # checks side by side
@@ -67,6 +67,20 @@ check-floorplan:
 		openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_floorplan.tcl > $$log 2>&1; status=$$?; \
 	grep -E '^(utilization|FAIL|floorplan check)' $$log; \
 	grep -q '^floorplan check: PASS' $$log || status=1; exit $$status
+
+# the top's outline, tile rows, channels, pins and routing layers, on its routed database with
+# its wires unless CI names its floorplan
+CHECK_TOP_ODB ?= $(CHECK_TOP_WORK)/results/asap7/giewont_mtb/base/6_final.odb
+CHECK_TOP_ROUTED ?= 1
+
+check-top-floorplan:
+	@mkdir -p $(CHECK_OUT)
+	@log=$(CHECK_OUT)/top_floorplan.log; \
+	CHECK_ODB=$(CHECK_TOP_ODB) CHECK_ROUTED=$(CHECK_TOP_ROUTED) CHECK_SETTINGS=flow/giewont_mtb/config.mk \
+		openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_top_floorplan.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^(routing|die|tiles|channel|srams|pins|FAIL|top floorplan check)' $$log; \
+	grep -q '^top floorplan check: PASS' $$log || { status=1; grep -q '^FAIL' $$log || echo "FAIL top floorplan check: openroad stopped, see $$log"; }; \
+	exit $$status
 
 check-scan:
 	@mkdir -p $(CHECK_OUT)
