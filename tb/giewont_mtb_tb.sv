@@ -6,6 +6,7 @@ module giewont_mtb_tb;
   localparam int INDEX_LIMIT = 256;
   localparam int SEGMENT_LIMIT = 60;
   localparam int STALL_LIMIT = 64;
+  localparam int TIMED_LIMIT = 64;
   localparam int JOB_ENTRIES = 16;
   localparam int INITIAL_RESET_EDGES = 12;
   // a root-only tree of 32 leaves gives no beat for ten batches of about 5,500 cycles
@@ -26,6 +27,7 @@ module giewont_mtb_tb;
   localparam int RESET_NONE = 0;
   localparam int RESET_TRANSFER = 1;
   localparam int RESET_RANDOM = 2;
+  localparam int SEGMENT_RESET_EDGES = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -73,6 +75,11 @@ module giewont_mtb_tb;
   int stall_count = 0;
   logic [31:0] stall_beats [STALL_LIMIT];
   logic [31:0] stall_cycles [STALL_LIMIT];
+  int timed_count = 0;
+  logic [31:0] timed_beats [TIMED_LIMIT];
+  logic [31:0] timed_anchors [TIMED_LIMIT];
+  logic [31:0] timed_cycles [TIMED_LIMIT];
+  int taken_cycle [BEAT_LIMIT];
   int in_base [SEGMENT_LIMIT];
   int in_count [SEGMENT_LIMIT];
   int out_base [SEGMENT_LIMIT];
@@ -96,6 +103,8 @@ module giewont_mtb_tb;
   int quiet = -1;
   int stall_left = 0;
   int next_stall = 0;
+  int next_timed = 0;
+  int timed_edge = -1;
   bit hold_for_reset = 1'b0;
   bit held = 1'b0;
   logic [255:0] held_data = '0;
@@ -167,16 +176,24 @@ module giewont_mtb_tb;
     burst_gap = index_words[3];
     predicted = index_words[4];
     stall_count = index_words[5];
-    if (segments < 1 || segments > SEGMENT_LIMIT || stall_count > STALL_LIMIT) begin
+    timed_count = index_words[6];
+    if (segments < 1 || segments > SEGMENT_LIMIT || stall_count > STALL_LIMIT || timed_count > TIMED_LIMIT) begin
       fail("index file out of range");
       return;
     end
+    position = 7;
     for (int n = 0; n < stall_count; n++) begin
-      stall_beats[n] = index_words[6 + 2 * n];
-      stall_cycles[n] = index_words[7 + 2 * n];
+      stall_beats[n] = index_words[position];
+      stall_cycles[n] = index_words[position + 1];
+      position += 2;
+    end
+    for (int n = 0; n < timed_count; n++) begin
+      timed_beats[n] = index_words[position];
+      timed_anchors[n] = index_words[position + 1];
+      timed_cycles[n] = index_words[position + 2];
+      position += 3;
     end
 
-    position = 6 + 2 * stall_count;
     in_total = 0;
     out_total = 0;
     for (int s = 0; s < segments; s++) begin
@@ -273,6 +290,11 @@ module giewont_mtb_tb;
         repeat (8) @(posedge clk);
         reset_random_state = shuffle(reset_random_state);
         #((1 + reset_random_state % 98) * period_ns / 100.0) rst_n = 1'b1;
+      end else begin
+        @(reset_request);
+        #(0.3 * period_ns) rst_n = 1'b0;
+        repeat (SEGMENT_RESET_EDGES) @(posedge clk);
+        #(0.4 * period_ns) rst_n = 1'b1;
       end
     end
   endtask
@@ -356,6 +378,10 @@ module giewont_mtb_tb;
       next_stall = 0;
       hold_for_reset = 1'b0;
       idle = 0;
+      quiet = -1;
+      timed_edge = -1;
+      while (next_timed < timed_count && timed_beats[next_timed] < in_base[segment])
+        next_timed++;
       switched = 1'b1;
     end
 
@@ -363,6 +389,12 @@ module giewont_mtb_tb;
     if (segment >= 0 && !guard && !switched) begin
       if ($isunknown({in_ready, out_valid})) begin
         fail("unknown value on in_ready or out_valid");
+        return;
+      end
+
+      // a timed beat must go at the first edge that offers it
+      if (cycle == timed_edge && !(in_valid && in_ready)) begin
+        fail($sformatf("input beat %0d not taken at its timed edge", in_index));
         return;
       end
 
@@ -380,6 +412,7 @@ module giewont_mtb_tb;
           $display("segment %0d took its first beat at rising edge %0d after rst_n rose", segment, rise_edges);
         if (reset_mode == RESET_TRANSFER && in_index == in_trigger[segment])
           -> reset_request;
+        taken_cycle[in_base[segment] + in_index] = cycle;
         in_index++;
         sent++;
         idle = 0;
@@ -434,14 +467,19 @@ module giewont_mtb_tb;
         return;
       end
 
-      // end of run
-      if (quiet < 0 && segment == segments - 1 && in_index == in_count[segment] && out_index == out_count[segment])
+      // end of run, or of a segment that the bench itself ends with a reset
+      if (quiet == -1 && in_index == in_count[segment] && out_index == out_count[segment]
+          && (segment == segments - 1 || reset_mode == RESET_NONE))
         quiet = 0;
       else if (quiet >= 0)
         quiet++;
-      if (quiet == QUIET_CYCLES) begin
+      if (quiet == QUIET_CYCLES && segment == segments - 1) begin
         finish_run();
         return;
+      end
+      if (quiet == QUIET_CYCLES) begin
+        quiet = -2;
+        -> reset_request;
       end
     end
 
@@ -457,10 +495,24 @@ module giewont_mtb_tb;
       in_rate = random_state[2] ? RATE_PERIOD / 4 : RATE_PERIOD * 3 / 4;
     end
 
+    // timed beat, held back until its anchor's edge plus its cycles
+    if (segment >= 0 && (switched || accepted) && next_timed < timed_count
+        && timed_beats[next_timed] == in_base[segment] + in_index) begin
+      timed_edge = taken_cycle[timed_anchors[next_timed]] + timed_cycles[next_timed];
+      next_timed++;
+      if (timed_edge <= cycle) begin
+        fail($sformatf("input beat %0d is due before it can be offered", in_index));
+        return;
+      end
+    end
+
     // input driver
     random_state = shuffle(random_state);
     if (segment >= 0 && (switched || !in_valid || accepted)) begin
-      if (in_index < in_count[segment] && (in_mode == IN_FULL || random_state % RATE_PERIOD < in_rate)) begin
+      if (cycle + 1 < timed_edge) begin
+        next_in_valid = 1'b0;
+        next_in_data = junk(random_state);
+      end else if (in_index < in_count[segment] && (in_mode == IN_FULL || random_state % RATE_PERIOD < in_rate)) begin
         next_in_valid = 1'b1;
         next_in_data = in_beats[in_base[segment] + in_index];
       end else begin

@@ -17,6 +17,7 @@ NONE = 0xFFFFFFFF
 # bench array sizes
 BEAT_LIMIT = 8192
 INDEX_LIMIT = 256
+TIMED_LIMIT = 64
 
 # output stalls of the traffic run, in cycles
 LEVEL_STALL = 25000
@@ -26,11 +27,14 @@ STATUS_STALL = 3000
 EDGE_LANES = [0, 1, P - 1, P, P + 1, 1 << 31, (1 << 32) - 2, (1 << 32) - 1]
 
 
+# a timed beat (beat, anchor, cycles) is taken exactly that many cycles after the edge that took the
+# anchor, an earlier beat of the same segment
 class Segment:
-    def __init__(self, beats, in_trigger=NONE, out_trigger=NONE):
+    def __init__(self, beats, in_trigger=NONE, out_trigger=NONE, timed=()):
         self.beats = beats
         self.in_trigger = in_trigger
         self.out_trigger = out_trigger
+        self.timed = sorted(timed)
         self.outputs, _ = model.stream(beats)
 
 
@@ -68,6 +72,17 @@ def batch_cycles():
 
 
 BATCH = batch_cycles()
+
+# launch cycles of part-full batches, counted from the edge that takes the first tree header, which
+# waits for the constant packet's status beat to leave
+# each segment starts from reset and takes the same beats at the same edges, so the scheduler's
+# 21-cycle scan has the same phase in every one. leaf 0, taken at edge 4, then sees its held batch
+# launch 72 edges later, one of the 62 to 82 that the scan phase allows.
+HEADER_GAP = 32
+HELD_LAUNCH = 75
+LEAF_LAUNCH = 33
+ROOT_LAUNCH = LEAF_LAUNCH + BATCH + throughput.RESTART_CYCLES
+LAUNCH_SWEEP = range(-2, 3)
 
 
 # packets
@@ -164,6 +179,38 @@ def stream_run(name, pattern, seed):
     return Run(name, [Segment(beats)], pattern=pattern)
 
 
+def held_launch_segment(rng, tag, k, leaves, offset):
+    # the leaf after the first few is taken at the edge that opens their held batch's launch cycle
+    beats = constants_packet(SET_A, tag=tag)
+    header = len(beats)
+    beats += tree(rng, k, tag=tag + 1)
+    timed = [(header, header - 1, HEADER_GAP), (header + 1 + leaves, header, HELD_LAUNCH + offset)]
+    return Segment(beats, timed=timed)
+
+
+def root_launch_segment(rng, tag, offset):
+    # the next header is decoded in the root batch's launch cycle, the cycle after the edge that takes it
+    beats = constants_packet(SET_A, tag=tag)
+    header = len(beats)
+    beats += tree(rng, 1, tag=tag + 1)
+    second = len(beats)
+    beats += tree(rng, 0, tag=tag + 2)
+    timed = [(header, header - 1, HEADER_GAP), (second, header, ROOT_LAUNCH - 1 + offset)]
+    return Segment(beats, timed=timed)
+
+
+def launch_segments():
+    # the timed beat up to two cycles before and after each launch cycle
+    rng = random.Random(0x1A)
+    segments = []
+    for offset in LAUNCH_SWEEP:
+        tag = 0x1A00 + ((offset + 8) << 4)
+        segments.append(held_launch_segment(rng, tag, 1, 1, offset))
+        segments.append(held_launch_segment(rng, tag + 0x100, 3, 3, offset))
+        segments.append(root_launch_segment(rng, tag + 0x200, offset))
+    return segments
+
+
 def error_run():
     rng = random.Random(0xE)
     raised = {3, 8, 15, 100, 150, 223}
@@ -211,7 +258,7 @@ def error_run():
     beats += tree(rng, 2, tag=0x0E14, wild=True)[:3]
     beats += [bad_header(rng, 5, 2, 0x0E15)] + stray(rng, 2)
     beats += tree(rng, 3, tag=0x0E16)
-    return Run("errors", [Segment(beats)])
+    return Run("errors", [Segment(beats)] + launch_segments())
 
 
 def traffic_run():
@@ -317,9 +364,19 @@ def write_beats(path, beats):
 
 
 def write_index(run):
-    words = [len(run.segments), run.first_status, run.last_status, throughput.BURST_GAP, run.predicted, len(run.stalls)]
+    timed = []
+    base = 0
+    for segment in run.segments:
+        timed += [(base + beat, base + anchor, cycles) for beat, anchor, cycles in segment.timed]
+        base += len(segment.beats)
+    if len(timed) > TIMED_LIMIT:
+        raise SystemExit(f"{run.name}.idx: {len(timed)} timed beats, the bench holds {TIMED_LIMIT}")
+    words = [len(run.segments), run.first_status, run.last_status, throughput.BURST_GAP, run.predicted, len(run.stalls),
+             len(timed)]
     for beat, cycles in run.stalls:
         words += [beat, cycles]
+    for beat in timed:
+        words += list(beat)
     for segment in run.segments:
         words += [len(segment.beats), len(segment.outputs), segment.in_trigger, segment.out_trigger]
     if len(words) > INDEX_LIMIT:
