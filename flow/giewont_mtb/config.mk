@@ -90,6 +90,10 @@ export TOP_CLOCK_TRIM = BUFx12_ASAP7_75t_R
 export TOP_PORT_CLOCK_BAND = 30
 export TOP_PORT_CLOCK_RADIUS = 25
 export TOP_PORT_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
+# A leaf takes moved registers only up to TOP_PORT_CLOCK_LEAF_SINKS sinks. The tree's leaves hold at
+# most 16, and with no limit one pass on the global routes moved 88 port registers onto a single leaf,
+# whose clock pins then read up to 92.5 ps of slew at TT on the routed top.
+export TOP_PORT_CLOCK_LEAF_SINKS = 20
 # The same step runs again on the global routes with the band TOP_PORT_CLOCK_GRT_BAND ps, moving clock
 # pins only (flow/giewont_mtb/post_global_route.tcl).
 export TOP_PORT_CLOCK_GRT_BAND = 25

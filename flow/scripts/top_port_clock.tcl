@@ -17,6 +17,7 @@ if {![info exists ::port_clock_buffers]} {
 if {![info exists ::port_clock_passes]} {
   set ::port_clock_passes 3
 }
+set leaf_limit $::env(TOP_PORT_CLOCK_LEAF_SINKS)
 
 # Sign-off holds every register on a port path within a band around the mean arrival at each corner.
 # A port register outside the narrower band here moves to the leaf net nearby, under the same clock
@@ -46,6 +47,8 @@ for {set pass 0} {$pass < $::port_clock_passes} {incr pass} {
     dict lappend leaves [[$iterm getNet] getName] [list $x $y {*}$values]
   }
 
+  set sink_count [dict map {net_name sinks} $leaves { llength $sinks }]
+
   set moves 0
   set outside 0
   set index 0
@@ -65,7 +68,7 @@ for {set pass 0} {$pass < $::port_clock_passes} {incr pass} {
     set best ""
     set best_score $worst
     dict for {net_name sinks} $leaves {
-      if {$net_name eq [$old_net getName]} continue
+      if {$net_name eq [$old_net getName] || [dict get $sink_count $net_name] >= $leaf_limit} continue
       set near 0
       set sums [lrepeat [llength $corners] 0.0]
       foreach sink $sinks {
@@ -91,6 +94,10 @@ for {set pass 0} {$pass < $::port_clock_passes} {incr pass} {
     if {$best ne ""} {
       $clock_iterm disconnect
       $clock_iterm connect $best
+      dict incr sink_count [$best getName]
+      if {[dict exists $sink_count [$old_net getName]]} {
+        dict incr sink_count [$old_net getName] -1
+      }
       incr moves
       puts [format "port clock: %s from %s (%s ps) to %s (about %.1f ps)" $name [$old_net getName] \
         [join [lmap value $values { format %+.1f $value }] " and "] [$best getName] $best_score]
