@@ -1,6 +1,103 @@
 Release runs of make signoff
 ============================
 
+Fifth release run (top routed, sign-off fails on clocks and slew)
+-----------------------------------------------------------------
+
+``make signoff`` ran on ``4f49db5`` (the scheduler's mend and the global route
+mend of ``afa2b31``) in the fourth release run's clone, with that run's build
+folder kept, from 19:55. The stage stamps found every stage up to the top's
+global route unchanged, so the tile's flow and the top's synthesis to global
+route were not run again. The tile's views were written again and the tile's
+sign-off ran in full. Detailed routing of the top started from the global route
+of the fourth run's record, made by ``afa2b31``'s hook on the same inputs. No
+run of this flow has been made from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tile sign-off (four jobs, beside the top's router)
+     - SIGNOFF PASS, 28 checks passed, 64 min; setup +17.9 ps, hold +4.77 ps,
+       10.048 mW, 25,916 cells counted (at most 42,000)
+   * - top, detailed route (fifteen threads)
+     - 2 h 15 min, 0 violations after 12,004, 1,253, 674, 7, 3 and 3 in its
+       passes
+   * - top, fill stage with the threshold-voltage ECO
+     - 8 min
+   * - top, final report and GDS
+     - 8 min
+   * - top sign-off (twelve jobs)
+     - SIGNOFF FAIL, 27 checks passed, clocks and electrical failed, lvs open
+       (42 min)
+   * - own checks, beside the top's sign-off
+     - 24 min; five of seven pass, flat timing and the clock report fail
+
+The top's sign-off passed DRC, routing, slack (setup +5.79 ps, hold +0.60 ps),
+power (143.61 mW), ir, bench, gatesim, mutants, size (20,042 of at most 21,000)
+and the rest, and failed these items:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.060566 ns (at most 0.0444), u_digest0_low.read_data[1]$_DFF_P_/CLK at 0.756, mean 0.6955; 4 of 556 port registers over
+   fail slew/func/TT: 92.513 ps (at most 60), u_job_scheduler.taking_tag[13]$_DFF_P_/CLK; 85 of 7357 pins over
+   fail port_skew/func/TT/core_clk: 0.052131 ns (at most 0.0444), ...; 3 of 556 port registers over
+   fail port_skew/func/FF/core_clk: 0.047692 ns (at most 0.0444), ...; 2 of 556 port registers over
+   fail slew/func/SS: 1 pins over; worst u_tile_1/load_data[176] 0.3529 ns (at most 0.32)
+
+The n-well item of lvs counts 1,040 wells inside the tiles, as before, and
+stays open as the ``tool:`` row. Own checks:
+
+.. code-block:: text
+
+   check-floorplan   pass   51.70% (4097.7 um2 of cells in 7926.3 um2 of core)
+   check-scan        pass   92 chains of 367 to 393 flops
+   check-four-state  pass
+   check-vt          pass   SLVT 0.00% at the top
+   check-flat        fail   hold -2.8 ps at FF in both modes, u_digest_collector.digest_write_data[59] to u_digest0_low.u_macro wd_in[59]; setup +6.2 ps at SS
+   check-clocks      fail   u_leaf_low.u_macro is off the register tree, its buffer hangs beside no register leaf
+   check-wells       pass   2,632 n-wells, each with a tap
+
+The top floorplan check (``scripts/check_top_floorplan.tcl``) was added after
+the run had started. Run alone on the routed top (``make check-top-floorplan``),
+it passes: die 496.260 x 248.130 um, u_tile_0 to u_tile_3 in R0 and u_tile_4 to
+u_tile_7 in MX, channels 9.990 to 10.026 um, 516 stream pins in order, and
+39,443 routed signal nets on M1 to M7.
+
+Cause
+~~~~~
+
+The clock slew, the SRAM clock item and most of the port skew come from the
+port clock step on the global routes (``flow/scripts/top_port_clock.tcl``). On
+this netlist it found 298 of 564 port registers outside its 25 ps band and
+moved 203 of them. Each went to the nearby leaf whose sinks sat nearest the
+mean, with no account of the load it added, so 88 went to
+``clknet_leaf_33_clock_spine_regs``, a leaf of 12 sinks after the tree, 28 to
+leaf 39 and 22 to leaf 55. The four leaves under ``clknet_5_11_0_clock_spine_regs``
+(7, 16, 14 and 4 registers after the tree) were left with none, and the buffer
+of ``u_leaf_low``'s SRAM hangs on that net. The slew step that follows found
+137 clock pins over 80 ps at SS and put the 99 on leaf 33 behind one buffer,
+which left all 99 over:
+
+.. code-block:: text
+
+   port clock: pass 0, 298 of 564 port registers outside 25 ps, 203 moved
+   clock slew: 99 sinks of clknet_leaf_33_clock_spine_regs over 80 ps behind a buffer at (151.4, 166.8)
+   clock slew: 137 register clock pins over 80 ps at SS on the global routes, 3 buffers, 99 left
+
+The two late read registers of ``u_digest0_low`` were not moved. They were
+already +82.5 ps and +76.6 ps from the mean at SS on the global routes, on the
+SRAM read gate's branch below ``clkbuf_leaf_46_clock_spine``, and no leaf
+within 25 um under the same gates could take them. The threshold-voltage ECO
+swapped two buffers of that branch to LVT, which brought them to +60.6 ps and
++55.3 ps.
+
+``TOP_PORT_CLOCK_LEAF_SINKS`` (20) now caps the sinks that a leaf may reach by
+the step's moves. Its effect at global route is recorded below. Nothing here
+mends the read gate branch, the load pin's slew or the flat hold miss into the
+SRAM, and this top was not handed off.
+
 Fourth release run (stopped at the top's global route)
 -------------------------------------------------------
 

@@ -59,3 +59,4 @@ release-run-2,both,frozen RTL,make signoff on a clean checkout of 2522628 withou
 release-run-3,both,frozen RTL,make signoff on a clean checkout of 8cba3a5 without a stop in 5 h 33 min (tile SIGNOFF PASS and PASS with --release; top SIGNOFF OPEN on the lvs wells tool row only; all seven own checks pass: flat timing +7.2 ps setup at SS and +2.9 ps hold at FF),4.83,0,9.89,0,0,6169.8,,release_run.rst
 release-run-4,both,scheduler mend (1ca6e21),make signoff on a clean checkout of 1ca6e21: tile SIGNOFF PASS with the release figures; top global route stopped after 35 min on EST-0104 in the setup repair after two scan outputs got port buffers (mend afa2b31); no top layout or sign-off,,,,,,,,release_run.rst
 grt-afa2b31,giewont_mtb,scheduler mend (1ca6e21),global route alone again on the fourth release run's tree with afa2b31: passed the port buffers' repair; 42 min at fifteen threads; no overflow; detailed route not run,-30.32,-40.04,2.58,0,,,,release_run.rst
+release-run-5,both,scheduler mend (4f49db5),make signoff on 4f49db5 with the fourth run's build kept: tile SIGNOFF PASS; top routed with 0 DRC violations; top SIGNOFF FAIL on clocks (clock-pin slew 92.5 ps at TT on 85 pins; port skew 60.6 ps at SS on 4 registers) and electrical (one load pin 352.9 ps); lvs wells open; own checks flat hold -2.8 ps at FF and the SRAM clock report fail,5.79,0,0.60,0,0,6187.7,,release_run.rst

@@ -35,8 +35,8 @@ estimate.
 | clock gating in every tile | present | 71 clock gates a tile | tile synthesis |
 | stream I/O budget | 400 ps in and out | in the SDC from the mean clock arrival; met at every corner; port registers within 39.95 ps of the mean (band 44.4 ps) | `signoff run` |
 | tile utilization | 52% | 51.70% placed and scan-swapped (4,097.7 um2 in a 113.346 x 69.930 um core) | `make check-floorplan` |
-| top outline | 2:1, long edge north, channels at most 12 um | die 496.260 x 248.130 um, channels 10 um | `make top-final` |
-| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as set; routing check passes at both levels | `signoff run` |
+| top outline | 2:1, long edge north, channels at most 12 um | die 496.260 x 248.130 um, channels 9.990 to 10.026 um, lower tile row MX, stream pins on the north edge in the router's order (fifth release run's routed top) | `make check-top-floorplan` on the routed top; CI on the top's floorplan |
+| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 power | as set; routing check passes at both levels; the top's signal wires on M1 to M7 (fifth release run) | `signoff run`, `make check-top-floorplan` |
 | SLVT share at each level | at most 25% | tile 0.41%, top 0% | `make check-vt` |
 | static IR drop | 2% (0.5% tile, 1.5% top) | tile 0.28%; top VDD 1.266%, VSS 1.285% | `signoff run` |
 | clock tree | none given | tile 311.8 ps insertion (SS) with 75.4 ps skew; top 723.3 ps (SS) with 80.4 ps skew, 425.4 ps (FF) with 62.1 ps; clock-pin slew 55.7 ps at TT (sign-off's bar 60 ps) | `make check-clocks`, `signoff run` |
@@ -57,31 +57,43 @@ from bench runs on the RTL of that build.
   item fails and the top gives SIGNOFF FAIL; every other check passes there too. So
   the top is not signed off by the sign-off command, and the own check
   `scripts/well_taps` stands in for that one item.
-- All seven own checks pass (`make check-own`): placed utilization, scan shift, the
-  four-state reset run, the SLVT share, flat timing (+7.2 ps setup at SS, +2.9 ps hold
-  at FF), the clock report and the n-well taps. `make signoff` ends with 12 of 13
-  steps passing, the thirteenth being the top's OPEN sign-off.
+- The seven own checks of that commit pass (`make check-own`): placed utilization, scan
+  shift, the four-state reset run, the SLVT share, flat timing (+7.2 ps setup at SS,
+  +2.9 ps hold at FF), the clock report and the n-well taps. `make signoff` ends with
+  12 of 13 steps passing, the thirteenth being the top's OPEN sign-off. The top
+  floorplan check came later and has not run on that build.
 - `make handoff` passes: the standalone SDC read back, and the top's LEF and Liberty
   read back in a fresh OpenROAD session agree with the routed top within 2 ps on
   5,160 arcs at each of SS, FF and TT (`runs/handoff.rst`).
 
-Main is ahead of release 1.0 by two mends that have not been laid out. Release 1.0
-holds a scheduler fault: a beat taken in the cycle in which a part-full batch launches
+Main is ahead of release 1.0, and no build of main is signed off. Release 1.0 holds
+a scheduler fault: a beat taken in the cycle in which a part-full batch launches
 could restart the scan and clear the batch's tile assignment before its loads were
 read, so its nodes' digest rows were later read unwritten, with status OK. `1ca6e21`
 mends it in `job_scheduler`, where an assertion now holds the scan still from the
-launch to the last load read. The fourth release run of `make signoff` on that commit
-passed the tile's sign-off with the release figures and stopped in the top's global
-route, which `afa2b31` mends (`runs/release_run.rst`). No top with the mend has been
-routed or signed off.
+launch to the last load read, and the bench's errors run sweeps a beat across such
+launches, a test that the RTL before the mend fails.
+
+The fifth release run of `make signoff` (on `4f49db5`, with the fourth run's build kept, `runs/release_run.rst`)
+routed the mended top with no DRC violation. The tile passed sign-off again. The
+top's sign-off failed clocks (clock-pin slew of 92.5 ps at TT on 85 pins, and four
+port registers outside the 44.4 ps band at SS) and electrical (one tile load pin at
+352.9 ps), and two own checks failed (flat hold -2.8 ps at FF into a digest SRAM,
+and one SRAM clock buffer beside no register leaf). Most of this comes from the port
+clock step on the global routes, which moved 88 port registers onto one leaf and
+emptied four others. That step now caps a leaf at 20 sinks; the top has not been
+laid out with the cap. The late read registers of `u_digest0_low`, the load pin's
+slew and the flat hold miss have no mend yet.
 
 Still open, in `signoff/pending`: the n-well `tool:` row and the bench's run time. One
 mutant of the top survives every bench run without a proof of equivalence, the leaf
-buffer's write enable held high (design review, Mutant survivors). The routing ECO
-(`TOP_ECO_ROUTE`) stays off by default; it ran on a copy of the build of `8cba3a5`
-(`runs/top_eco.rst`). The tile's outline is 115.506 x 72.090 um (die_area_um2
-8,326.83). The closure work behind release 1.0 is recorded in `runs/top_closure.rst`,
-and the release runs in `runs/release_run.rst`.
+buffer's write enable held high (design review, Mutant survivors). Two ECO steps stay
+in the tree, off by default and outside CI: the step that adds cells and routes
+them again (`TOP_ECO`, run at `bc91366`) and the routing ECO (`TOP_ECO_ROUTE`, run
+at `8cba3a5`), both on copies of routed builds (`runs/top_eco.rst`). The tile's
+outline is 115.506 x 72.090 um (die_area_um2 8,326.83). The closure work behind
+release 1.0 is recorded in `runs/top_closure.rst`, and the release runs in
+`runs/release_run.rst`.
 
 ## Test
 
@@ -93,13 +105,15 @@ make ci
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow
 from a clean build through global placement with the floorplan check
 (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed tile, and
-`signoff run --early` on the top's synthesized netlist. It ends with a line
-`N passed, N failed`.
+`signoff run --early` on the top's synthesized netlist, and the top's floorplan stage on
+that netlist with the top's floorplan check (`scripts/check_top_floorplan.tcl`). It ends
+with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on
 the tile beside the top's build and then on the top, and runs the project's own checks
 (`make check-own`) beside the top's sign-off, those that read its extraction once its
-parasitics check has reported: placed utilization, a scan shift through every chain, a four-state
+parasitics check has reported: placed utilization, the top's floorplan and routing
+layers on its routed database, a scan shift through every chain, a four-state
 reset simulation in Icarus, the SLVT share, flat timing across both levels in both modes
 at SS and FF on one SPEF joined from both levels' extractions (`scripts/spef_stitch`),
 the clock report, and n-well taps in both levels' GDS. No SDC limits clock-path slew, so
