@@ -59,6 +59,10 @@ stays open as the ``tool:`` row. Own checks:
    check-clocks      fail   u_leaf_low.u_macro is off the register tree, its buffer hangs beside no register leaf
    check-wells       pass   2,632 n-wells, each with a tap
 
+.. image:: ../doc/images/giewont_mtb_run5_routed.png
+
+The routed top of this run, drawn by ``make top-image`` in the run.
+
 The top floorplan check (``scripts/check_top_floorplan.tcl``) was added after
 the run had started. Run alone on the routed top (``make check-top-floorplan``),
 it passes: die 496.260 x 248.130 um, u_tile_0 to u_tile_3 in R0 and u_tile_4 to
