@@ -105,7 +105,9 @@ review cases, before and after the fix, against the specification's 740.
        runs in the spine.
      - The top's routing with the routed tile's abstract: global route without
        overflow (M7 at 2.5% usage), detailed route to no violation, and
-       sign-off's routing check, pass
+       sign-off's routing check, pass. ``make check-top-floorplan`` on the
+       fifth release run's routed top finds the stream pins on M7 and every
+       signal wire on M1 to M7, pass
    * - C1
      - With row reuse, the root of a 4-leaf tree B is written over B's leaf
        digest 0 while an older tree A is still emitting, so B's root must wait
