@@ -98,9 +98,32 @@ swapped two buffers of that branch to LVT, which brought them to +60.6 ps and
 +55.3 ps.
 
 ``TOP_PORT_CLOCK_LEAF_SINKS`` (20) now caps the sinks that a leaf may reach by
-the step's moves. Its effect at global route is recorded below. Nothing here
-mends the read gate branch, the load pin's slew or the flat hold miss into the
-SRAM, and this top was not handed off.
+the step's moves (``31a200f``). Nothing here mends the read gate branch or the
+flat hold miss into the SRAM, and this top was not handed off.
+
+The leaf cap, routed
+~~~~~~~~~~~~~~~~~~~~
+
+``make top-route`` ran on ``31a200f`` in a clone with a copy of this run's
+build. The stamps redid the top from the tree on, and the tree's database came
+out identical to this run's (same SHA-1). Global route, detailed route (1 h
+52 min, 0 violations after 11,698, 1,236, 676, 17, 1 and 1) and the fill stage
+with the threshold-voltage ECO ran. Sign-off, the own checks and the final stage
+did not run on it, for lack of time.
+
+.. code-block:: text
+
+   port clock: pass 0, 298 of 564 port registers outside 25 ps, 98 moved
+   clock slew: 14 register clock pins over 80 ps at SS on the global routes, 1 buffers, 0 left
+   eco vt: extracted, before the ECO: setup 0.54 ps (0 endpoints), hold -1.34 ps (1 endpoints), 0 pins over the slew limit, 0 clock pins over 67 ps at SS
+   eco vt: port skew before: 68.45 ps at SS over 556 port registers
+   eco vt: port skew after: 61.26 ps at SS
+   eco vt: extracted, after the ECO: setup 7.92 ps (0 endpoints), hold 1.18 ps (0 endpoints), 0 pins over the slew limit, 0 clock pins over 67 ps at SS
+
+With the cap, no clock pin is over 67 ps at SS and no pin is over the slew limit
+on the ECO's extraction, against 99 and 1 in this run. Port skew still fails:
+seven port registers are outside 40 ps, ``u_digest0_low.read_data[1]`` at
++61.26 ps and ``u_east_stage/digest_data_out[110]`` at +49.58 ps the worst.
 
 Fourth release run (stopped at the top's global route)
 -------------------------------------------------------

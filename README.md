@@ -81,9 +81,11 @@ port registers outside the 44.4 ps band at SS) and electrical (one tile load pin
 352.9 ps), and two own checks failed (flat hold -2.8 ps at FF into a digest SRAM,
 and one SRAM clock buffer beside no register leaf). Most of this comes from the port
 clock step on the global routes, which moved 88 port registers onto one leaf and
-emptied four others. That step now caps a leaf at 20 sinks; the top has not been
-laid out with the cap. The late read registers of `u_digest0_low`, the load pin's
-slew and the flat hold miss have no mend yet.
+emptied four others. That step now caps a leaf at 20 sinks. A top routed with the
+cap, not signed off, has no clock pin over 67 ps at SS and no pin over the slew
+limit on the ECO's extraction, but still puts the read registers of `u_digest0_low`
+61.3 ps behind the mean at SS. Those late registers and the flat hold miss have no
+mend yet.
 
 Still open, in `signoff/pending`: the n-well `tool:` row and the bench's run time. One
 mutant of the top survives every bench run without a proof of equivalence, the leaf
