@@ -268,8 +268,9 @@ module job_scheduler
   assign filled_after = scan_filled + scan_take;
 
   // a part-full batch waits a little while a tree is still streaming in, and never starts on a
-  // scan that is older than the last leaf or close
-  assign launch_ready = scan_done && !batch_running && scan_filled != 4'd0
+  // scan that is older than the last leaf or close; no launch is decided in a cycle that starts a
+  // scan, since that scan clears the tile assignment and the entries' takes before the loads
+  assign launch_ready = scan_done && !batch_running && !rescan && scan_filled != 4'd0
                         && (scan_filled == 4'(TILES) || (!scan_stale && (!open_tree || hold_count == 6'(HOLD_CYCLES))));
   assign scan_go = final_rows || rescan || (!scan_busy && !scan_done && !batch_running);
   assign scan_busy = scan_active || read_stage || limit_stage || avail_stage;
@@ -908,8 +909,8 @@ module job_scheduler
   assert property (@(posedge clk) disable iff (!rst_n) !(alloc && !entry_free));
   assert property (@(posedge clk) disable iff (!rst_n) !(taking && (taking_slots & ~free_slots) != '0));
   assert property (@(posedge clk) disable iff (!rst_n) !(launch && batch_done));
-  // a launched batch keeps its tile assignment until its last load read
-  assert property (@(posedge clk) disable iff (!rst_n) !(scan_go && (launch || leaf_hold)));
+  // a launched batch keeps its tile assignment from the cycle that decides it to its last load read
+  assert property (@(posedge clk) disable iff (!rst_n) !(scan_go && (launch_ready || launch || leaf_hold)));
   assert property (@(posedge clk) disable iff (!rst_n) !(alloc && taking));
 
 endmodule

@@ -3,10 +3,11 @@
 module giewont_mtb_tb;
 
   localparam int BEAT_LIMIT = 8192;
-  localparam int INDEX_LIMIT = 256;
+  localparam int INDEX_LIMIT = 512;
   localparam int SEGMENT_LIMIT = 60;
   localparam int STALL_LIMIT = 64;
   localparam int TIMED_LIMIT = 64;
+  localparam int DEADLINE_LIMIT = 32;
   localparam int JOB_ENTRIES = 16;
   localparam int INITIAL_RESET_EDGES = 12;
   // a root-only tree of 32 leaves gives no beat for ten batches of about 5,500 cycles
@@ -79,6 +80,10 @@ module giewont_mtb_tb;
   logic [31:0] timed_beats [TIMED_LIMIT];
   logic [31:0] timed_anchors [TIMED_LIMIT];
   logic [31:0] timed_cycles [TIMED_LIMIT];
+  int deadline_count = 0;
+  logic [31:0] deadline_beats [DEADLINE_LIMIT];
+  logic [31:0] deadline_anchors [DEADLINE_LIMIT];
+  logic [31:0] deadline_cycles [DEADLINE_LIMIT];
   int taken_cycle [BEAT_LIMIT];
   int in_base [SEGMENT_LIMIT];
   int in_count [SEGMENT_LIMIT];
@@ -104,6 +109,7 @@ module giewont_mtb_tb;
   int stall_left = 0;
   int next_stall = 0;
   int next_timed = 0;
+  int next_deadline = 0;
   int timed_edge = -1;
   bit hold_for_reset = 1'b0;
   bit held = 1'b0;
@@ -177,11 +183,13 @@ module giewont_mtb_tb;
     predicted = index_words[4];
     stall_count = index_words[5];
     timed_count = index_words[6];
-    if (segments < 1 || segments > SEGMENT_LIMIT || stall_count > STALL_LIMIT || timed_count > TIMED_LIMIT) begin
+    deadline_count = index_words[7];
+    if (segments < 1 || segments > SEGMENT_LIMIT || stall_count > STALL_LIMIT || timed_count > TIMED_LIMIT
+        || deadline_count > DEADLINE_LIMIT) begin
       fail("index file out of range");
       return;
     end
-    position = 7;
+    position = 8;
     for (int n = 0; n < stall_count; n++) begin
       stall_beats[n] = index_words[position];
       stall_cycles[n] = index_words[position + 1];
@@ -191,6 +199,12 @@ module giewont_mtb_tb;
       timed_beats[n] = index_words[position];
       timed_anchors[n] = index_words[position + 1];
       timed_cycles[n] = index_words[position + 2];
+      position += 3;
+    end
+    for (int n = 0; n < deadline_count; n++) begin
+      deadline_beats[n] = index_words[position];
+      deadline_anchors[n] = index_words[position + 1];
+      deadline_cycles[n] = index_words[position + 2];
       position += 3;
     end
 
@@ -382,6 +396,8 @@ module giewont_mtb_tb;
       timed_edge = -1;
       while (next_timed < timed_count && timed_beats[next_timed] < in_base[segment])
         next_timed++;
+      while (next_deadline < deadline_count && deadline_beats[next_deadline] < out_base[segment])
+        next_deadline++;
       switched = 1'b1;
     end
 
@@ -439,6 +455,11 @@ module giewont_mtb_tb;
         end
         if (out_data[255])
           statuses++;
+        if (next_deadline < deadline_count && deadline_beats[next_deadline] == out_base[segment] + out_index) begin
+          check_deadline();
+          if (done)
+            return;
+        end
         if (segment == segments - 1 && out_index >= first_status && out_index <= last_status && out_data[255])
           count_status(out_data[251:248]);
         if (reset_mode == RESET_TRANSFER && out_index == out_trigger[segment]) begin
@@ -534,6 +555,27 @@ module giewont_mtb_tb;
     if (quiet >= 0)
       ready = 1'b1;
     next_out_ready = ready;
+  endtask
+
+  // output beat against the input beat that it waits for
+  task automatic check_deadline();
+    int anchor;
+    int elapsed;
+
+    anchor = deadline_anchors[next_deadline] - in_base[segment];
+    if (anchor < 0 || anchor >= in_index) begin
+      fail($sformatf("beat %0d left before input beat %0d was taken", out_index, anchor));
+      return;
+    end
+    elapsed = cycle - taken_cycle[deadline_anchors[next_deadline]];
+    $display("segment %0d: beat %0d left %0d cycles after input beat %0d, at most %0d allowed",
+             segment, out_index, elapsed, anchor, deadline_cycles[next_deadline]);
+    if (elapsed > deadline_cycles[next_deadline]) begin
+      fail($sformatf("beat %0d left %0d cycles after input beat %0d, over the %0d allowed",
+                     out_index, elapsed, anchor, deadline_cycles[next_deadline]));
+      return;
+    end
+    next_deadline++;
   endtask
 
   // trees that finish in the same batch as the first leave their status beats in one burst, and were

@@ -16,8 +16,9 @@ NONE = 0xFFFFFFFF
 
 # bench array sizes
 BEAT_LIMIT = 8192
-INDEX_LIMIT = 256
+INDEX_LIMIT = 512
 TIMED_LIMIT = 64
+DEADLINE_LIMIT = 32
 
 # output stalls of the traffic run, in cycles
 LEVEL_STALL = 25000
@@ -28,13 +29,15 @@ EDGE_LANES = [0, 1, P - 1, P, P + 1, 1 << 31, (1 << 32) - 2, (1 << 32) - 1]
 
 
 # a timed beat (beat, anchor, cycles) is taken exactly that many cycles after the edge that took the
-# anchor, an earlier beat of the same segment
+# anchor, an earlier beat of the same segment, and an output beat with a deadline (output, anchor,
+# cycles) leaves at most that many cycles after the edge that took its input anchor
 class Segment:
-    def __init__(self, beats, in_trigger=NONE, out_trigger=NONE, timed=()):
+    def __init__(self, beats, in_trigger=NONE, out_trigger=NONE, timed=(), deadlines=()):
         self.beats = beats
         self.in_trigger = in_trigger
         self.out_trigger = out_trigger
         self.timed = sorted(timed)
+        self.deadlines = sorted(deadlines)
         self.outputs, _ = model.stream(beats)
 
 
@@ -83,6 +86,23 @@ HELD_LAUNCH = 75
 LEAF_LAUNCH = 33
 ROOT_LAUNCH = LEAF_LAUNCH + BATCH + throughput.RESTART_CYCLES
 LAUNCH_SWEEP = range(-2, 3)
+
+# closing header of a held root batch, counted from the edge that takes the first tree header
+# the first tree's two leaves wait for the second tree's first two in a held batch, which launches 77
+# edges after that header (measured). while the second tree stays open, the first tree's root is held
+# through two scans after the leaf batch ends and launches at the third, so the closing header is
+# swept across the end of the leaf batch and the same edge one scan later.
+HELD_LEAF_LAUNCH = 77
+HELD_LEAF_END = HELD_LEAF_LAUNCH + BATCH
+CLOSE_SCANS = range(2)
+
+# a close reaches the job table four edges after its header (specification, Scheduler), the held batch
+# launches at the end of the first scan begun after that, and the root row leaves seven edges after
+# the batch has written it (measured), so the root leaves at most a batch, two scans and these eleven
+# edges after the closing header
+CLOSE_EDGES = 4
+ROOT_READ = 7
+CLOSE_LIMIT = CLOSE_EDGES + 2 * throughput.SCAN_CYCLES + BATCH + ROOT_READ
 
 
 # packets
@@ -211,6 +231,42 @@ def launch_segments():
     return segments
 
 
+def held_root_segment(rng, tag, closing_packet, cycles):
+    # the second tree stays open after two of its four leaves until a header that opens no tree cuts it short
+    beats = constants_packet(SET_A, tag=tag)
+    header = len(beats)
+    beats += tree(rng, 1, tag=tag + 1)
+    beats += tree(rng, 2, tag=tag + 2)[:3]
+    closing = len(beats)
+    beats += closing_packet(tag + 3)
+    segment = Segment(beats, timed=[(header, header - 1, HEADER_GAP), (closing, header, cycles)])
+
+    # the first tree's root is the beat before its status
+    tags = [beat & 0xFFFF if model.is_header(beat) else NONE for beat in segment.outputs]
+    segment.deadlines = [(tags.index(tag + 1) - 1, closing, CLOSE_LIMIT)]
+    return segment
+
+
+def close_segments():
+    # the kind of closing header changes from one segment to the next
+    rng = random.Random(0x1C)
+    kinds = [
+        lambda tag: [model.header(5, 0, 1, tag)],
+        lambda tag: [model.header(model.TYPE_TREE, 9, 1, tag)],
+        lambda tag: constants_packet(SET_A, tag=tag),
+        lambda tag: [bad_header(rng, 2, 3, tag)],
+        lambda tag: [bad_header(rng, 7, 8, tag)],
+    ]
+    segments = []
+    for scan in CLOSE_SCANS:
+        for offset in LAUNCH_SWEEP:
+            cycles = HELD_LEAF_END + scan * throughput.SCAN_CYCLES + offset
+            tag = 0x1C00 + (scan << 8) + ((offset + 8) << 4)
+            kind = kinds[(scan + offset) % len(kinds)]
+            segments.append(held_root_segment(rng, tag, kind, cycles))
+    return segments
+
+
 def error_run():
     rng = random.Random(0xE)
     raised = {3, 8, 15, 100, 150, 223}
@@ -258,7 +314,7 @@ def error_run():
     beats += tree(rng, 2, tag=0x0E14, wild=True)[:3]
     beats += [bad_header(rng, 5, 2, 0x0E15)] + stray(rng, 2)
     beats += tree(rng, 3, tag=0x0E16)
-    return Run("errors", [Segment(beats)] + launch_segments())
+    return Run("errors", [Segment(beats)] + launch_segments() + close_segments())
 
 
 def traffic_run():
@@ -365,17 +421,25 @@ def write_beats(path, beats):
 
 def write_index(run):
     timed = []
+    deadlines = []
     base = 0
+    out_base = 0
     for segment in run.segments:
         timed += [(base + beat, base + anchor, cycles) for beat, anchor, cycles in segment.timed]
+        deadlines += [(out_base + beat, base + anchor, cycles) for beat, anchor, cycles in segment.deadlines]
         base += len(segment.beats)
+        out_base += len(segment.outputs)
     if len(timed) > TIMED_LIMIT:
         raise SystemExit(f"{run.name}.idx: {len(timed)} timed beats, the bench holds {TIMED_LIMIT}")
+    if len(deadlines) > DEADLINE_LIMIT:
+        raise SystemExit(f"{run.name}.idx: {len(deadlines)} deadlines, the bench holds {DEADLINE_LIMIT}")
     words = [len(run.segments), run.first_status, run.last_status, throughput.BURST_GAP, run.predicted, len(run.stalls),
-             len(timed)]
+             len(timed), len(deadlines)]
     for beat, cycles in run.stalls:
         words += [beat, cycles]
     for beat in timed:
+        words += list(beat)
+    for beat in deadlines:
         words += list(beat)
     for segment in run.segments:
         words += [len(segment.beats), len(segment.outputs), segment.in_trigger, segment.out_trigger]
