@@ -86,6 +86,7 @@ export TOP_CLOCK_LEAD = 10
 export TOP_CLOCK_TRIM = BUFx12_ASAP7_75t_R
 # Port registers outside TOP_PORT_CLOCK_BAND ps of the mean at either corner move to a leaf within
 # TOP_PORT_CLOCK_RADIUS um under the same gates (flow/scripts/top_port_clock.tcl), after the tree.
+# A late one that no leaf serves leaves a buffer of its own, or else moves its clock gate up a buffer.
 # Sign-off's band is 44.4 ps, and the rest is left to the repairs, the routes and extraction.
 export TOP_PORT_CLOCK_BAND = 30
 export TOP_PORT_CLOCK_RADIUS = 25
@@ -136,7 +137,9 @@ export TOP_ECO_HOLD_MARGIN = 5
 # Threshold-voltage ECO on the routed top (flow/scripts/top_eco_vt.tcl): an RVT cell and its LVT twin
 # share one layout, so the step swaps cells on setup paths within TOP_ECO_SETUP_MARGIN ps of a miss
 # at the slow corner, and the drivers of pins over the slew limit, without touching a route, as long
-# as hold through each swapped cell keeps TOP_ECO_HOLD_GUARD ps at the fast corner.
+# as hold through each swapped cell keeps TOP_ECO_HOLD_GUARD ps at the fast corner. It also swaps
+# cells on hold paths under that slack toward RVT. On the fifth release run's top, sign-off gave
+# +0.60 ps as the worst hold at FF and the flat check -2.8 ps, into u_digest0_low's data inputs.
 export TOP_ECO_VT ?= 1
 export TOP_ECO_SETUP_MARGIN = 5
 export TOP_ECO_HOLD_GUARD = 5

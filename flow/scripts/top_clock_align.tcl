@@ -5,6 +5,8 @@ set tolerance 10.0
 set lead_pattern $::env(TOP_CLOCK_LEAD_GATES)
 set lead $::env(TOP_CLOCK_LEAD)
 set corners {slow fast}
+set late_limit [expr {2 * $tolerance}]
+set padded {}
 
 # tile insertion delay
 # A tile's flops clock midway between the min and max clock tree paths of its view behind its clk pin.
@@ -41,8 +43,8 @@ proc clock_branch {net} {
 # thousands of hold buffers on the scan and digest paths. Each pass delays by one buffer every clock
 # gate, free-running leaf net and tile clock pin whose sinks are still more than the tolerance ahead
 # of the target, averaged over both corners. The target is the 90th percentile of the registers'
-# arrivals before the first pass, and nothing is made earlier.
-for {set pass 0} {$pass < 10} {incr pass} {
+# arrivals before the first pass. Only clock gates are ever made earlier, as below.
+for {set pass 0} {$pass < 14} {incr pass} {
   estimate_parasitics -placement
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
 
@@ -78,21 +80,53 @@ for {set pass 0} {$pass < 10} {incr pass} {
   # The output registers' gates are aligned to the lead ahead of the target, which the stream outputs
   # take as setup time and the port skew limit leaves room for.
   set early {}
+  set late {}
   dict for {branch offsets} $branches {
     lassign $branch kind name
     set ahead [expr {$kind eq "gate" && [string match $lead_pattern $name] ? $lead : 0.0}]
-    if {[tcl::mathop::+ {*}$offsets] / [llength $offsets] + $ahead < -$tolerance} { lappend early $branch }
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets] + $ahead}]
+    if {$offset < -$tolerance} { lappend early $branch }
+    if {$kind eq "gate" && $offset > $late_limit && ![dict exists $padded $name]} { lappend late $name }
   }
-  puts [format "clock align: pass %d, %d of %d branches early, mean %.1f ps slow and %.1f ps fast, target %.1f and %.1f" \
-    $pass [llength $early] [dict size $branches] [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast] \
-    $target(slow) $target(fast)]
+  puts [format "clock align: pass %d, %d of %d branches early, %d gates late, mean %.1f ps slow and %.1f ps fast, target %.1f and %.1f" \
+    $pass [llength $early] [dict size $branches] [llength $late] [mean_clock_arrival core_clk slow] \
+    [mean_clock_arrival core_clk fast] $target(slow) $target(fast)]
+
+  # A clock gate hangs from a leaf like a register, and its own buffers then come on top, so its
+  # registers arrive behind the tree: the read gates' registers of u_digest0_low sat 82.5 ps after the
+  # mean at SS on the fifth release run's global routes, where no leaf move can reach them. A late gate
+  # moves up to the net that drives its clock buffer, one buffer earlier, and a buffer left without a
+  # load goes.
+  set hoisted 0
+  foreach name $late {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getName] eq "clock_root"} continue
+    set parent [[$buffer findITerm A] getNet]
+    if {$parent eq "NULL" || [llength [$parent getBTerms]]} continue
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr hoisted
+    if {[llength [$leaf getITerms]] == 1} {
+      puts "clock align: [$buffer getName] removed with $name's move to [$parent getName]"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf
+    }
+  }
+  if {$hoisted} {
+    puts "clock align: pass $pass, $hoisted late gates moved up one buffer"
+    continue
+  }
   if {![llength $early]} break
 
   set index 0
   foreach branch $early {
     lassign $branch kind name
     switch $kind {
-      gate { set pins [get_pins $name/CLK] }
+      gate { set pins [get_pins $name/CLK]; dict set padded $name 1 }
       tile { set pins [get_pins $name/clk] }
       net { set pins {} }
     }

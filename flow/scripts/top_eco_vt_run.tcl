@@ -12,9 +12,9 @@
 #      worst path back, one cell at a time, RVT to LVT, while the hold slack through the cell stays
 #      at or above TOP_ECO_HOLD_GUARD ps at the fast corner;
 #   2. the drivers of pins over the slew limit, RVT to LVT;
-#   3. on hold misses, the clock buffers and gates above the launch register, from LVT to RVT, which
-#      delays the launch;
-#   4. then LVT cells on the paths that still miss hold, to RVT, while setup through each keeps
+#   3. on paths with less than TOP_ECO_HOLD_GUARD ps of hold slack at the fast corner, the clock
+#      buffers and gates above the launch register, from LVT to RVT, which delays the launch;
+#   4. then LVT cells on the paths still under that slack, to RVT, while setup through each keeps
 #      TOP_ECO_SETUP_MARGIN ps;
 #   5. the clock cells above port registers that arrive more than TOP_ECO_PORT_BAND ps ahead of
 #      the mean at the slow corner, from LVT to RVT, and the RVT ones above port registers that
@@ -310,7 +310,7 @@ proc eco_vt_feeds_port_register {inst} {
 set hold_swaps 0
 for {set round 0} {$round < 10} {incr round} {
   set work {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $guard -group_path_count 1000 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     if {[get_property $start is_port]} continue
     lappend work [list [get_property $path endpoint] $start]
@@ -320,7 +320,7 @@ for {set round 0} {$round < 10} {incr round} {
   foreach item $work {
     lassign $item endpoint start
     set slack [eco_vt_hold_slack $endpoint]
-    if {$slack >= 0} continue
+    if {$slack >= $guard} continue
     set buffers [eco_vt_clock_buffers $start 4]
     puts "eco vt: hold at [get_full_name $endpoint] ([format %.2f $slack] ps), launch clock buffers [lmap b $buffers {$b getName}]"
     foreach inst $buffers {
@@ -335,7 +335,7 @@ for {set round 0} {$round < 10} {incr round} {
       set hold_after [eco_vt_worst min]
       set setup_after [eco_vt_worst max]
       if {$slack_now <= $slack
-          || ($hold_after < $hold_before && $hold_after < 0)
+          || ($hold_after < $hold_before && $hold_after < $guard)
           || ($setup_after < $setup_before && $setup_after < $margin)
           || [llength [eco_vt_slew_violators]] > $slew_before
           || [eco_vt_clock_slew_over] > $clock_slew_before} {
@@ -348,7 +348,7 @@ for {set round 0} {$round < 10} {incr round} {
       incr hold_swaps
       incr changed
       set slack $slack_now
-      if {$slack >= 0} break
+      if {$slack >= $guard} break
     }
   }
   if {$changed == 0} break
@@ -370,7 +370,7 @@ proc eco_vt_setup_through {inst} {
 set data_swaps 0
 for {set round 0} {$round < 10} {incr round} {
   set work {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $guard -group_path_count 1000 -endpoint_path_count 1] {
     set outputs {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -386,7 +386,7 @@ for {set round 0} {$round < 10} {incr round} {
     lassign $item endpoint outputs
     set slack [eco_vt_hold_slack $endpoint]
     foreach pin $outputs {
-      if {$slack >= 0} break
+      if {$slack >= $guard} break
       set inst [[sta::sta_to_db_pin $pin] getInst]
       set twin [eco_vt_rvt_twin $inst]
       if {$twin eq ""} continue
@@ -396,7 +396,7 @@ for {set round 0} {$round < 10} {incr round} {
       set old [eco_vt_swap $inst $twin]
       set slack_now [eco_vt_hold_slack $endpoint]
       if {$slack_now <= $slack || [eco_vt_setup_through $inst] < $margin
-          || [eco_vt_worst min] < min($hold_before, 0) || [llength [eco_vt_slew_violators]] > $slew_before
+          || [eco_vt_worst min] < min($hold_before, $guard) || [llength [eco_vt_slew_violators]] > $slew_before
           || [eco_vt_clock_slew_over] > $clock_slew_before} {
         eco_vt_undo $inst $old
         continue

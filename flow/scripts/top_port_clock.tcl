@@ -50,6 +50,7 @@ for {set pass 0} {$pass < $::port_clock_passes} {incr pass} {
   set sink_count [dict map {net_name sinks} $leaves { llength $sinks }]
 
   set moves 0
+  set hoisted {}
   set outside 0
   set index 0
   dict for {name flag} $registers {
@@ -64,6 +65,25 @@ for {set pass 0} {$pass < $::port_clock_passes} {incr pass} {
     set old_net [$clock_iterm getNet]
     set gates [eco_clock_gates $clock_iterm]
     lassign [$clock_iterm getAvgXY] found x y
+
+    # A register given a buffer of its own on the placement estimate that the routes show late
+    # goes back to the buffer's input.
+    set late [expr {[tcl::mathfunc::min {*}$values] > 0}]
+    set driver [$old_net getFirstOutput]
+    if {$late && $driver ne "NULL" && [string match port_clock_* [[$driver getInst] getName]]
+        && [llength [$old_net getITerms]] == 2} {
+      set buffer [$driver getInst]
+      set parent [[$buffer findITerm A] getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $parent
+      dict unset leaves [$old_net getName]
+      puts [format "port clock: %s (%s ps) leaves %s for %s" $name \
+        [join [lmap value $values { format %+.1f $value }] " and "] [$buffer getName] [$parent getName]]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old_net
+      incr moves
+      continue
+    }
 
     set best ""
     set best_score $worst
@@ -109,6 +129,32 @@ for {set pass 0} {$pass < $::port_clock_passes} {incr pass} {
       incr index
       incr moves
       puts [format "port clock: %s (%s ps) behind a buffer of its own" $name [join [lmap value $values { format %+.1f $value }] " and "]]
+    } elseif {$late && [llength $gates] && ![dict exists $hoisted [lindex $gates 0]]} {
+      # A late register behind a clock gate that no leaf serves moves with the whole gate: the gate
+      # goes up to the net that drives its clock buffer, one buffer earlier.
+      set gate [lindex $gates 0]
+      dict set hoisted $gate 1
+      set gate_pin [[$block findInst $gate] findITerm CLK]
+      set gate_net [$gate_pin getNet]
+      set driver [$gate_net getFirstOutput]
+      set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+      if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]
+          || [$buffer getName] eq "clock_root"} {
+        puts [format "port clock: %s (%s ps), no leaf within %s um serves and its gate %s hangs from no buffer" \
+          $name [join [lmap value $values { format %+.1f $value }] " and "] $::env(TOP_PORT_CLOCK_RADIUS) $gate]
+        continue
+      }
+      set parent [[$buffer findITerm A] getNet]
+      $gate_pin disconnect
+      $gate_pin connect $parent
+      incr moves
+      puts [format "port clock: %s (%s ps), gate %s from %s to %s" $name \
+        [join [lmap value $values { format %+.1f $value }] " and "] $gate [$gate_net getName] [$parent getName]]
+      if {[llength [$gate_net getITerms]] == 1} {
+        dict unset leaves [$gate_net getName]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $gate_net
+      }
     } else {
       puts [format "port clock: %s (%s ps), no leaf within %s um serves" $name \
         [join [lmap value $values { format %+.1f $value }] " and "] $::env(TOP_PORT_CLOCK_RADIUS)]
