@@ -72,7 +72,17 @@ could restart the scan and clear the batch's tile assignment before its loads we
 read, so its nodes' digest rows were later read unwritten, with status OK. `1ca6e21`
 mends it in `job_scheduler`, where an assertion now holds the scan still from the
 launch to the last load read, and the bench's errors run sweeps a beat across such
-launches, a test that the RTL before the mend fails.
+launches, a test that the RTL before the mend fails. A second case of the same fault
+remained: a header that closed the open tree in the cycle of a rescan let a held
+batch launch while the restarted scan cleared it, so a whole batch ran empty and the
+held root waited a batch longer, with every value right. `8412488` decides no launch
+in a cycle that starts a scan, the assertion covers that cycle, and the errors run
+sweeps a closing header across the held root batch's scans and holds the root to
+5,588 cycles after it, which the scheduler before `8412488` misses by 5,494 cycles.
+With the header one edge before the leaf batch ends, the held root still launches
+three edges after it, on a scan that began before the close reached the job table,
+which the Scheduler section's rule does not allow. The result is only earlier, and
+every beat is right. It is listed here and has no mend.
 
 The fifth release run of `make signoff` (on `4f49db5`, with the fourth run's build kept, `runs/release_run.rst`)
 routed the mended top with no DRC violation. The tile passed sign-off again. The
