@@ -1,6 +1,54 @@
 Release runs of make signoff
 ============================
 
+Sixth release run (the closing-header mend and the port clock mends)
+--------------------------------------------------------------------
+
+The build folder started empty on a new machine. ``make tile-views`` ran
+first, from 04:45, on ``043169b``, whose tile inputs are those of ``90b9789``
+(the stage stamps show no change). ``make signoff STEP_tile-views=true`` then
+ran on ``90b9789`` from 05:40 in the same folder, so the views that the tile's
+flow had just written were not written a second time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tile, synthesis to views (fourteen threads)
+     - 56 min (04:45 to 05:40)
+   * - tile sign-off (four jobs, beside the top's flow)
+     - SIGNOFF PASS, 28 checks passed; setup +17.9 ps, hold +4.77 ps,
+       10.048 mW, 28,046 cells after synthesis, equal to the fifth run
+   * - top, synthesis to the tree
+     - 05:40 to about 06:00
+   * - top, global route (fifteen threads)
+     - to 06:50; no overflow; setup +10.04 ps, hold +3.56 ps on the global
+       routes after the repairs
+   * - top, detailed route (fifteen threads)
+     - from 06:50; 11,447 violations after the first pass, 969 after the
+       third
+   * - top fill, final stage, sign-off and own checks
+     - not yet ended when this record was written
+
+The tree's port clock step found no port register outside its 30 ps band. On
+the global routes the step found 74 of 563 outside 25 ps and moved 27. Two of
+the moves were the new gate move, which took two read gates of
+``u_digest0_low`` one buffer up the tree, one of them off an alignment buffer
+that the tree step had put there. The clock slew step then found no register
+clock pin over 80 ps at SS.
+
+.. code-block:: text
+
+   port clock: u_digest0_low.read_data[1] (+45.8 and +32.6 ps), gate u_digest0_low.u_read_gate.u_icg_1 from clock_align_0_3014710 to clknet_leaf_45_clock_spine
+   port clock: u_digest0_low.read_data[3] (+42.2 and +31.3 ps), gate u_digest0_low.u_read_gate.u_icg from delaynet_39_core_clk to clknet_leaf_45_clock_spine
+   port clock: pass 0, 74 of 563 port registers outside 25 ps, 27 moved
+   clock slew: 0 register clock pins over 80 ps at SS on the global routes, 0 buffers, 0 left
+
+The alignment after the tree found no clock gate more than 20 ps behind its
+target on the placement estimate, so its new gate move did nothing in this
+run.
+
 Fifth release run (top routed, sign-off fails on clocks and slew)
 -----------------------------------------------------------------
 
