@@ -1,14 +1,16 @@
 Release runs of make signoff
 ============================
 
-Sixth release run (the closing-header mend and the port clock mends)
---------------------------------------------------------------------
+Sixth release run (top SIGNOFF OPEN on the n-well item alone)
+--------------------------------------------------------------
 
 The build folder started empty on a new machine. ``make tile-views`` ran
 first, from 04:45, on ``043169b``, whose tile inputs are those of ``90b9789``
 (the stage stamps show no change). ``make signoff STEP_tile-views=true`` then
 ran on ``90b9789`` from 05:40 in the same folder, so the views that the tile's
-flow had just written were not written a second time.
+flow had just written were not written a second time. A dry run of
+``.ci/run`` shared the machine with the top's global and detailed route for
+28 minutes. ``make handoff`` followed in the same build.
 
 .. list-table::
    :header-rows: 1
@@ -21,15 +23,34 @@ flow had just written were not written a second time.
      - SIGNOFF PASS, 28 checks passed; setup +17.9 ps, hold +4.77 ps,
        10.048 mW, 28,046 cells after synthesis, equal to the fifth run
    * - top, synthesis to the tree
-     - 05:40 to about 06:00
+     - 21 min (05:40 to 06:01)
    * - top, global route (fifteen threads)
-     - to 06:50; no overflow; setup +10.04 ps, hold +3.56 ps on the global
-       routes after the repairs
+     - 42 min; no overflow; setup +10.04 ps, hold +3.56 ps after the repairs
    * - top, detailed route (fifteen threads)
-     - from 06:50; 11,447 violations after the first pass, 969 after the
-       third
-   * - top fill, final stage, sign-off and own checks
-     - not yet ended when this record was written
+     - 2 h 36 min, 0 violations after 11,447, 1,378, 969, 21, 2, 2 and 0
+   * - top, fill stage with the threshold-voltage ECO, final report and GDS
+     - 12 min
+   * - top sign-off (twelve jobs)
+     - SIGNOFF OPEN, 29 checks passed, lvs open on the n-well item
+       (the ``tool:`` row); setup +5.07 ps, hold +5.42 ps, 143.02 mW,
+       21,590 cells after synthesis
+   * - own checks, beside the top's sign-off
+     - all eight pass
+   * - ``make handoff``
+     - pass, 15 min; the top's views read back within 2 ps on 5,160 arcs at
+       SS, FF and TT
+
+``make signoff`` ends with 13 of 14 steps passing, the fourteenth being the
+top's OPEN sign-off. With every item but that one passing, clocks (slew and
+port skew) and electrical among them, this is the same state as release 1.0.
+
+.. code-block:: text
+
+   check-flat          pass   func SS setup 7.5 ps, hold 20.6 ps; func FF setup 201.2 ps, hold 2.9 ps
+   check-clocks        pass   clock report: hash_tile, giewont_mtb
+   check-top-floorplan pass   38928 routed signal nets on M1 to M7; 516 stream pins in order
+   check-scan          pass   92 chains of 367 to 393 flops
+   check-wells         pass   2632 n-wells in giewont_mtb, each with a tap
 
 The tree's port clock step found no port register outside its 30 ps band. On
 the global routes the step found 74 of 563 outside 25 ps and moved 27. Two of
@@ -40,14 +61,31 @@ clock pin over 80 ps at SS.
 
 .. code-block:: text
 
-   port clock: u_digest0_low.read_data[1] (+45.8 and +32.6 ps), gate u_digest0_low.u_read_gate.u_icg_1 from clock_align_0_3014710 to clknet_leaf_45_clock_spine
-   port clock: u_digest0_low.read_data[3] (+42.2 and +31.3 ps), gate u_digest0_low.u_read_gate.u_icg from delaynet_39_core_clk to clknet_leaf_45_clock_spine
+   port clock: u_digest0_low.read_data\[1\]$_DFF_P_ (+45.8 and +32.6 ps), gate u_digest0_low.u_read_gate.u_icg_1 from clock_align_0_3014710 to clknet_leaf_45_clock_spine
+   port clock: u_digest0_low.read_data\[3\]$_DFF_P_ (+42.2 and +31.3 ps), gate u_digest0_low.u_read_gate.u_icg from delaynet_39_core_clk to clknet_leaf_45_clock_spine
    port clock: pass 0, 74 of 563 port registers outside 25 ps, 27 moved
    clock slew: 0 register clock pins over 80 ps at SS on the global routes, 0 buffers, 0 left
 
+On the routed top the threshold-voltage ECO, now aiming hold at 5 ps, read
+port skew of 41.44 ps at SS before its swaps and 32.36 ps after (61.26 ps on
+the capped top of the fifth run's build):
+
+.. code-block:: text
+
+   extracted, before the ECO: setup 2.95 ps (0 endpoints), hold 3.16 ps (0 endpoints), 0 pins over the slew limit, 0 clock pins over 67 ps at SS
+   hold: 1 clock buffers swapped to RVT
+   port skew before: 41.44 ps at SS over 555 port registers
+   port skew after: 32.36 ps at SS
+   extracted, after the ECO: setup 7.50 ps (0 endpoints), hold 5.61 ps (0 endpoints), 0 pins over the slew limit, 0 clock pins over 67 ps at SS
+
 The alignment after the tree found no clock gate more than 20 ps behind its
 target on the placement estimate, so its new gate move did nothing in this
-run.
+run, and the port clock step's return of a late register from a buffer of its
+own found no such register. Neither has run on a design that needs it.
+
+.. image:: ../doc/images/giewont_mtb_run6_routed.png
+
+The routed top of this run, drawn by ``make top-image`` in the run.
 
 Fifth release run (top routed, sign-off fails on clocks and slew)
 -----------------------------------------------------------------

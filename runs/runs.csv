@@ -61,3 +61,4 @@ release-run-4,both,scheduler mend (1ca6e21),make signoff on a clean checkout of 
 grt-afa2b31,giewont_mtb,scheduler mend (1ca6e21),global route alone again on the fourth release run's tree with afa2b31: passed the port buffers' repair; 42 min at fifteen threads; no overflow; detailed route not run,-30.32,-40.04,2.58,0,,,,release_run.rst
 release-run-5,both,scheduler mend (4f49db5),make signoff on 4f49db5 with the fourth run's build kept: tile SIGNOFF PASS; top routed with 0 DRC violations; top SIGNOFF FAIL on clocks (clock-pin slew 92.5 ps at TT on 85 pins; port skew 60.6 ps at SS on 4 registers) and electrical (one load pin 352.9 ps); lvs wells open; own checks flat hold -2.8 ps at FF and the SRAM clock report fail,5.79,0,0.60,0,0,6187.7,,release_run.rst
 route-31a200f,giewont_mtb,scheduler mend (4f49db5),top rebuilt from the tree with the port clock step capped at 20 sinks a leaf (31a200f) on a copy of the fifth release run build: 98 registers moved (203 before); detailed route 1 h 52 min to 0 violations; ECO extraction: no clock pin over 67 ps at SS and no slew violation; port skew 61.26 ps at SS; no sign-off,7.92,,1.18,,0,,,release_run.rst
+release-run-6,both,closing-header mend (90b9789),make signoff on 90b9789 from an empty build (tile views by make tile-views first): tile SIGNOFF PASS; top routed with 0 DRC violations in 2 h 36 min; top SIGNOFF OPEN on the n-well tool row alone with 29 checks passed; all eight own checks pass; make handoff passes,5.07,0,5.42,0,0,6127.5,,release_run.rst

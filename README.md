@@ -66,7 +66,7 @@ from bench runs on the RTL of that build.
   read back in a fresh OpenROAD session agree with the routed top within 2 ps on
   5,160 arcs at each of SS, FF and TT (`runs/handoff.rst`).
 
-Main is ahead of release 1.0, and no build of main is signed off. Release 1.0 holds
+Release 1.0 holds
 a scheduler fault: a beat taken in the cycle in which a part-full batch launches
 could restart the scan and clear the batch's tile assignment before its loads were
 read, so its nodes' digest rows were later read unwritten, with status OK. `1ca6e21`
@@ -84,18 +84,17 @@ three edges after it, on a scan that began before the close reached the job tabl
 which the Scheduler section's rule does not allow. The result is only earlier, and
 every beat is right. It is listed here and has no mend.
 
-The fifth release run of `make signoff` (on `4f49db5`, with the fourth run's build kept, `runs/release_run.rst`)
-routed the mended top with no DRC violation. The tile passed sign-off again. The
-top's sign-off failed clocks (clock-pin slew of 92.5 ps at TT on 85 pins, and four
-port registers outside the 44.4 ps band at SS) and electrical (one tile load pin at
-352.9 ps), and two own checks failed (flat hold -2.8 ps at FF into a digest SRAM,
-and one SRAM clock buffer beside no register leaf). Most of this comes from the port
-clock step on the global routes, which moved 88 port registers onto one leaf and
-emptied four others. That step now caps a leaf at 20 sinks. A top routed with the
-cap, not signed off, has no clock pin over 67 ps at SS and no pin over the slew
-limit on the ECO's extraction, but still puts the read registers of `u_digest0_low`
-61.3 ps behind the mean at SS. Those late registers and the flat hold miss have no
-mend yet.
+The sixth release run of `make signoff` (on `90b9789`, from an empty build folder,
+`runs/release_run.rst`) brings main to the state of release 1.0 with both scheduler
+mends. The tile gives SIGNOFF PASS (28 checks). The top, routed with no DRC
+violation, gives SIGNOFF OPEN with 29 checks passed and only the n-well item of lvs
+open, the `tool:` row below; clocks and electrical pass (setup +5.07 ps, hold +5.42
+ps, 143.02 mW, 21,590 cells). All eight own checks pass, flat timing among them
+(+7.5 ps setup at SS, +2.9 ps hold at FF), and `make handoff` passes. The port clock
+step on the global routes now moves a late port register's clock gate up one buffer
+where no leaf serves it, which took the read gates of `u_digest0_low` off the late
+branch, and the threshold-voltage ECO aims hold at 5 ps. No release has been tagged
+from this run.
 
 Still open, in `signoff/pending`: the n-well `tool:` row and the bench's run time. One
 mutant of the top survives every bench run without a proof of equivalence, the leaf
