@@ -625,11 +625,18 @@ The hold keeps a leaf stream from starting a batch with its first few leaves.
 
 The scheduler finds the ready nodes by a scan of the job table, and a
 part-full batch never starts on a scan that began before the last leaf write
-or packet close. Between two back-to-back tree packets no tree is open for one
-cycle, after the first packet closes and before the next header is taken. The
-scan is stale there (``scan_stale`` in ``job_scheduler``), so the scheduler
-scans again, finds the next tree open and keeps holding the batch. A stream of
-small trees therefore fills its first batch.
+or packet close, except that a header that closes the open tree and opens
+none, taken as a scan completes, lets the batch start on that scan, with any
+leaves of the tree that it cut short (hashed, never emitted). Headers of this
+kind are constant headers, headers of type 2 to 7 and tree headers with k
+above 8. When one reaches the decoder at the edge that completes a scan, no
+tree is open from that edge, and the close marks the scan stale
+(``scan_stale`` in ``job_scheduler``) only one edge later.
+
+Between two back-to-back tree packets no tree is open for one cycle, after the
+first packet closes and before the next header is taken. The scan is stale
+there, so the scheduler scans again, finds the next tree open and keeps
+holding the batch. A stream of small trees therefore fills its first batch.
 
 The scan reads one job entry a cycle in age order, and while no batch runs a
 new scan starts every 21 cycles. A held batch whose only node is a leaf of an

@@ -268,7 +268,9 @@ module job_scheduler
   assign filled_after = scan_filled + scan_take;
 
   // a part-full batch waits a little while a tree is still streaming in, and never starts on a
-  // scan that is older than the last leaf or close; no launch is decided in a cycle that starts a
+  // scan that is older than the last leaf or close, except that a close that opens no tree and
+  // reaches the decoder as the scan completes drops open_tree at that edge and sets scan_stale only
+  // one edge later, so the batch starts on that scan; no launch is decided in a cycle that starts a
   // scan, since that scan clears the tile assignment and the entries' takes before the loads
   assign launch_ready = scan_done && !batch_running && !rescan && scan_filled != 4'd0
                         && (scan_filled == 4'(TILES) || (!scan_stale && (!open_tree || hold_count == 6'(HOLD_CYCLES))));

@@ -97,7 +97,8 @@ HELD_LEAF_END = HELD_LEAF_LAUNCH + BATCH
 CLOSE_SCANS = range(2)
 
 # a close reaches the job table four edges after its header (specification, Scheduler), the held batch
-# launches at the end of the first scan begun after that, and the root row leaves seven edges after
+# launches at the latest at the end of the first scan begun after that (on the scan that completes as
+# the header reaches the decoder, if one does), and the root row leaves seven edges after
 # the batch has written it (measured), so the root leaves at most a batch, two scans and these eleven
 # edges after the closing header
 CLOSE_EDGES = 4

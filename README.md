@@ -66,35 +66,22 @@ from bench runs on the RTL of that build.
   read back in a fresh OpenROAD session agree with the routed top within 2 ps on
   5,160 arcs at each of SS, FF and TT (`runs/handoff.rst`).
 
-Release 1.0 holds
-a scheduler fault: a beat taken in the cycle in which a part-full batch launches
-could restart the scan and clear the batch's tile assignment before its loads were
-read, so its nodes' digest rows were later read unwritten, with status OK. `1ca6e21`
-mends it in `job_scheduler`, where an assertion now holds the scan still from the
-launch to the last load read, and the bench's errors run sweeps a beat across such
-launches, a test that the RTL before the mend fails. A second case of the same fault
-remained: a header that closed the open tree in the cycle of a rescan let a held
-batch launch while the restarted scan cleared it, so a whole batch ran empty and the
-held root waited a batch longer, with every value right. `8412488` decides no launch
-in a cycle that starts a scan, the assertion covers that cycle, and the errors run
-sweeps a closing header across the held root batch's scans and holds the root to
-5,588 cycles after it, which the scheduler before `8412488` misses by 5,494 cycles.
-With the header one edge before the leaf batch ends, the held root still launches
-three edges after it, on a scan that began before the close reached the job table,
-which the Scheduler section's rule does not allow. The result is only earlier, and
-every beat is right. It is listed here and has no mend.
+Release 1.0 holds a scheduler fault, the lost batch: a beat or a closing header
+taken as a part-full batch launched could clear the batch's tile assignment before
+its loads were read. The batch's nodes were then counted done and their digest rows
+read out unwritten, with status OK, or the batch ran with no nodes and a held root
+left a batch later. Main mends it in `job_scheduler`, and the bench's errors run
+sweeps beats and closing headers across such launches.
 
 The sixth release run of `make signoff` (on `90b9789`, from an empty build folder,
-`runs/release_run.rst`) brings main to the state of release 1.0 with both scheduler
-mends. The tile gives SIGNOFF PASS (28 checks). The top, routed with no DRC
-violation, gives SIGNOFF OPEN with 29 checks passed and only the n-well item of lvs
-open, the `tool:` row below; clocks and electrical pass (setup +5.07 ps, hold +5.42
-ps, 143.02 mW, 21,590 cells). All eight own checks pass, flat timing among them
-(+7.5 ps setup at SS, +2.9 ps hold at FF), and `make handoff` passes. The port clock
-step on the global routes now moves a late port register's clock gate up one buffer
-where no leaf serves it, which took the read gates of `u_digest0_low` off the late
-branch, and the threshold-voltage ECO aims hold at 5 ps. No release has been tagged
-from this run.
+`runs/release_run.rst`) lays out main with the mend. The tile gives SIGNOFF PASS (28
+checks). The top, routed with no DRC violation, gives SIGNOFF OPEN with 29 checks
+passed and only the n-well item of lvs open, the `tool:` row below; clocks and
+electrical pass (setup +5.07 ps, hold +5.42 ps, 143.02 mW, 21,590 cells). All eight
+own checks pass, flat timing among them (+7.5 ps setup at SS, +2.9 ps hold at FF),
+and `make handoff` passes. No release has been tagged from this run. The commits
+after `90b9789` change documents, run records, the text of a pending row, and
+comments in the RTL and in the bench's case generator, and no logic.
 
 Still open, in `signoff/pending`: the n-well `tool:` row and the bench's run time. One
 mutant of the top survives every bench run without a proof of equivalence, the leaf
