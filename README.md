@@ -71,7 +71,7 @@ taken as a part-full batch launched could clear the batch's tile assignment befo
 its loads were read. The batch's nodes were then counted done and their digest rows
 read out unwritten, with status OK, or the batch ran with no nodes and a held root
 left a batch later. Main mends it in `job_scheduler`, and the bench's errors run
-sweeps beats and closing headers across such launches.
+sweeps beats and closing headers across such launches (`runs/scheduler_fault.rst`).
 
 The sixth release run of `make signoff` (on `90b9789`, from an empty build folder,
 `runs/release_run.rst`) lays out main with the mend. The tile gives SIGNOFF PASS (28
